@@ -21,6 +21,8 @@ package dfu_pkg;
   localparam int CONFIG_ADDRESS_BITS = 6;
   localparam int CONFIG_DATA_BITS = 24;
   localparam int QUEUE_DEPTH = 32;
+  localparam int GATHER_LATENCY = 5;
+  localparam int WORLD_POINT_LATENCY = 6;
   localparam int LANE_SCAN_CHAINS = 4;
   localparam int FUSION_SCAN_CHAINS = 4;
   localparam int TOP_SCAN_CHAINS = 27;
