@@ -47,16 +47,17 @@ def divide(numerator0, numerator1, denominator):
 
 
 def world_point(config, u_q6, v_q6, depth):
-    """World point from a Q6 pixel position and a depth, used by the point unit and by fusion."""
-    u_depth = (u_q6 * depth) >> 6
-    v_depth = (v_q6 * depth) >> 6
-    matrix = [config["m_ref"][row] + [config["c_ref"][row]] for row in range(3)]
+    """World point from a Q6 pixel position and a depth, used by the point unit and by fusion.
+
+    The ray M (u, v, 1) is formed first and then scaled by the depth, so the point unit, whose
+    position is a whole pixel, needs only narrow products.
+    """
     point = []
     for row in range(3):
-        total = 0
-        for column, value in enumerate((u_depth, v_depth, depth)):
-            total += matrix[row][column] * value
-        point.append(saturate((total >> config["m_shift"][row]) + matrix[row][3], 24))
+        coefficients = config["m_ref"][row]
+        ray = coefficients[0] * u_q6 + coefficients[1] * v_q6 + (coefficients[2] << 6)
+        total = (ray * depth) >> (config["m_shift"][row] + 6)
+        point.append(saturate(total + config["c_ref"][row], 24))
     return point
 
 

@@ -1,0 +1,72 @@
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+# each run takes four threads
+NUM_CORES = 4
+
+LEVELS = lane fusion dfu
+
+# The platform resets DONT_USE_CELLS, so the list is given on ORFS's command line. DFFHQx4 has no scan
+# twin, and RVT cells stay for the clock gate and the port driver that the RTL and constraints name.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R
+
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1).mk \
+  WORK_HOME=$(CURDIR)/build/$(1)/orfs NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
+orfs_results = build/$(1)/orfs/results/asap7/$(1)/base
+orfs_objects = build/$(1)/orfs/objects/asap7/$(1)/base
+
+# A stage is redone when the content of its inputs changes: each stage keeps a hash of its inputs, and
+# the file is rewritten only when the hash differs, so its date moves only then.
+update_hash = mkdir -p $(dir $(1)) && (echo '$(3)'; cat $(2)) | sha256sum > $(1).new && \
+  if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+.PHONY: all synth floorplan place $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place) FORCE
+all: place
+synth: $(foreach level,$(LEVELS),$(level)-synth,build/$(1)/1_synth.v)
+floorplan: $(foreach level,$(LEVELS),$(level)-floorplan)
+place: $(foreach level,$(LEVELS),$(level)-place)
+
+# synthesis
+# The elaborated design, without source positions, stands for the RTL, so a change to another level's
+# modules leaves this one alone.
+define synthesis
+$(1)-synth: build/$(1)/1_synth.v
+
+build/$(1)/.synth.hash: FORCE
+	$(call orfs,$(1)) do-yosys-canonicalize vars > build/$(1)/canonicalize.log 2>&1 || (tail -20 build/$(1)/canonicalize.log; false)
+	$(call update_hash,$$@,$(call orfs_results,$(1))/1_1_yosys_canonicalize.rtlil flow/synth.tcl flow/common.mk flow/$(1).mk constraints/$(1)_flow.sdc,$(DONT_USE_CELLS))
+
+build/$(1)/1_synth.v: build/$(1)/.synth.hash
+	$(call orfs,$(1)) do-yosys > build/$(1)/synth.log 2>&1 || (tail -20 build/$(1)/synth.log; false)
+	cp $(call orfs_results,$(1))/1_2_yosys.v $$@
+	cp $(call orfs_objects,$(1))/vars.tcl build/$(1)/vars.tcl
+	cp build/$(1)/orfs/reports/asap7/$(1)/base/synth_stat.txt build/$(1)/synth_stat.txt
+endef
+$(foreach level,$(LEVELS),$(eval $(call synthesis,$(level))))
+
+# OpenROAD stages: level, stage, script, input stage, input file
+define stage
+build/$(1)/.$(2).hash: build/$(1)/.$(4).hash FORCE
+	$(call update_hash,$$@,build/$(1)/.$(4).hash $(3) flow/open.tcl constraints/$(1)_flow.sdc flow/common.mk flow/$(1).mk)
+
+build/$(1)/$(2).odb: build/$(1)/.$(2).hash | $(5)
+	LEVEL=$(1) openroad -exit -no_init -threads $(NUM_CORES) -log build/$(1)/$(2).log $(3) > /dev/null || (tail -20 build/$(1)/$(2).log; false)
+endef
+
+define openroad_stages
+$(call stage,$(1),2_1_floorplan,flow/floorplan.tcl,synth,build/$(1)/1_synth.v)
+$(call stage,$(1),2_2_macro_place,flow/$(1)/macro_place.tcl,2_1_floorplan,build/$(1)/2_1_floorplan.odb)
+$(call stage,$(1),2_3_pin_place,flow/$(1)/pin_place.tcl,2_2_macro_place,build/$(1)/2_2_macro_place.odb)
+$(call stage,$(1),2_4_tapcell,flow/tapcell.tcl,2_3_pin_place,build/$(1)/2_3_pin_place.odb)
+$(call stage,$(1),2_5_pdn,flow/$(1)/pdn.tcl,2_4_tapcell,build/$(1)/2_4_tapcell.odb)
+$(call stage,$(1),3_1_global_place,flow/$(1)/global_place.tcl,2_5_pdn,build/$(1)/2_5_pdn.odb)
+$(call stage,$(1),3_place,flow/detail_place.tcl,3_1_global_place,build/$(1)/3_1_global_place.odb)
+
+$(1)-floorplan: build/$(1)/2_5_pdn.odb
+$(1)-place: build/$(1)/3_place.odb
+endef
+$(foreach level,$(LEVELS),$(eval $(call openroad_stages,$(level))))
+
+# the top reads the partitions as hardened blocks
+build/dfu/.synth.hash: build/lane/dfu_lane.lib build/fusion/dfu_fusion.lib
+
+FORCE:

@@ -1,0 +1,18 @@
+export DESIGN_NAME = dfu_fusion
+export DESIGN_NICKNAME = fusion
+export SDC_FILE = $(PROJECT_DIR)/constraints/fusion_flow.sdc
+
+# macros
+export MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+
+# synthesis
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 20000
+
+# floorplan
+export CORE_UTILIZATION = 52
+export MAX_ROUTING_LAYER = M6
+export PLACE_DENSITY = 0.60
+
+include $(dir $(lastword $(MAKEFILE_LIST)))common.mk

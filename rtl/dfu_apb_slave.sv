@@ -1,0 +1,149 @@
+module dfu_apb_slave (
+  input  logic        clk_apb,
+  input  logic        apb_reset_n,
+  input  logic        core_reset_n,
+
+  input  logic [11:0] apb_paddr,
+  input  logic        apb_psel,
+  input  logic        apb_penable,
+  input  logic        apb_pwrite,
+  input  logic [31:0] apb_pwdata,
+  output logic [31:0] apb_prdata,
+  output logic        apb_pready,
+  output logic        apb_pslverr,
+
+  output logic        link_run,
+  output logic        request,
+  output logic        request_write,
+  output logic [9:0]  request_address,
+  output logic [23:0] request_data,
+  input  logic        acknowledge,
+  input  logic [31:0] response_data,
+  input  logic        response_error
+);
+
+  localparam logic [9:0] STATUS_ADDRESS = 10'h000;
+  localparam logic [9:0] MIN_VIEWS_ADDRESS = 10'h001;
+  localparam logic [9:0] MATRIX_ADDRESS = 10'h004;
+  localparam logic [9:0] SHIFT_ADDRESS = 10'h010;
+  localparam logic [5:0] LANE_LAST_OFFSET = 6'd30;
+
+  // core reset as seen here
+  logic core_up;
+
+  dfu_sync_2ff #(
+    .RESET_VALUE (1'b0)
+  ) u_core_reset_sync (
+    .clk      (clk_apb),
+    .rst_n    (apb_reset_n),
+    .in_async (core_reset_n),
+    .out_sync (core_up)
+  );
+
+  // The link end is reset one cycle after it stops running, so the core sees link_run fall
+  // a full APB cycle before the request toggle returns to 0.
+  logic link_up;
+
+  always_ff @(posedge clk_apb) begin
+    link_run <= apb_reset_n && core_up;
+  end
+
+  assign link_up = core_up && link_run;
+
+  logic acknowledge_seen;
+
+  dfu_sync_2ff #(
+    .RESET_VALUE (1'b0)
+  ) u_acknowledge_sync (
+    .clk      (clk_apb),
+    .rst_n    (link_run),
+    .in_async (acknowledge),
+    .out_sync (acknowledge_seen)
+  );
+
+  // address map
+  logic [9:0] word_address;
+  logic       lane_region;
+  logic       address_valid;
+
+  assign word_address = apb_paddr[11:2];
+
+  // registers are 24 bits wide at most, and addresses are word aligned
+  logic unused_bits;
+  assign unused_bits = ^{apb_paddr[1:0], apb_pwdata[31:24]};
+  assign lane_region = word_address[9:6] >= 4'd1 && word_address[9:6] <= 4'd4;
+
+  always_comb begin
+    address_valid = 1'b0;
+    if (word_address == STATUS_ADDRESS) begin
+      address_valid = !apb_pwrite;
+    end
+    if (word_address == MIN_VIEWS_ADDRESS) begin
+      address_valid = 1'b1;
+    end
+    if (word_address >= MATRIX_ADDRESS && word_address <= SHIFT_ADDRESS) begin
+      address_valid = 1'b1;
+    end
+    if (lane_region && word_address[5:0] <= LANE_LAST_OFFSET) begin
+      address_valid = 1'b1;
+    end
+  end
+
+  // transfer
+  logic setup;
+  logic waiting;
+
+  assign setup = apb_psel && !apb_penable;
+
+  always_ff @(posedge clk_apb) begin
+    // an access during reset completes at once with an error
+    if (!apb_reset_n) begin
+      waiting <= 1'b0;
+      apb_pready <= 1'b1;
+      apb_pslverr <= 1'b1;
+      apb_prdata <= '0;
+    end else begin
+      apb_pready <= 1'b0;
+      if (!waiting && setup) begin
+        if (!link_up || !address_valid) begin
+          apb_pready <= 1'b1;
+          apb_pslverr <= 1'b1;
+          apb_prdata <= '0;
+        end else begin
+          waiting <= 1'b1;
+        end
+      end
+      if (waiting) begin
+        if (!link_up) begin
+          waiting <= 1'b0;
+          apb_pready <= 1'b1;
+          apb_pslverr <= 1'b1;
+          apb_prdata <= '0;
+        end else if (acknowledge_seen == request) begin
+          waiting <= 1'b0;
+          apb_pready <= 1'b1;
+          apb_pslverr <= response_error;
+          apb_prdata <= response_data;
+        end
+      end
+    end
+  end
+
+  // request toggle, with address and data held until the next request
+  always_ff @(posedge clk_apb) begin
+    if (!link_run) begin
+      request <= 1'b0;
+    end else if (!waiting && setup && link_up && address_valid) begin
+      request <= !request;
+    end
+  end
+
+  always_ff @(posedge clk_apb) begin
+    if (!waiting && setup && link_up && address_valid) begin
+      request_write <= apb_pwrite;
+      request_address <= word_address;
+      request_data <= apb_pwdata[23:0];
+    end
+  end
+
+endmodule
