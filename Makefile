@@ -4,7 +4,8 @@ export FLOW_HOME
 # each run takes four threads
 NUM_CORES = 4
 
-LEVELS = lane fusion dfu
+PARTITIONS = lane fusion
+LEVELS = $(PARTITIONS) dfu
 
 # The platform resets DONT_USE_CELLS, so the list is given on ORFS's command line. DFFHQx4 has no scan
 # twin, and RVT cells stay for the clock gate and the port driver that the RTL and constraints name.
@@ -19,11 +20,12 @@ orfs_objects = build/$(1)/orfs/objects/asap7/$(1)/base
 # the file is rewritten only when the hash differs, so its date moves only then.
 update_hash = mkdir -p $(dir $(1)) && (echo '$(3)'; cat $(2)) | sha256sum > $(1).new && \
   if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
-.PHONY: all synth floorplan place $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place) FORCE
+.PHONY: all synth floorplan place views $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place) $(foreach level,$(PARTITIONS),$(level)-views) FORCE
 all: place
 synth: $(foreach level,$(LEVELS),$(level)-synth,build/$(1)/1_synth.v)
 floorplan: $(foreach level,$(LEVELS),$(level)-floorplan)
 place: $(foreach level,$(LEVELS),$(level)-place)
+views: $(foreach level,$(PARTITIONS),$(level)-views)
 
 # synthesis
 # The elaborated design, without source positions, stands for the RTL, so a change to another level's
@@ -43,17 +45,17 @@ build/$(1)/1_synth.v: build/$(1)/.synth.hash
 endef
 $(foreach level,$(LEVELS),$(eval $(call synthesis,$(level))))
 
-# OpenROAD stages: level, stage, script, input stage, input file
+# OpenROAD stages: level, stage, script, input stage, input file, further inputs
 define stage
-build/$(1)/.$(2).hash: build/$(1)/.$(4).hash FORCE
-	$(call update_hash,$$@,build/$(1)/.$(4).hash $(3) flow/open.tcl constraints/$(1)_flow.sdc flow/common.mk flow/$(1).mk)
+build/$(1)/.$(2).hash: build/$(1)/.$(4).hash $(6) FORCE
+	$(call update_hash,$$@,build/$(1)/.$(4).hash $(3) flow/open.tcl constraints/$(1)_flow.sdc flow/common.mk flow/$(1).mk $(6))
 
 build/$(1)/$(2).odb: build/$(1)/.$(2).hash | $(5)
 	LEVEL=$(1) openroad -exit -no_init -threads $(NUM_CORES) -log build/$(1)/$(2).log $(3) > /dev/null || (tail -20 build/$(1)/$(2).log; false)
 endef
 
 define openroad_stages
-$(call stage,$(1),2_1_floorplan,flow/floorplan.tcl,synth,build/$(1)/1_synth.v)
+$(call stage,$(1),2_1_floorplan,$(2),synth,build/$(1)/1_synth.v,$(3))
 $(call stage,$(1),2_2_macro_place,flow/$(1)/macro_place.tcl,2_1_floorplan,build/$(1)/2_1_floorplan.odb)
 $(call stage,$(1),2_3_pin_place,flow/$(1)/pin_place.tcl,2_2_macro_place,build/$(1)/2_2_macro_place.odb)
 $(call stage,$(1),2_4_tapcell,flow/tapcell.tcl,2_3_pin_place,build/$(1)/2_3_pin_place.odb)
@@ -64,9 +66,29 @@ $(call stage,$(1),3_place,flow/detail_place.tcl,3_1_global_place,build/$(1)/3_1_
 $(1)-floorplan: build/$(1)/2_5_pdn.odb
 $(1)-place: build/$(1)/3_place.odb
 endef
-$(foreach level,$(LEVELS),$(eval $(call openroad_stages,$(level))))
+$(foreach level,$(PARTITIONS),$(eval $(call openroad_stages,$(level),flow/floorplan.tcl)))
 
-# the top reads the partitions as hardened blocks
-build/dfu/.synth.hash: build/lane/dfu_lane.lib build/fusion/dfu_fusion.lib
+# partition views
+# The abstract and each corner's timing view are written in sessions of their own, since with several
+# corners loaded every view gets the slow corner's clock-to-output.
+VIEW_CORNERS = slow fast typical
+partition_views = build/$(1)/views/$(2).lef $(foreach corner,$(VIEW_CORNERS),build/$(1)/views/$(2)_$(corner).lib)
+
+define views
+build/$(1)/views/$(2).lef: build/$(1)/3_place.odb flow/abstract.tcl
+	mkdir -p build/$(1)/views
+	LEVEL=$(1) VIEW=abstract openroad -exit -no_init -threads $(NUM_CORES) -log build/$(1)/views/abstract.log flow/abstract.tcl > /dev/null || (tail -20 build/$(1)/views/abstract.log; false)
+
+build/$(1)/views/$(2)_%.lib: build/$(1)/3_place.odb flow/abstract.tcl constraints/$(1)_flow.sdc
+	mkdir -p build/$(1)/views
+	LEVEL=$(1) VIEW=$$* openroad -exit -no_init -threads $(NUM_CORES) -log build/$(1)/views/$$*.log flow/abstract.tcl > /dev/null || (tail -20 build/$(1)/views/$$*.log; false)
+
+$(1)-views: $(call partition_views,$(1),$(2))
+endef
+$(eval $(call views,lane,dfu_lane))
+$(eval $(call views,fusion,dfu_fusion))
+
+# the top reads the partitions by their views
+$(eval $(call openroad_stages,dfu,flow/dfu/floorplan.tcl,$(call partition_views,lane,dfu_lane) $(call partition_views,fusion,dfu_fusion)))
 
 FORCE:

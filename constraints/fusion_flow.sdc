@@ -8,12 +8,14 @@ set_load 5 [all_outputs]
 
 # partition ports
 # Every input comes from a register of the top placed beside the fusion partition and every output goes to one, so the
-# wiring and buffers outside get 300 ps each way and the partition keeps the rest of the cycle. scan_en and
-# test_mode are left free here, so shift paths behind the clock gates are timed and repaired for hold too.
+# wiring and buffers outside get 300 ps each way and the partition keeps the rest of the cycle.
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk_core]
-set_input_delay {*}$core_clock -max 300 [all_inputs -no_clocks]
-set_input_delay {*}$core_clock -min 0 [all_inputs -no_clocks]
+# scan_en and test_mode get the ports' budget like any input. Only the sign-off modes hold them by case
+# analysis, so in the flow the clock passes every clock gate and shift paths are repaired for hold.
+set inputs [all_inputs -no_clocks]
+set_input_delay {*}$core_clock -max 300 $inputs
+set_input_delay {*}$core_clock -min 0 $inputs
 set_output_delay {*}$core_clock -max 300 [all_outputs]
 set_output_delay {*}$core_clock -min 0 [all_outputs]
 

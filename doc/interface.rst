@@ -429,11 +429,11 @@ resets to 0 on a core reset, and ``rst_apb_n`` does not change any register.
    * - [1]
      - the clear sweep is running
    * - [7:2]
-     - free queue credits, 0 to 32
+     - free queue credits, 0 to 40
    * - [13:8]
-     - admitted pixels whose records have not left the queue, 32 less the credits
+     - admitted pixels whose records have not left the queue, 40 less the credits
 
-After a core reset ``STATUS`` reads 0x82 while the clear sweep runs and 0x80 when it has ended.
+After a core reset ``STATUS`` reads 0xA2 while the clear sweep runs and 0xA0 when it has ended.
 
 .. list-table::
    :header-rows: 1

@@ -367,10 +367,13 @@ end of its drain, and increments and the drain never meet in one register file.
 Credits
 ~~~~~~~
 
-The output queue holds 32 records. The top starts with 32 credits, spends one on every admitted
+The output queue holds 40 records. The top starts with 40 credits, spends one on every admitted
 pixel and gets one back for every record that leaves the queue, so the queue never overflows and the
 lanes and fusion never stall. The queue sustains one pixel every two cycles as long as the round trip
-from admission to the returned credit is at most 64 cycles.
+from admission to the returned credit is at most 80 cycles. The round trip is about 72 cycles (9 in
+the top before the lanes, 42 in a lane, then result routing, fusion and the returned credit), so 32
+records, the first size chosen, held the workload to 2.19 cycles a pixel and 40 leave a margin of
+four pixels.
 
 Throughput
 ~~~~~~~~~~

@@ -15,6 +15,9 @@ repair_design
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 check_placement -verbose
+
+# supplies of the cells added since the grid was built
+global_connect
 write_db build/$level/3_place.odb
 
 # placed timing at the slow corner, with the constraints' derates

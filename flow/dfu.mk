@@ -2,15 +2,31 @@ export DESIGN_NAME = dfu_top
 export DESIGN_NICKNAME = dfu
 export SDC_FILE = $(PROJECT_DIR)/constraints/dfu_flow.sdc
 
-# the partitions are hardened blocks, read by their abstracts
+# hardened partitions
+# The partitions are black boxes in synthesis. slang elaborates a black box's body all the same, so the
+# SRAMs inside the partitions must be known cells: their Liberty is read although the top holds none.
 export SYNTH_BLACKBOXES = dfu_lane dfu_fusion
-export MACRO_LEFS = $(PROJECT_DIR)/build/lane/dfu_lane.lef $(PROJECT_DIR)/build/fusion/dfu_fusion.lef
-export MACRO_LIBS = $(PROJECT_DIR)/build/lane/dfu_lane.lib $(PROJECT_DIR)/build/fusion/dfu_fusion.lib
+export MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+
+# after synthesis the partitions are read by the abstracts and timing views of their placed databases
+export MACRO_LEFS = $(PROJECT_DIR)/build/lane/views/dfu_lane.lef $(PROJECT_DIR)/build/fusion/views/dfu_fusion.lef
+export PARTITION_SLOW_LIBS = $(PROJECT_DIR)/build/lane/views/dfu_lane_slow.lib $(PROJECT_DIR)/build/fusion/views/dfu_fusion_slow.lib
+export PARTITION_FAST_LIBS = $(PROJECT_DIR)/build/lane/views/dfu_lane_fast.lib $(PROJECT_DIR)/build/fusion/views/dfu_fusion_fast.lib
 
 # synthesis
-export SYNTH_HIERARCHICAL = 0
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/dfu/canonicalize.tcl
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 20000
 
 # floorplan
+# Channels between partitions are at most 12 um wide, and the spine between the two columns holds the
+# top's datapath. The top routes on M1 to M7, with its supply mesh on M8 and M9.
+export CHANNEL_WIDTH = 10.8
+export SPINE_WIDTH = 54
 export MAX_ROUTING_LAYER = M7
+export PLACE_DENSITY = 0.55
 
 include $(dir $(lastword $(MAKEFILE_LIST)))common.mk
+
+export SLOW_LIB_FILES += $(PARTITION_SLOW_LIBS)
+export FAST_LIB_FILES += $(PARTITION_FAST_LIBS)

@@ -28,27 +28,24 @@ module dfu_apb_slave (
   localparam logic [9:0] SHIFT_ADDRESS = 10'h010;
   localparam logic [5:0] LANE_LAST_OFFSET = 6'd30;
 
-  // core reset as seen here
+  // Core reset as seen here. The APB reset must not clear this synchronizer, so that the first
+  // access after an APB reset finds the core's state already known.
   logic core_up;
 
   dfu_sync_2ff #(
     .RESET_VALUE (1'b0)
   ) u_core_reset_sync (
     .clk      (clk_apb),
-    .rst_n    (apb_reset_n),
+    .rst_n    (1'b1),
     .in_async (core_reset_n),
     .out_sync (core_up)
   );
 
   // The link end is reset one cycle after it stops running, so the core sees link_run fall
   // a full APB cycle before the request toggle returns to 0.
-  logic link_up;
-
   always_ff @(posedge clk_apb) begin
     link_run <= apb_reset_n && core_up;
   end
-
-  assign link_up = core_up && link_run;
 
   logic acknowledge_seen;
 
@@ -68,9 +65,9 @@ module dfu_apb_slave (
 
   assign word_address = apb_paddr[11:2];
 
-  // registers are 24 bits wide at most, and addresses are word aligned
+  // registers are 24 bits wide at most, and PENABLE is implied by PSEL (see the transfer below)
   logic unused_bits;
-  assign unused_bits = ^{apb_paddr[1:0], apb_pwdata[31:24]};
+  assign unused_bits = ^{apb_penable, apb_pwdata[31:24]};
   assign lane_region = word_address[9:6] >= 4'd1 && word_address[9:6] <= 4'd4;
 
   always_comb begin
@@ -87,34 +84,38 @@ module dfu_apb_slave (
     if (lane_region && word_address[5:0] <= LANE_LAST_OFFSET) begin
       address_valid = 1'b1;
     end
+    if (apb_paddr[1:0] != 2'b00) begin
+      address_valid = 1'b0;
+    end
   end
 
-  // transfer
-  logic setup;
+  // A transfer is taken up in any cycle while PSEL is high, so one whose setup cycle fell in the
+  // APB reset is still performed. While the core is up and the link is not yet running it waits.
+  logic start;
+  logic issue;
   logic waiting;
 
-  assign setup = apb_psel && !apb_penable;
+  assign start = apb_psel && !waiting && !apb_pready;
+  assign issue = start && address_valid && core_up && link_run;
 
   always_ff @(posedge clk_apb) begin
-    // an access during reset completes at once with an error
     if (!apb_reset_n) begin
       waiting <= 1'b0;
-      apb_pready <= 1'b1;
-      apb_pslverr <= 1'b1;
+      apb_pready <= 1'b0;
+      apb_pslverr <= 1'b0;
       apb_prdata <= '0;
     end else begin
       apb_pready <= 1'b0;
-      if (!waiting && setup) begin
-        if (!link_up || !address_valid) begin
-          apb_pready <= 1'b1;
-          apb_pslverr <= 1'b1;
-          apb_prdata <= '0;
-        end else begin
-          waiting <= 1'b1;
-        end
+      if (start && (!address_valid || !core_up)) begin
+        apb_pready <= 1'b1;
+        apb_pslverr <= 1'b1;
+        apb_prdata <= '0;
+      end
+      if (issue) begin
+        waiting <= 1'b1;
       end
       if (waiting) begin
-        if (!link_up) begin
+        if (!core_up) begin
           waiting <= 1'b0;
           apb_pready <= 1'b1;
           apb_pslverr <= 1'b1;
@@ -133,13 +134,13 @@ module dfu_apb_slave (
   always_ff @(posedge clk_apb) begin
     if (!link_run) begin
       request <= 1'b0;
-    end else if (!waiting && setup && link_up && address_valid) begin
+    end else if (issue) begin
       request <= !request;
     end
   end
 
   always_ff @(posedge clk_apb) begin
-    if (!waiting && setup && link_up && address_valid) begin
+    if (issue) begin
       request_write <= apb_pwrite;
       request_address <= word_address;
       request_data <= apb_pwdata[23:0];

@@ -1,6 +1,8 @@
 module dfu_config_link
   import dfu_pkg::*;
-(
+#(
+  parameter int CREDIT_BITS = $clog2(QUEUE_DEPTH + 1)
+) (
   input  logic                               clk,
   input  logic                               rst_n,
 
@@ -13,8 +15,8 @@ module dfu_config_link
   output logic [31:0]                        response_data,
   output logic                               response_error,
 
-  input  logic [5:0]                         credits,
-  input  logic [5:0]                         in_flight,
+  input  logic [CREDIT_BITS-1:0]             credits,
+  input  logic [CREDIT_BITS-1:0]             in_flight,
   input  logic                               clear_busy,
   output logic                               config_hold,
 
@@ -153,22 +155,24 @@ module dfu_config_link
   // no pixel is admitted from the accepted write until its strobes are out
   assign config_hold = accept_write || point_write;
 
-  // read data
+  // read data, 0 on a write
   always_ff @(posedge clk) begin
     if (state == WAIT && wait_count == '0) begin
       response_data <= '0;
-      if (address == STATUS_ADDRESS) begin
-        response_data <= {18'b0, in_flight, credits, clear_busy, busy};
-      end
-      if (address == MIN_VIEWS_ADDRESS) begin
-        response_data <= {8'b0, fusion_rdata};
-      end
-      if (point_target) begin
-        response_data <= {8'b0, point_rdata};
-      end
-      for (int lane = 0; lane < 4; lane++) begin
-        if (lane_target[lane]) begin
-          response_data <= {8'b0, lane_rdata[lane]};
+      if (!write) begin
+        if (address == STATUS_ADDRESS) begin
+          response_data <= {18'b0, 6'(in_flight), 6'(credits), clear_busy, busy};
+        end
+        if (address == MIN_VIEWS_ADDRESS) begin
+          response_data <= {8'b0, fusion_rdata};
+        end
+        if (point_target) begin
+          response_data <= {8'b0, point_rdata};
+        end
+        for (int lane = 0; lane < 4; lane++) begin
+          if (lane_target[lane]) begin
+            response_data <= {8'b0, lane_rdata[lane]};
+          end
         end
       end
     end

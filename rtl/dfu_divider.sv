@@ -16,9 +16,9 @@ module dfu_divider
 
   // floor(2^31 / mantissa) has 17 bits for a mantissa in [2^15, 2^16)
   localparam int RECIPROCAL_BITS = 17;
-  localparam int BITS_PER_STAGE = 3;
-  localparam int DIVISION_STAGES = (RECIPROCAL_BITS + BITS_PER_STAGE - 1) / BITS_PER_STAGE;
-  localparam int NORMALIZE_STAGES = 2;
+  localparam int DIGIT_STAGES = (RECIPROCAL_BITS - 3) / 2;
+  localparam int DIVISION_STAGES = DIGIT_STAGES + 1;
+  localparam int NORMALIZE_STAGES = 1;
   localparam int MULTIPLY_STAGES = 2;
   localparam int PRODUCT_BITS = 32 + RECIPROCAL_BITS + 1;
   localparam int SCALED_BITS = PRODUCT_BITS - 10;
@@ -33,12 +33,10 @@ module dfu_divider
     end
   endfunction
 
-  // coarse normalization and the validity of the denominator
-  logic        positive;
-  logic [31:0] coarse_value;
-  logic [1:0]  coarse_zeros;
-  logic        forward_positive;
-  logic        back_positive;
+  // validity of the denominator
+  logic positive;
+  logic forward_positive;
+  logic back_positive;
 
   assign positive = !denominator[31] && denominator != '0;
 
@@ -52,94 +50,108 @@ module dfu_divider
     end
   end
 
+  // normalization gives the 16-bit mantissa
+  logic [15:0] normalized;
+  logic [4:0]  zeros;
+
   always_comb begin
     logic [31:0] value;
     value = denominator;
-    coarse_zeros[1] = value[31:16] == '0;
-    if (coarse_zeros[1]) begin
+    zeros[4] = value[31:16] == '0;
+    if (zeros[4]) begin
       value = value << 16;
     end
-    coarse_zeros[0] = value[31:24] == '0;
-    if (coarse_zeros[0]) begin
+    zeros[3] = value[31:24] == '0;
+    if (zeros[3]) begin
       value = value << 8;
     end
-    coarse_value = value;
-  end
-
-  logic [31:0] normalized_coarse;
-  logic [1:0]  leading_zeros_coarse;
-
-  always_ff @(posedge clk_core) begin
-    normalized_coarse <= coarse_value;
-    leading_zeros_coarse <= coarse_zeros;
-  end
-
-  // fine normalization gives the 16-bit mantissa
-  logic [15:0] fine_mantissa;
-  logic [2:0]  fine_zeros;
-
-  always_comb begin
-    logic [31:0] value;
-    value = normalized_coarse;
-    fine_zeros[2] = value[31:28] == '0;
-    if (fine_zeros[2]) begin
+    zeros[2] = value[31:28] == '0;
+    if (zeros[2]) begin
       value = value << 4;
     end
-    fine_zeros[1] = value[31:30] == '0;
-    if (fine_zeros[1]) begin
+    zeros[1] = value[31:30] == '0;
+    if (zeros[1]) begin
       value = value << 2;
     end
-    fine_zeros[0] = !value[31];
-    if (fine_zeros[0]) begin
+    zeros[0] = !value[31];
+    if (zeros[0]) begin
       value = value << 1;
     end
-    fine_mantissa = value[31:16];
+    normalized = value[31:16];
   end
 
   logic [15:0] mantissa;
   logic [4:0]  leading_zeros;
 
   always_ff @(posedge clk_core) begin
-    mantissa <= fine_mantissa;
-    leading_zeros <= {leading_zeros_coarse, fine_zeros};
+    mantissa <= normalized;
+    leading_zeros <= zeros;
   end
 
-  // restoring division of 2^31 by the mantissa; the partial remainder before quotient bit 16 is 2^14
-  logic [15:0]                remainder [DIVISION_STAGES+1];
-  logic [15:0]                divisor [DIVISION_STAGES+1];
-  logic [RECIPROCAL_BITS-1:0] quotient [DIVISION_STAGES+1];
+  // Restoring division of 2^31 by the mantissa, two quotient bits a stage, with the remainder tried
+  // against one, two and three times the divisor at once. The first stage finds the top three bits
+  // from the mantissa alone: 011 when three times the mantissa fits in 2^17 and 010 otherwise, and
+  // 100 with no remainder for a mantissa of exactly 2^15.
+  logic [15:0]                remainder [DIGIT_STAGES+1];
+  logic [15:0]                divisor [DIGIT_STAGES+1];
+  logic [17:0]                divisor_triple [DIGIT_STAGES+1];
+  logic [RECIPROCAL_BITS-1:0] quotient [DIGIT_STAGES+1];
+  logic [15:0]                less_triple;
 
-  assign remainder[0] = 16'h4000;
-  assign divisor[0] = mantissa;
-  assign quotient[0] = '0;
+  // 2^17 - 3 * mantissa, which fits in 16 bits where it is used, from one carry-save step
+  always_comb begin
+    logic [15:0] constant;
+    logic [15:0] double;
+    logic [15:0] single;
+    constant = 16'd2;
+    double = ~{mantissa[14:0], 1'b0};
+    single = ~mantissa;
+    less_triple = (constant ^ double ^ single)
+                + {(constant[14:0] & double[14:0]) | (constant[14:0] & single[14:0]) | (double[14:0] & single[14:0]), 1'b0};
+  end
 
-  for (genvar stage = 0; stage < DIVISION_STAGES; stage++) begin : g_division
-    localparam int FIRST_BIT = RECIPROCAL_BITS - 1 - BITS_PER_STAGE * stage;
-    localparam int STAGE_BITS = (FIRST_BIT + 1 < BITS_PER_STAGE) ? FIRST_BIT + 1 : BITS_PER_STAGE;
+  always_ff @(posedge clk_core) begin
+    if (mantissa == 16'h8000) begin
+      remainder[0] <= '0;
+      quotient[0] <= RECIPROCAL_BITS'(3'b100);
+    end else if (mantissa <= 16'd43690) begin
+      remainder[0] <= less_triple;
+      quotient[0] <= RECIPROCAL_BITS'(3'b011);
+    end else begin
+      remainder[0] <= 16'(18'h20000 - {1'b0, mantissa, 1'b0});
+      quotient[0] <= RECIPROCAL_BITS'(3'b010);
+    end
+    divisor[0] <= mantissa;
+    divisor_triple[0] <= {2'b00, mantissa} + {1'b0, mantissa, 1'b0};
+  end
 
-    logic [15:0]                next_remainder;
-    logic [RECIPROCAL_BITS-1:0] next_quotient;
+  for (genvar stage = 0; stage < DIGIT_STAGES; stage++) begin : g_division
+    logic [1:0]  digit;
+    logic [15:0] next_remainder;
 
     always_comb begin
-      logic [16:0] doubled;
-      next_remainder = remainder[stage];
-      next_quotient = quotient[stage];
-      for (int step = 0; step < STAGE_BITS; step++) begin
-        doubled = {next_remainder, 1'b0};
-        if (doubled >= {1'b0, divisor[stage]}) begin
-          next_remainder = 16'(doubled - {1'b0, divisor[stage]});
-          next_quotient = {next_quotient[RECIPROCAL_BITS-2:0], 1'b1};
-        end else begin
-          next_remainder = doubled[15:0];
-          next_quotient = {next_quotient[RECIPROCAL_BITS-2:0], 1'b0};
-        end
+      logic [17:0] scaled;
+      scaled = {remainder[stage], 2'b00};
+      if (scaled >= divisor_triple[stage]) begin
+        digit = 2'd3;
+        next_remainder = 16'(scaled - divisor_triple[stage]);
+      end else if (scaled >= {1'b0, divisor[stage], 1'b0}) begin
+        digit = 2'd2;
+        next_remainder = 16'(scaled - {1'b0, divisor[stage], 1'b0});
+      end else if (scaled >= {2'b00, divisor[stage]}) begin
+        digit = 2'd1;
+        next_remainder = 16'(scaled - {2'b00, divisor[stage]});
+      end else begin
+        digit = 2'd0;
+        next_remainder = scaled[15:0];
       end
     end
 
     always_ff @(posedge clk_core) begin
       remainder[stage+1] <= next_remainder;
       divisor[stage+1] <= divisor[stage];
-      quotient[stage+1] <= next_quotient;
+      divisor_triple[stage+1] <= divisor_triple[stage];
+      quotient[stage+1] <= {quotient[stage][RECIPROCAL_BITS-3:0], digit};
     end
   end
 
@@ -178,7 +190,7 @@ module dfu_divider
   ) u_multiply0 (
     .clk         (clk_core),
     .in_a        (numerator0_aligned),
-    .in_b        ({1'b0, quotient[DIVISION_STAGES]}),
+    .in_b        ({1'b0, quotient[DIGIT_STAGES]}),
     .out_product (product0)
   );
 
@@ -188,7 +200,7 @@ module dfu_divider
   ) u_multiply1 (
     .clk         (clk_core),
     .in_a        (numerator1_aligned),
-    .in_b        ({1'b0, quotient[DIVISION_STAGES]}),
+    .in_b        ({1'b0, quotient[DIGIT_STAGES]}),
     .out_product (product1)
   );
 

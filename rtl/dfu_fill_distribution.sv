@@ -88,25 +88,59 @@ module dfu_fill_distribution
   end
 
 `ifndef SYNTHESIS
-  // tile order at the port: a new tag comes on a first beat and is newer than the last one
-  logic                order_seen;
-  logic [TAG_BITS-1:0] order_tag;
-  logic [TAG_BITS-1:0] order_step;
+  // Fill ordering rule: every lane takes all 128 beats of tile t before any beat of tile t + 1.
+  // After a core reset the first advance is not judged, since tiles in transit may be incomplete.
+  localparam int TILE_BEATS = 128;
 
+  logic                    order_seen;
+  logic                    order_judged;
+  logic [TAG_BITS-1:0]     order_tag;
+  logic [3:0][7:0]         order_count;
+  logic [TAG_BITS-1:0]     order_step;
+  logic                    order_beat;
+  logic                    order_advance;
+  logic                    order_complete;
+
+  assign order_beat = fill_tvalid && fill_tready;
   assign order_step = fill_tuser[32:25] - order_tag;
+  assign order_advance = order_step != '0 && !order_step[TAG_BITS-1];
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      order_seen <= 1'b0;
-    end else if (fill_tvalid && fill_tready) begin
-      order_seen <= 1'b1;
-      order_tag <= fill_tuser[32:25];
+  always_comb begin
+    order_complete = 1'b1;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (order_count[lane] != 8'(TILE_BEATS)) begin
+        order_complete = 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && order_seen && fill_tvalid && fill_tready && order_step != '0) begin
-      assert (fill_tuser[0] && !order_step[TAG_BITS-1]);
+    if (!rst_n) begin
+      order_seen <= 1'b0;
+      order_judged <= 1'b0;
+    end else if (order_beat) begin
+      order_seen <= 1'b1;
+      if (!order_seen || order_advance) begin
+        order_tag <= fill_tuser[32:25];
+        for (int lane = 0; lane < 4; lane++) begin
+          order_count[lane] <= 8'(fill_tdest == 2'(lane));
+        end
+      end else begin
+        order_count[fill_tdest] <= order_count[fill_tdest] + 1'b1;
+      end
+      if (order_seen && order_advance) begin
+        order_judged <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && order_seen && order_beat && order_step != '0) begin
+      assert (order_advance)
+        else $error("fill tag %02h after %02h is older", fill_tuser[32:25], order_tag);
+      assert (!order_advance || !order_judged || order_complete)
+        else $error("fill tag %02h before every lane took its 128 beats of tile %02h (lanes have %0d %0d %0d %0d)",
+                    fill_tuser[32:25], order_tag, order_count[0], order_count[1], order_count[2], order_count[3]);
     end
   end
 `endif

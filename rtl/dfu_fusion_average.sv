@@ -32,13 +32,26 @@ module dfu_fusion_average (
   logic signed [22:0] sum_v;
   logic [18:0] sum_z;
   logic signed [17:0] reciprocal;
+  logic pair_valid;
+  logic second_pass;
+  logic signed [22:0] sum_position;
+  logic signed [19:0] mean_u;
 
   // the high product bits are sign copies and the low ones are shifted out
   /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [40:0] product_u;
-  logic signed [40:0] product_v;
+  logic signed [40:0] product_position;
   logic signed [37:0] product_z;
   /* verilator lint_on UNUSEDSIGNAL */
+
+  // carry-save the three terms, so the cycle holds one carry-propagate add
+  function automatic logic [22:0] add_three(input logic [22:0] first, input logic [22:0] second,
+                                            input logic [22:0] third);
+    logic [22:0] save_sum;
+    logic [22:0] save_carry;
+    save_sum = first ^ second ^ third;
+    save_carry = ((first & second) | (first & third) | (second & third)) << 1;
+    return save_sum + save_carry;
+  endfunction
 
   // agreeing views only
   always_comb begin
@@ -65,39 +78,56 @@ module dfu_fusion_average (
     pair_count <= agree_count;
   end
 
-  // sums and the reciprocal of the view count
-  always_ff @(posedge clk) begin
-    sum_u <= 23'(pair_u[0]) + 23'(pair_u[1]) + 23'(single_u);
-    sum_v <= 23'(pair_v[0]) + 23'(pair_v[1]) + 23'(single_v);
-    sum_z <= 19'(pair_z[0]) + 19'(pair_z[1]) + 19'(single_z);
-    case (pair_count)
-      3'd0:    reciprocal <= 18'sd65536;
-      3'd1:    reciprocal <= 18'sd32768;
-      3'd2:    reciprocal <= 18'sd21845;
-      3'd3:    reciprocal <= 18'sd16384;
-      default: reciprocal <= 18'sd13107;
-    endcase
-  end
-
-  // means, rounded down
-  dfu_multiply #(
-    .A_BITS (18),
-    .B_BITS (23)
-  ) u_multiply_u (
-    .clk         (clk),
-    .in_a        (reciprocal),
-    .in_b        (sum_u),
-    .out_product (product_u)
+  // sums and the reciprocal of the view count, held for both passes
+  dfu_delay #(
+    .WIDTH     (1),
+    .STAGES    (1),
+    .HAS_RESET (1'b1)
+  ) u_delay_pair_valid (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .in_data  (in_valid),
+    .out_data (pair_valid)
   );
 
+  always_ff @(posedge clk) begin
+    if (pair_valid) begin
+      sum_u <= add_three(23'(pair_u[0]), 23'(pair_u[1]), 23'(single_u));
+      sum_v <= add_three(23'(pair_v[0]), 23'(pair_v[1]), 23'(single_v));
+      sum_z <= 19'(add_three(23'(pair_z[0]), 23'(pair_z[1]), 23'(single_z)));
+      case (pair_count)
+        3'd0:    reciprocal <= 18'sd65536;
+        3'd1:    reciprocal <= 18'sd32768;
+        3'd2:    reciprocal <= 18'sd21845;
+        3'd3:    reciprocal <= 18'sd16384;
+        default: reciprocal <= 18'sd13107;
+      endcase
+    end
+  end
+
+  // means, rounded down; pixels come at least two cycles apart, so u and v share a
+  // multiplier in two passes
+  dfu_delay #(
+    .WIDTH     (1),
+    .STAGES    (2),
+    .HAS_RESET (1'b1)
+  ) u_delay_second_pass (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .in_data  (pair_valid),
+    .out_data (second_pass)
+  );
+
+  assign sum_position = second_pass ? sum_v : sum_u;
+
   dfu_multiply #(
     .A_BITS (18),
     .B_BITS (23)
-  ) u_multiply_v (
+  ) u_multiply_position (
     .clk         (clk),
     .in_a        (reciprocal),
-    .in_b        (sum_v),
-    .out_product (product_v)
+    .in_b        (sum_position),
+    .out_product (product_position)
   );
 
   dfu_multiply #(
@@ -110,13 +140,17 @@ module dfu_fusion_average (
     .out_product (product_z)
   );
 
-  assign out_u = product_u[35:16];
-  assign out_v = product_v[35:16];
+  always_ff @(posedge clk) begin
+    mean_u <= product_position[35:16];
+  end
+
+  assign out_u = mean_u;
+  assign out_v = product_position[35:16];
   assign out_z = product_z[31:16];
 
   dfu_delay #(
     .WIDTH     (1),
-    .STAGES    (4),
+    .STAGES    (5),
     .HAS_RESET (1'b1)
   ) u_delay_valid (
     .clk      (clk),

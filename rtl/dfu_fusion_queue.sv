@@ -23,6 +23,8 @@ module dfu_fusion_queue (
 
   localparam int DEPTH = dfu_pkg::QUEUE_DEPTH;
   localparam int POINTER_BITS = $clog2(DEPTH);
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+  localparam logic [POINTER_BITS-1:0] LAST_ENTRY = POINTER_BITS'(DEPTH - 1);
   localparam int META_BITS = 12 + 12 + 4 + 8 + 8 + 40 + 1;
   localparam int POINT_BITS = 72;
 
@@ -32,7 +34,7 @@ module dfu_fusion_queue (
   logic [POINTER_BITS-1:0] meta_pointer;
   logic [POINTER_BITS-1:0] point_pointer;
   logic [POINTER_BITS-1:0] load_pointer;
-  logic [POINTER_BITS:0] ready_count;
+  logic [COUNT_BITS-1:0] ready_count;
   logic load;
 
   logic [11:0] load_u;
@@ -92,15 +94,15 @@ module dfu_fusion_queue (
       ready_count <= '0;
     end else begin
       if (entry_valid) begin
-        meta_pointer <= meta_pointer + 1'b1;
+        meta_pointer <= (meta_pointer == LAST_ENTRY) ? '0 : meta_pointer + 1'b1;
       end
       if (point_valid) begin
-        point_pointer <= point_pointer + 1'b1;
+        point_pointer <= (point_pointer == LAST_ENTRY) ? '0 : point_pointer + 1'b1;
       end
       if (load) begin
-        load_pointer <= load_pointer + 1'b1;
+        load_pointer <= (load_pointer == LAST_ENTRY) ? '0 : load_pointer + 1'b1;
       end
-      ready_count <= ready_count + (POINTER_BITS+1)'(point_valid) - (POINTER_BITS+1)'(load);
+      ready_count <= ready_count + COUNT_BITS'(point_valid) - COUNT_BITS'(load);
     end
   end
 

@@ -56,7 +56,7 @@ module dfu_lane
   // projection must enter the engine one cycle into the pixel's admission slot, so its input is
   // delayed by BACK_ALIGN.
   localparam int ENGINE_LATENCY = (TRANSFORM_MULTIPLIERS == 9) ? 5 : 6;
-  localparam int DIVIDER_LATENCY = 11;
+  localparam int DIVIDER_LATENCY = 12;
   localparam int BACK_INPUT_LATENCY = 2;
   localparam int BACK_PHASE = 1;
   localparam int COORD_CYCLE = ENGINE_LATENCY + DIVIDER_LATENCY;

@@ -1,6 +1,8 @@
 module dfu_reference_input
   import dfu_pkg::*;
-(
+#(
+  parameter int CREDIT_BITS = $clog2(QUEUE_DEPTH + 1)
+) (
   input  logic                        clk,
   input  logic                        rst_n,
 
@@ -29,8 +31,8 @@ module dfu_reference_input
   output logic [TAG_BITS-1:0]         pixel_tag,
   output logic                        pixel_last,
 
-  output logic [5:0]                  credits,
-  output logic [5:0]                  in_flight
+  output logic [CREDIT_BITS-1:0]      credits,
+  output logic [CREDIT_BITS-1:0]      in_flight
 );
 
   localparam int LANES = 4;
@@ -206,7 +208,7 @@ module dfu_reference_input
   // output queue credits
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credits <= 6'(QUEUE_DEPTH);
+      credits <= CREDIT_BITS'(QUEUE_DEPTH);
     end else if (admit && !dequeue) begin
       credits <= credits - 1'b1;
     end else if (dequeue && !admit) begin
@@ -214,7 +216,7 @@ module dfu_reference_input
     end
   end
 
-  assign in_flight = 6'(QUEUE_DEPTH) - credits;
+  assign in_flight = CREDIT_BITS'(QUEUE_DEPTH) - credits;
 
   // count buffers clean
   always_ff @(posedge clk) begin

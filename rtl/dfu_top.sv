@@ -54,6 +54,7 @@ module dfu_top
 );
 
   localparam int LANES = 4;
+  localparam int CREDIT_BITS = $clog2(QUEUE_DEPTH + 1);
   localparam int FUSION_SCAN_BASE = LANES * LANE_SCAN_CHAINS;
   localparam int TOP_SCAN_BASE = FUSION_SCAN_BASE + FUSION_SCAN_CHAINS;
 
@@ -116,8 +117,8 @@ module dfu_top
   logic [7:0]                             admit_conf;
   logic [TAG_BITS-1:0]                    admit_tag;
   logic                                   admit_last;
-  logic [5:0]                             credits;
-  logic [5:0]                             in_flight;
+  logic [CREDIT_BITS-1:0]                 credits;
+  logic [CREDIT_BITS-1:0]                 in_flight;
 
   dfu_reference_input u_reference_input (
     .clk          (clk_core),

@@ -179,13 +179,27 @@ module dfu_transform_engine
       offset_shifted <= SUM_BITS'(job_offset[partial_cycle]) <<< job_shift[partial_cycle];
     end
 
-    // sum of products and offset
+    // sum of products and offset, two carry-save steps and one carry-propagate add
+    logic [SUM_BITS-1:0]        addend [4];
+    logic [SUM_BITS-1:0]        first_sum;
+    logic [SUM_BITS-1:0]        first_carry;
+    logic [SUM_BITS-1:0]        second_sum;
+    logic [SUM_BITS-1:0]        second_carry;
     logic signed [SUM_BITS-1:0] sum;
     logic [4:0]                 sum_shift;
     logic [CYCLE_BITS-1:0]      sum_cycle;
 
+    assign addend[0] = SUM_BITS'(product[0]);
+    assign addend[1] = SUM_BITS'(product[1]);
+    assign addend[2] = SUM_BITS'(product[2]);
+    assign addend[3] = offset_shifted;
+    assign first_sum = addend[0] ^ addend[1] ^ addend[2];
+    assign first_carry = ((addend[0] & addend[1]) | (addend[0] & addend[2]) | (addend[1] & addend[2])) << 1;
+    assign second_sum = first_sum ^ first_carry ^ addend[3];
+    assign second_carry = ((first_sum & first_carry) | (first_sum & addend[3]) | (first_carry & addend[3])) << 1;
+
     always_ff @(posedge clk_core) begin
-      sum <= SUM_BITS'(product[0]) + SUM_BITS'(product[1]) + SUM_BITS'(product[2]) + offset_shifted;
+      sum <= second_sum + second_carry;
       sum_shift <= job_shift[product_cycle];
       sum_cycle <= product_cycle;
     end

@@ -12,58 +12,19 @@ module dfu_world_point (
   output logic [2:0][23:0]        out_point
 );
 
-  localparam int VECTOR_BITS = 30;
-  localparam int PRODUCT_BITS = 24 + VECTOR_BITS;
-  localparam int TOTAL_BITS = PRODUCT_BITS + 2;
-  localparam int LOW_BITS = TOTAL_BITS / 2;
-  localparam int HIGH_BITS = TOTAL_BITS - LOW_BITS;
+  localparam int POSITION_PRODUCT_BITS = 20 + 24;
+  localparam int RAY_BITS = 46;
+  localparam int BYTE_PRODUCT_BITS = RAY_BITS + 9;
+  localparam int SCALED_BITS = 56;
   localparam int CLAMP_BITS = 26;
 
-  logic signed [16:0] depth_operand;
-  // the high product bit is a sign copy and the low ones are shifted out
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [36:0] u_depth_product;
-  logic signed [36:0] v_depth_product;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic signed [19:0] v_held;
   logic [15:0] depth_delayed;
-  logic signed [VECTOR_BITS-1:0] vector [3];
-
-  // pixel position times depth
-  assign depth_operand = {1'b0, in_depth};
-
-  dfu_multiply #(
-    .A_BITS (17),
-    .B_BITS (20)
-  ) u_multiply_u_depth (
-    .clk         (clk),
-    .in_a        (depth_operand),
-    .in_b        (in_u),
-    .out_product (u_depth_product)
-  );
-
-  dfu_multiply #(
-    .A_BITS (17),
-    .B_BITS (20)
-  ) u_multiply_v_depth (
-    .clk         (clk),
-    .in_a        (depth_operand),
-    .in_b        (in_v),
-    .out_product (v_depth_product)
-  );
-
-  dfu_delay #(
-    .WIDTH  (16),
-    .STAGES (2)
-  ) u_delay_depth (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .in_data  (in_depth),
-    .out_data (depth_delayed)
-  );
-
-  assign vector[0] = u_depth_product[35:6];
-  assign vector[1] = v_depth_product[35:6];
-  assign vector[2] = VECTOR_BITS'(depth_delayed);
+  logic [7:0] depth_high_byte;
+  logic second_position_pass;
+  logic ray_load;
+  logic second_depth_pass;
+  logic signed [19:0] position;
 
   // valid beside the data
   dfu_delay #(
@@ -77,81 +38,125 @@ module dfu_world_point (
     .out_data (out_valid)
   );
 
+  // pixels come at least two cycles apart, so every product takes two passes:
+  // the ray M (u, v, 1) with u and then v, and the ray times d by bytes, low first
+  dfu_delay #(
+    .WIDTH     (1),
+    .STAGES    (1),
+    .HAS_RESET (1'b1)
+  ) u_delay_second_position_pass (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .in_data  (in_valid),
+    .out_data (second_position_pass)
+  );
+
+  dfu_delay #(
+    .WIDTH     (1),
+    .STAGES    (2),
+    .HAS_RESET (1'b1)
+  ) u_delay_ray_load (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .in_data  (second_position_pass),
+    .out_data (ray_load)
+  );
+
+  dfu_delay #(
+    .WIDTH     (1),
+    .STAGES    (2),
+    .HAS_RESET (1'b1)
+  ) u_delay_second_depth_pass (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .in_data  (ray_load),
+    .out_data (second_depth_pass)
+  );
+
+  always_ff @(posedge clk) begin
+    v_held <= in_v;
+  end
+
+  assign position = second_position_pass ? v_held : in_u;
+
+  dfu_delay #(
+    .WIDTH  (16),
+    .STAGES (4)
+  ) u_delay_depth (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .in_data  (in_depth),
+    .out_data (depth_delayed)
+  );
+
+  always_ff @(posedge clk) begin
+    depth_high_byte <= depth_delayed[15:8];
+  end
+
   for (genvar row = 0; row < 3; row++) begin : g_row
-    logic signed [PRODUCT_BITS-1:0] product [3];
-    logic signed [40:0] depth_product;
-    logic [TOTAL_BITS-1:0] product_extended [3];
-    logic [TOTAL_BITS-1:0] save_sum;
-    logic [TOTAL_BITS-1:0] save_carry;
-    logic [LOW_BITS:0] low_sum;
-    logic [LOW_BITS-1:0] low_total;
-    logic low_carry;
-    logic [HIGH_BITS-1:0] high_sum;
-    logic [HIGH_BITS-1:0] high_carry;
-    logic signed [TOTAL_BITS-1:0] total;
-    logic signed [TOTAL_BITS-1:0] shifted;
+    logic signed [23:0] coefficient;
+    logic signed [POSITION_PRODUCT_BITS-1:0] position_product;
+    logic signed [RAY_BITS-1:0] ray_partial;
+    logic signed [RAY_BITS-1:0] ray;
+    logic signed [8:0] depth_byte;
+    logic signed [BYTE_PRODUCT_BITS-1:0] byte_product;
+    logic signed [BYTE_PRODUCT_BITS-1:0] low_product;
+    logic signed [SCALED_BITS-1:0] scaled;
+    logic signed [SCALED_BITS-1:0] shifted;
     logic fits;
     logic signed [CLAMP_BITS-1:0] clamped;
     logic signed [CLAMP_BITS:0] with_offset;
 
-    // coefficient products
-    for (genvar column = 0; column < 2; column++) begin : g_column
-      dfu_multiply #(
-        .A_BITS (24),
-        .B_BITS (VECTOR_BITS)
-      ) u_multiply (
-        .clk         (clk),
-        .in_a        (matrix[row][column]),
-        .in_b        (vector[column]),
-        .out_product (product[column])
-      );
-    end
+    // ray
+    assign coefficient = second_position_pass ? matrix[row][1] : matrix[row][0];
 
     dfu_multiply #(
-      .A_BITS (24),
-      .B_BITS (17)
-    ) u_multiply_depth (
+      .A_BITS (20),
+      .B_BITS (24)
+    ) u_multiply_position (
       .clk         (clk),
-      .in_a        (matrix[row][2]),
-      .in_b        ({1'b0, depth_delayed}),
-      .out_product (depth_product)
+      .in_a        (position),
+      .in_b        (coefficient),
+      .out_product (position_product)
     );
 
-    assign product[2] = PRODUCT_BITS'(depth_product);
+    always_ff @(posedge clk) begin
+      ray_partial <= RAY_BITS'(position_product) + RAY_BITS'($signed({matrix[row][2], 6'b0}));
+    end
 
-    // carry-save the three products, then add the low half
-    always_comb begin
-      for (int column = 0; column < 3; column++) begin
-        product_extended[column] = TOTAL_BITS'(product[column]);
+    always_ff @(posedge clk) begin
+      if (ray_load) begin
+        ray <= ray_partial + RAY_BITS'(position_product);
       end
-      save_sum = product_extended[0] ^ product_extended[1] ^ product_extended[2];
-      save_carry = ((product_extended[0] & product_extended[1])
-                  | (product_extended[0] & product_extended[2])
-                  | (product_extended[1] & product_extended[2])) << 1;
-      low_sum = save_sum[LOW_BITS-1:0] + save_carry[LOW_BITS-1:0];
     end
 
-    always_ff @(posedge clk) begin
-      low_total <= low_sum[LOW_BITS-1:0];
-      low_carry <= low_sum[LOW_BITS];
-      high_sum <= save_sum[TOTAL_BITS-1:LOW_BITS];
-      high_carry <= save_carry[TOTAL_BITS-1:LOW_BITS];
-    end
+    // ray times depth, over 64 from the start
+    assign depth_byte = {1'b0, second_depth_pass ? depth_high_byte : depth_delayed[7:0]};
 
-    // high half
+    dfu_multiply #(
+      .A_BITS (RAY_BITS),
+      .B_BITS (9)
+    ) u_multiply_depth (
+      .clk         (clk),
+      .in_a        (ray),
+      .in_b        (depth_byte),
+      .out_product (byte_product)
+    );
+
     always_ff @(posedge clk) begin
-      total <= {high_sum + high_carry + HIGH_BITS'(low_carry), low_total};
+      low_product <= byte_product;
+      scaled <= (SCALED_BITS'(byte_product) <<< 2) + SCALED_BITS'(low_product >>> 6);
     end
 
     // row shift, clamped to a range that still saturates the same way after the offset
-    assign shifted = total >>> shift[row];
-    assign fits = (shifted[TOTAL_BITS-1:CLAMP_BITS-1] == '0) || (shifted[TOTAL_BITS-1:CLAMP_BITS-1] == '1);
+    assign shifted = scaled >>> shift[row];
+    assign fits = (shifted[SCALED_BITS-1:CLAMP_BITS-1] == '0) || (shifted[SCALED_BITS-1:CLAMP_BITS-1] == '1);
 
     always_ff @(posedge clk) begin
       if (fits) begin
         clamped <= shifted[CLAMP_BITS-1:0];
       end else begin
-        clamped <= {shifted[TOTAL_BITS-1], {(CLAMP_BITS-1){!shifted[TOTAL_BITS-1]}}};
+        clamped <= {shifted[SCALED_BITS-1], {(CLAMP_BITS-1){!shifted[SCALED_BITS-1]}}};
       end
     end
 

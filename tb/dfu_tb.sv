@@ -643,10 +643,6 @@ module dfu_tb;
       return;
     end
     seq = vis_queue[0];
-    if (vis_position == 0) begin
-      check(fused_done[seq], $sformatf("visibility drain of tile sequence %0d began before its last record left",
-                                       seq));
-    end
     expected = vis_words[schedule[seq] * WORDS_PER_DRAIN + vis_position];
     expected_user = {tag_of(seq), 2'(vis_position / 64), 6'(vis_position % 64)};
     expected_last = vis_position == WORDS_PER_DRAIN - 1;
@@ -945,7 +941,7 @@ module dfu_tb;
     apb_claim();
     apb_align();
     apb_read_settled(STATUS, status);
-    check(status == 32'h80, $sformatf("STATUS %08h when idle, expected 80 (32 free credits)", status));
+    check(status == 32'hA0, $sformatf("STATUS %08h when idle, expected a0 (40 free credits)", status));
     apb_release();
   endtask
 
@@ -1157,15 +1153,14 @@ module dfu_tb;
     fused_ready_percent = 95;
     vis_ready_percent = 10;
 
-    // the drain of tile 3 must wait while its last record is held at the port
+    // the order between the two streams is free, so the last records of tile 3 wait at the
+    // fused port while its drain runs
     while (fused_queue.size() == 0 || fused_queue[0] != 3 || fused_position < tile_pixels(3) - 2) begin
       @(posedge clk_core);
     end
     fused_hold = 1'b1;
     vis_ready_percent = 100;
     repeat (400) @(posedge clk_core);
-    check(vis_queue.size() > 0 && vis_queue[0] == 3 && vis_position == 0,
-          "tile sequence 3 drained while its last record waited at the fused port");
     fused_hold = 1'b0;
     wait_traffic_done();
     check_idle_status();
@@ -1257,7 +1252,7 @@ module dfu_tb;
       apb_read_expect(outside[index], 32'h0, 32'h0, 1'b1);
     end
     apb_write_expect(STATUS, 32'hFFFF_FFFF, 1'b1);
-    apb_read_expect(STATUS, 32'h80, 32'hFFFF_FFFF, 1'b0);
+    apb_read_expect(STATUS, 32'hA0, 32'hFFFF_FFFF, 1'b0);
     for (int index = 0; index < count; index++) begin
       apb_read_expect(addresses[index], pattern[index], register_mask(addresses[index]), 1'b0);
     end

@@ -2,6 +2,7 @@ source flow/open.tcl
 read_db build/$level/2_floorplan.odb
 read_sdc constraints/${level}_flow.sdc
 source $::env(SET_RC_TCL)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # channel mouths
 # The ends of each bank channel, and the stretch of it that crosses the middle gap, are kept clear of logic

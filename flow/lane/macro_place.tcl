@@ -4,7 +4,8 @@ read_db build/$level/2_1_floorplan.odb
 # SRAM block
 # Each bank's buffer A (MY) and buffer B (R0) face each other across a channel that holds the bank's
 # address and write data. The four pairs form a 2 x 2 block on the west side, away from the pin edge,
-# with escape gaps above, between and below the pairs.
+# with escape gaps above, between and below the pairs. Neighbouring pairs stand back to back, since the
+# backs have no pins to serve.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_x [ord::dbu_to_microns [$core xMin]]
@@ -14,8 +15,7 @@ set site_width 0.054
 set row_height 0.270
 set macro_width 8.930
 set macro_height 42.000
-set channel_width [expr {180 * $site_width}]
-set back_gap [expr {90 * $site_width}]
+set channel_width [expr {225 * $site_width}]
 set middle_gap [expr {24 * $row_height}]
 set pair_width [expr {2 * $macro_width + $channel_width}]
 set block_height [expr {2 * $macro_height + $middle_gap}]
@@ -29,7 +29,7 @@ foreach inst [$block getInsts] {
   }
   set column [expr {$bank % 2}]
   set row [expr {1 - $bank / 2}]
-  set pair_x [expr {$core_x + $column * ($pair_width + $back_gap)}]
+  set pair_x [expr {$core_x + $column * $pair_width}]
   set y [expr {$block_y + $row * ($macro_height + $middle_gap)}]
   if {$buffer == 0} {
     place_macro -macro_name [$inst getName] -location [list $pair_x $y] -orientation MY
@@ -39,17 +39,12 @@ foreach inst [$block getInsts] {
 }
 
 # keep-outs
-# A 1 um halo keeps cells off each macro edge, and the gap between the backs of neighbouring pairs,
-# which has no pins to serve, is closed to cells.
-set halo 1.0
+# A 1 um halo keeps cells off each macro edge.
+set halo [ord::microns_to_dbu 1.0]
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set margin [ord::microns_to_dbu $halo]
-  odb::dbBox_create $inst $margin $margin $margin $margin
+  if {[[$inst getMaster] isBlock]} {
+    odb::dbBox_create $inst $halo $halo $halo $halo
+  }
 }
-set back_x [expr {$core_x + $pair_width}]
-odb::dbBlockage_create $block \
-  [ord::microns_to_dbu $back_x] [ord::microns_to_dbu $block_y] \
-  [ord::microns_to_dbu [expr {$back_x + $back_gap}]] [ord::microns_to_dbu [expr {$block_y + $block_height}]]
 
 write_db build/$level/2_2_macro_place.odb

@@ -1,0 +1,63 @@
+set level $::env(LEVEL)
+set view $::env(VIEW)
+
+source build/$level/vars.tcl
+set module $::env(DESIGN_NAME)
+file mkdir build/$level/views
+
+# technology, cells and macros
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+read_db build/$level/3_place.odb
+
+# abstract
+# Every layer the partition uses is blocked whole, so the top routes over it only on the layers above.
+if {$view eq "abstract"} {
+  write_abstract_lef -bloat_occupied_layers build/$level/views/$module.lef
+  exit
+}
+
+# one corner per session
+# The typical corner takes the standard cells at TT, and the SRAMs' only view, which is typical.
+switch $view {
+  slow {
+    set libraries $::env(SLOW_LIB_FILES)
+  }
+  fast {
+    set libraries $::env(FAST_LIB_FILES)
+  }
+  typical {
+    set libraries [concat $::env(TC_NLDM_LIB_FILES) [string map {_SS_ _TT_} $::env(RVT_SLOW_LIBS)] $::env(MACRO_LIBS)]
+  }
+  default {
+    error "unknown view $view"
+  }
+}
+define_corners $view
+foreach lib $libraries {
+  read_liberty -corner $view $lib
+}
+
+# constraints without the port driver
+# The model would count the driving cell into every arc from an input, so the partition's constraints
+# are read without set_driving_cell.
+set constraints [open constraints/${level}_flow.sdc]
+set sdc build/$level/views/${level}_$view.sdc
+set copy [open $sdc w]
+foreach line [split [read $constraints] "\n"] {
+  if {![string match "set_driving_cell *" $line]} {
+    puts $copy $line
+  }
+}
+close $constraints
+close $copy
+read_sdc $sdc
+
+# placed wire estimate
+source $::env(SET_RC_TCL)
+estimate_parasitics -placement
+
+write_timing_model -library_name ${module}_$view -cell_name $module build/$level/views/${module}_$view.lib

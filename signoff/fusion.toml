@@ -1,0 +1,45 @@
+include = "signoff/fusion.limits.toml"
+design = "designs/fusion.json"
+
+[files]
+synth = "build/fusion/1_synth.v"
+odb = "build/fusion/6_final.odb"
+gds = "build/fusion/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fusion_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fusion_shift.sdc"]
+
+# partition ports
+# Every port meets a register of the top placed beside the fusion partition, so the wiring outside gets
+# 300 ps of the cycle each way; the tester's shift budget is 3 ns each way.
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/sim/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops and are stitched into chains after synthesis"
