@@ -22,7 +22,7 @@ update_hash = mkdir -p $(dir $(1)) && (echo '$(3)'; cat $(2)) | sha256sum > $(1)
   if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 .PHONY: all synth floorplan place views $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place) $(foreach level,$(PARTITIONS),$(level)-views) FORCE
 all: place
-synth: $(foreach level,$(LEVELS),$(level)-synth,build/$(1)/1_synth.v)
+synth: $(foreach level,$(LEVELS),$(level)-synth)
 floorplan: $(foreach level,$(LEVELS),$(level)-floorplan)
 place: $(foreach level,$(LEVELS),$(level)-place)
 views: $(foreach level,$(PARTITIONS),$(level)-views)
@@ -91,4 +91,12 @@ $(eval $(call views,fusion,dfu_fusion))
 # the top reads the partitions by their views
 $(eval $(call openroad_stages,dfu,flow/dfu/floorplan.tcl,$(call partition_views,lane,dfu_lane) $(call partition_views,fusion,dfu_fusion)))
 
+# picture of the placed top, drawn without a display
+# layout pictures of the placed levels
+.PHONY: images
+images: $(foreach level,$(LEVELS),build/$(level)/place.png)
+build/%/place.png: build/%/3_place.odb flow/image.tcl
+	LEVEL=$* QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(NUM_CORES) -log build/$*/image.log flow/image.tcl > /dev/null || (tail -20 build/$*/image.log; false)
+
 FORCE:
+include flow/ci.mk

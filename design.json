@@ -86,7 +86,8 @@
       "+test=reset_min +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=reset_crossing +seed=8",
       "+test=fill_order +seed=9",
-      "+test=noc +seed=10"
+      "+test=noc +seed=10",
+      "+test=corner +case=corner +seed=11"
     ],
     "data": [
       "tests/cases"

@@ -4,9 +4,11 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/dfu_flow.sdc
 
 # hardened partitions
 # The partitions are black boxes in synthesis. slang elaborates a black box's body all the same, so the
-# SRAMs inside the partitions must be known cells: their Liberty is read although the top holds none.
+# SRAMs inside the partitions must be known cells: synthesis reads their Liberty, although the top holds
+# none and its later stages leave it out.
 export SYNTH_BLACKBOXES = dfu_lane dfu_fusion
-export MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export MACRO_LIBS =
 
 # after synthesis the partitions are read by the abstracts and timing views of their placed databases
 export MACRO_LEFS = $(PROJECT_DIR)/build/lane/views/dfu_lane.lef $(PROJECT_DIR)/build/fusion/views/dfu_fusion.lef

@@ -52,10 +52,10 @@ name = "fakeregfile_64x64"
 model = ["rtl/sim/fakeregfile_64x64.sv"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the plain flops and are stitched into chains after synthesis"
+reason = "scan flops replace the plain flops and are stitched into chains after synthesis; scan_en and test_mode are 0 in functional operation"
 
 [[crossing]]
 scheme = "reset"

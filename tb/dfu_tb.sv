@@ -26,7 +26,6 @@ module dfu_tb;
   localparam logic [11:0] LANE_REPROJ = 12'h06C;
   localparam logic [11:0] LANE_REL_DEPTH = 12'h070;
   localparam logic [11:0] LANE_CONF = 12'h078;
-  localparam string CASE_PATH = "tests/cases/scene/";
 
   logic clk_core;
   logic clk_noc;
@@ -139,6 +138,7 @@ module dfu_tb;
 
   // run control
   string test_name;
+  string case_name;
   int seed;
   real core_period_ns;
   real time_limit_ns;
@@ -1211,6 +1211,19 @@ module dfu_tb;
     check_idle_status();
   endtask
 
+  // the corner dataset: every tile once, in order, with the fill interleaved and short reference gaps
+  task automatic run_corner();
+    start_block();
+    set_tiles(dataset_tiles, 0);
+    for (int seq = 0; seq < dataset_tiles; seq++) begin
+      fill_order_mode[seq] = seq % 2 == 0 ? 0 : 2;
+      reference_gap_mode[seq] = seq % 3 == 0 ? 4 : 0;
+    end
+    start_streams();
+    wait_traffic_done();
+    check_idle_status();
+  endtask
+
   task automatic register_pass(input logic [31:0] pattern [139], input logic [11:0] addresses [139], input int count);
     for (int index = 0; index < count; index++) begin
       apb_write_expect(addresses[index], pattern[index], 1'b0);
@@ -1652,15 +1665,18 @@ module dfu_tb;
     if (!$value$plusargs("print_errors=%d", error_print_limit)) begin
       error_print_limit = 30;
     end
+    if (!$value$plusargs("case=%s", case_name)) begin
+      case_name = "scene";
+    end
     void'($urandom(seed));
 
-    $readmemh({CASE_PATH, "config.hex"}, config_words);
-    $readmemh({CASE_PATH, "meta.hex"}, meta_words);
-    $readmemh({CASE_PATH, "tiles.hex"}, tile_words);
-    $readmemh({CASE_PATH, "ref.hex"}, reference_words);
-    $readmemh({CASE_PATH, "fill.hex"}, fill_words);
-    $readmemh({CASE_PATH, "fused.hex"}, fused_words);
-    $readmemh({CASE_PATH, "vis.hex"}, vis_words);
+    $readmemh({"tests/cases/", case_name, "/config.hex"}, config_words);
+    $readmemh({"tests/cases/", case_name, "/meta.hex"}, meta_words);
+    $readmemh({"tests/cases/", case_name, "/tiles.hex"}, tile_words);
+    $readmemh({"tests/cases/", case_name, "/ref.hex"}, reference_words);
+    $readmemh({"tests/cases/", case_name, "/fill.hex"}, fill_words);
+    $readmemh({"tests/cases/", case_name, "/fused.hex"}, fused_words);
+    $readmemh({"tests/cases/", case_name, "/vis.hex"}, vis_words);
     write_count = int'(meta_words[0]);
     dataset_tiles = int'(meta_words[1]);
     dataset_min_views = int'(meta_words[3]);
@@ -1826,6 +1842,7 @@ module dfu_tb;
       "backpressure": run_backpressure();
       "fill_timing": run_fill_timing();
       "fill_order": run_fill_order();
+      "corner": run_corner();
       "apb": run_apb();
       "reset_core": run_reset_core();
       "reset_apb": run_reset_apb();

@@ -12,10 +12,10 @@ set fusion_width [ord::dbu_to_microns [$fusion getWidth]]
 set fusion_height [ord::dbu_to_microns [$fusion getHeight]]
 
 # 3 x 3 arrangement around the spine
-# West column: lane 0, fusion, lane 1 from north to south; east column: lane 2, the APB and register
-# region, lane 3. Every partition origin stands on a 2.16 um grid, the common multiple of the row height
-# and the M4 pitch, so the partitions' pins meet the top's tracks and the channels come out just under
-# 12 um. The same band as a channel runs along the die edges for the port registers and buffers.
+# The west column holds lane 0, the fusion partition and lane 1 from north to south, and the east column
+# lane 2, the APB and register region and lane 3. A band as wide as a channel runs along the die edges
+# for the port registers and buffers. The core is a whole number of 2.16 um steps, the common multiple
+# of the row height and the M4 pitch, on which the partitions stand.
 set grid 2.16
 set channel $::env(CHANNEL_WIDTH)
 set spine $::env(SPINE_WIDTH)

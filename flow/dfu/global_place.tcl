@@ -4,6 +4,33 @@ read_sdc constraints/${level}_flow.sdc
 source $::env(SET_RC_TCL)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# NoC link stages at the spine's ends
+# Each link register stands at the edge of its port: the data's first stage and the returned credit's
+# last at the south end, the data's last stage and the credit's first at the north end. The 909 ps cycle
+# then spans the die between the stages, and each port path stays short.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set spine_left [[[$block findInst u_lane0] getBBox] xMax]
+set spine_right [[[$block findInst u_lane2] getBBox] xMin]
+set depth [ord::microns_to_dbu $::env(CHANNEL_WIDTH)]
+set ends [list \
+  south [$core yMin] [expr {[$core yMin] + $depth}] {u_noc_link.noc_stage1_data* u_noc_link.noc_stage1_valid* noc_s_credit*} \
+  north [expr {[$core yMax] - $depth}] [$core yMax] {noc_n_data* noc_n_valid* u_noc_link.noc_stage1_credit*}]
+foreach {end bottom top patterns} $ends {
+  set region [odb::dbRegion_create $block noc_$end]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $spine_left $bottom $spine_right $top
+  set group [odb::dbGroup_create $region noc_$end]
+  set members 0
+  foreach pattern $patterns {
+    foreach inst [get_cells $pattern] {
+      $group addInst [sta::sta_to_db_inst $inst]
+      incr members
+    }
+  }
+  puts "noc_$end: $members registers"
+}
+
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven
 
 write_db build/$level/3_1_global_place.odb

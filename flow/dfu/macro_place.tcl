@@ -22,10 +22,11 @@ set fusion_width [ord::dbu_to_microns [[$fusion getMaster] getWidth]]
 set fusion_height [ord::dbu_to_microns [[$fusion getMaster] getHeight]]
 
 # columns and rows
-# Partitions stand on the site grid, and their heights on the 2.16 um grid of the rows and M4 tracks,
-# so that their pins meet the top's tracks. The west lanes are R0 and the east lanes
-# MY, so every lane's pin edge faces the spine; the fusion partition's east edge lines up with the west
-# lanes' pin edges, and its west edge, with the output pins, faces the die edge.
+# Partitions stand on the site grid, with their lower edges on the 2.16 um grid of the rows and M4
+# tracks, so that their pins meet the top's tracks and the channels stay under 12 um. The west lanes
+# are R0 and the east lanes MY, so every lane's pin edge faces the spine. The fusion partition's east
+# edge lines up with the west lanes' pin edges, and its west edge, with the output pins, faces the die
+# edge.
 set grid 2.16
 set site_width 0.054
 set channel $::env(CHANNEL_WIDTH)

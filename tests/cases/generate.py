@@ -18,6 +18,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 import dfu_model  # noqa: E402
 
 CASE_DIRECTORY = os.path.join(ROOT, "tests", "cases", "scene")
+CORNER_DIRECTORY = os.path.join(ROOT, "tests", "cases", "corner")
 MARK = "// made by tests/cases/generate.py"
 UNITS_PER_METRE = 256
 COEFFICIENT_MAX = (1 << 23) - 1
@@ -331,9 +332,218 @@ def statistics(config, reference_tiles, neighbor_tiles):
         raise SystemExit("the scene does not cover saturation, tile edges, depth edges and full agreement")
 
 
-def write_hex(name, width_bits, values):
+# corner dataset: synthetic neighbor views that are affine images of the reference, with tiles spread over the
+# whole 12-bit image so that every origin bit toggles, varied normals, and thresholds set on the error spread
+# (a, b, c, e, du, dv): u_n = a u + b v + du, v_n = c u + e v + dv
+CORNER_MAPS = [(1.04, 0.06, -0.05, 0.97, 17.3, 9.6), (0.95, -0.08, 0.07, 1.03, 41.7, -6.2),
+               (1.01, 0.11, -0.09, 0.99, -8.4, 25.9), (0.97, -0.03, 0.04, 1.06, 3.1, -12.7)]
+CORNER_ORIGINS = [(0x0A6, 0xF3A), (0xE59, 0x0C5), (0x5C3, 0x3A9), (0xA1C, 0xC56), (0x33A, 0x6E3), (0xCC5, 0x91C),
+                  (0x6F0, 0x2F5), (0x90F, 0xD0A), (0x1E9, 0xA71), (0xE16, 0x58E), (0x858, 0x1E7), (0x7A7, 0xE18)]
+CORNER_SIZE = 12
+
+
+def corner_depth(u, v):
+    step = 2500 if ((int(u) // 40) + (int(v) // 40)) % 3 == 0 else 0
+    return 9000 + 1.3 * u + 0.8 * v + 700 * math.sin(u / 37 + v / 53) + step
+
+
+def corner_normal(u, v):
+    return [math.sin(u / 31 + 0.7 * math.sin(v / 17)), math.cos(v / 27 + u / 61), 0.3 + 0.7 * math.sin((u - v) / 45)]
+
+
+def corner_inverse(lane_map, x, y):
+    a, b, c, e, du, dv = lane_map
+    determinant = a * e - b * c
+    return (e * (x - du) - b * (y - dv)) / determinant, (-c * (x - du) + a * (y - dv)) / determinant
+
+
+def corner_configuration():
+    config = {"m_ref": [[1, 0, 0], [0, 1, 0], [0, 0, 1]], "c_ref": [0, 0, 0], "m_shift": [5, 5, 0],
+              "min_views": 2, "lanes": []}
+    thresholds = [(400, 3, 1, 0.97, 30), (300, 2, 2, 0.95, 60), (600, 2, 1, 0.98, 45), (350, 2, 2, 0.96, 20)]
+    for lane_map, (spread, reproj, rel_depth, cosine, conf) in zip(CORNER_MAPS, thresholds):
+        a, b, c, e, du, dv = lane_map
+        p, p_shift = quantize_rows([[32 * a, 32 * b, du], [32 * c, 32 * e, dv], [0, 0, 1]], [0, 0, 0], 1.0)
+        determinant = a * e - b * c
+        inverse = [[e / determinant, -b / determinant], [-c / determinant, a / determinant]]
+        # the divider truncates, so the back map is biased up to centre the reprojection error on the window
+        rows = [[64 * inverse[row][0], 64 * inverse[row][1],
+                 (reproj + 2) / 64 - (inverse[row][0] * du + inverse[row][1] * dv)] for row in range(2)]
+        b_matrix, b_shift = quantize_rows(rows + [[0, 0, 1]], [0, 0, 0], 1.0)
+        config["lanes"].append({"p": p, "p_shift": p_shift, "b": b_matrix, "b_shift": b_shift, "spread": spread,
+                                "reproj": reproj, "rel_depth": rel_depth, "cos": round(cosine * 2047 * 31),
+                                "conf": conf})
+    return config
+
+
+def corner_terms(config, tile, neighbor_tiles):
+    """Per view: the vote's terms where the view reaches the vote, from the model with open thresholds."""
+    terms = []
+    for pixel in tile["pixels"]:
+        point = dfu_model.point_unit(config, pixel)
+        for lane in range(4):
+            lane_config = config["lanes"][lane]
+            neighbor = neighbor_tiles[(lane, tile["tag"])]
+            open_config = dict(lane_config, reproj=4095, rel_depth=4095, cos=-(1 << 19), conf=0)
+            result = dfu_model.lane_pixel(open_config, neighbor, pixel, point)
+            if not result["agree"]:
+                continue
+            word = neighbor["words"][result["index"] // 32][result["index"] % 32]
+            normal = [dfu_model.to_signed(word >> (16 + 6 * axis), 6) for axis in range(3)]
+            terms.append({"lane": lane, "pixel": pixel, "normal": normal,
+                          "u": result["u_r"] - (pixel["u"] << 6), "v": result["v_r"] - (pixel["v"] << 6),
+                          "depth": result["z_r"] - pixel["depth"],
+                          "tolerance": (pixel["depth"] * lane_config["rel_depth"]) >> 12})
+    return terms
+
+
+def corner_checks(config, lane, term):
+    lane_config = config["lanes"][lane]
+    dot = sum(term["pixel"]["normal"][axis] * term["normal"][axis] for axis in range(3))
+    return {"u": abs(term["u"]) <= lane_config["reproj"], "v": abs(term["v"]) <= lane_config["reproj"],
+            "depth": abs(term["depth"]) <= term["tolerance"], "normal": dot >= lane_config["cos"],
+            "conf": term["pixel"]["conf"] >= lane_config["conf"]}
+
+
+def corner_coverage(config, reference_tiles, neighbor_tiles):
+    """Every window bound of every lane is met exactly and missed by one, with the other terms passing."""
+    hits = {}
+    for tile in reference_tiles:
+        for term in corner_terms(config, tile, neighbor_tiles):
+            lane = term["lane"]
+            lane_config = config["lanes"][lane]
+            checks = corner_checks(config, lane, term)
+            dot = sum(term["pixel"]["normal"][axis] * term["normal"][axis] for axis in range(3))
+            values = {"u": (term["u"], lane_config["reproj"]), "v": (term["v"], lane_config["reproj"]),
+                      "depth": (term["depth"], term["tolerance"])}
+            for name, (value, bound) in values.items():
+                if all(checks[other] for other in checks if other != name):
+                    for label, target in (("low", -bound), ("below low", -bound - 1), ("high", bound),
+                                          ("above high", bound + 1)):
+                        if value == target:
+                            hits[(lane, name, label)] = hits.get((lane, name, label), 0) + 1
+            if all(checks[other] for other in checks if other != "normal"):
+                for label, target in (("at", lane_config["cos"]), ("below", lane_config["cos"] - 1)):
+                    if dot == target:
+                        hits[(lane, "normal", label)] = hits.get((lane, "normal", label), 0) + 1
+    missing = []
+    for lane in range(4):
+        for name in ("u", "v", "depth"):
+            for label in ("low", "below low", "high", "above high"):
+                if (lane, name, label) not in hits:
+                    missing.append(f"lane {lane} {name} {label}")
+        for label in ("at", "below"):
+            if (lane, "normal", label) not in hits:
+                missing.append(f"lane {lane} normal {label}")
+    return hits, missing
+
+
+def corner_normal_probes(config, reference_tiles, neighbor_tiles, generator):
+    """Sets some reference normals so that the dot product sits on COS or one below it; nothing else reads them."""
+    for tile in reference_tiles:
+        for term in corner_terms(config, tile, neighbor_tiles):
+            if generator.random() > 0.08:
+                continue
+            lane_config = config["lanes"][term["lane"]]
+            target = lane_config["cos"] - generator.randrange(2)
+            sample = term["normal"]
+            axis = max(range(3), key=lambda index: abs(sample[index]))
+            normal = list(term["pixel"]["normal"])
+            for attempt in range(64):
+                rest = sum(normal[index] * sample[index] for index in range(3) if index != axis)
+                if (target - rest) % sample[axis] == 0 and -2048 <= (target - rest) // sample[axis] <= 2047:
+                    normal[axis] = (target - rest) // sample[axis]
+                    term["pixel"]["normal"] = normal
+                    break
+                other = (axis + 1 + attempt % 2) % 3
+                normal[other] = max(-2048, min(2047, normal[other] + 1))
+
+
+def corner_coverage_of_origins(reference_tiles, neighbor_tiles):
+    missing = []
+    for lane in range(4):
+        for parity in range(2):
+            for field in ("origin_x", "origin_y"):
+                values = [neighbor_tiles[(lane, tile["tag"])][field] for tile in reference_tiles
+                          if tile["tag"] % 2 == parity]
+                for bit in range(12):
+                    if len({(value >> bit) & 1 for value in values}) < 2:
+                        missing.append(f"lane {lane} buffer {parity} {field} bit {bit}")
+    return missing
+
+
+def corner_footprint(lane_map, u0, v0):
+    a, b, c, e, du, dv = lane_map
+    corners = [(u0 + du_, v0 + dv_) for du_ in (0, CORNER_SIZE - 1) for dv_ in (0, CORNER_SIZE - 1)]
+    projected = [(a * u + b * v + du, c * u + e * v + dv) for u, v in corners]
+    origin_x = int(math.floor((min(p[0] for p in projected) + max(p[0] for p in projected)) / 2)) - 15
+    origin_y = int(math.floor((min(p[1] for p in projected) + max(p[1] for p in projected)) / 2)) - 15
+    return origin_x, origin_y
+
+
+def corner_positions(generator):
+    """Tile positions, CORNER_ORIGINS or else random ones, drawn until every origin bit of every lane and buffer toggles."""
+    positions = list(CORNER_ORIGINS)
+    for attempt in range(2000):
+        tiles = [{"tag": tag} for tag in range(len(positions))]
+        neighbors = {}
+        for tag, (u0, v0) in enumerate(positions):
+            for lane, lane_map in enumerate(CORNER_MAPS):
+                origin_x, origin_y = corner_footprint(lane_map, u0, v0)
+                neighbors[(lane, tag)] = {"origin_x": origin_x, "origin_y": origin_y}
+        inside = all(0 <= neighbor[field] <= 4064 for neighbor in neighbors.values() for field in neighbor)
+        if inside and not corner_coverage_of_origins(tiles, neighbors):
+            return positions
+        positions = [(generator.randrange(40, 3800), generator.randrange(40, 3800)) for _ in CORNER_ORIGINS]
+    raise SystemExit("no corner tile positions toggle every origin bit")
+
+
+def build_corner():
+    generator = random.Random(20240917)
+    config = corner_configuration()
+    reference_tiles = []
+    neighbor_tiles = {}
+    for tag, (u0, v0) in enumerate(corner_positions(generator)):
+        pixels = []
+        for v in range(v0, v0 + CORNER_SIZE):
+            for u in range(u0, u0 + CORNER_SIZE):
+                depth = max(1, round(corner_depth(u, v) + generator.gauss(0, 1.5)))
+                confidence = max(0, min(255, round(generator.gauss(120, 70))))
+                if generator.random() < 0.01:
+                    depth = 0
+                pixels.append({"u": u, "v": v, "depth": depth, "conf": confidence, "tag": tag,
+                               "normal": quantize_normal(corner_normal(u, v), 2047, -2048, 2047, 0.05, generator)})
+        reference_tiles.append({"tag": tag, "pixels": pixels})
+        for lane, lane_map in enumerate(CORNER_MAPS):
+            origin_x, origin_y = corner_footprint(lane_map, u0, v0)
+            words = []
+            for y in range(32):
+                row = []
+                for x in range(32):
+                    u, v = corner_inverse(lane_map, origin_x + x + 0.5, origin_y + y + 0.5)
+                    depth = max(1, min(0xFFFF, round(corner_depth(u, v) + generator.gauss(0, 1.5))))
+                    if generator.random() < 0.004:
+                        depth = 0
+                    normal_bits = 0
+                    for axis, value in enumerate(quantize_normal(corner_normal(u, v), 31, -32, 31, 0.05, generator)):
+                        normal_bits |= (value & 63) << (6 * axis)
+                    row.append(depth | (normal_bits << 16))
+                words.append(row)
+            neighbor_tiles[(lane, tag)] = {"origin_x": origin_x, "origin_y": origin_y, "words": words}
+
+    corner_normal_probes(config, reference_tiles, neighbor_tiles, generator)
+    hits, missing = corner_coverage(config, reference_tiles, neighbor_tiles)
+    missing += corner_coverage_of_origins(reference_tiles, neighbor_tiles)
+    for key in sorted(hits):
+        print("corner", key, hits[key])
+    if missing:
+        raise SystemExit("the corner dataset misses: " + ", ".join(missing))
+    return config, reference_tiles, neighbor_tiles
+
+
+def write_hex(name, width_bits, values, directory=CASE_DIRECTORY):
     digits = (width_bits + 3) // 4
-    with open(os.path.join(CASE_DIRECTORY, name), "w") as handle:
+    with open(os.path.join(directory, name), "w") as handle:
         handle.write(MARK + "\n")
         for value in values:
             handle.write(f"{value:0{digits}x}\n")
@@ -361,11 +571,15 @@ def main():
             "origin_x": original["origin_x"], "origin_y": original["origin_y"],
             "words": [[word ^ ((1 << 34) - 1) for word in row] for row in original["words"]]}
 
-    fused, visibility = dfu_model.run_tiles(config, reference_tiles, neighbor_tiles)
+    write_case(CASE_DIRECTORY, config, reference_tiles, neighbor_tiles)
+    write_case(CORNER_DIRECTORY, *build_corner())
 
-    os.makedirs(CASE_DIRECTORY, exist_ok=True)
+
+def write_case(directory, config, reference_tiles, neighbor_tiles):
+    fused, visibility = dfu_model.run_tiles(config, reference_tiles, neighbor_tiles)
+    os.makedirs(directory, exist_ok=True)
     writes = register_writes(config)
-    write_hex("config.hex", 44, [(address << 32) | data for address, data in writes])
+    write_hex("config.hex", 44, [(address << 32) | data for address, data in writes], directory)
 
     # per tile: first pixel, pixel count, then each lane's origin as {y, x}
     table = []
@@ -377,19 +591,19 @@ def main():
             entry |= (neighbor["origin_x"] | (neighbor["origin_y"] << 12)) << (32 + 24 * lane)
         table.append(entry)
         start += len(tile["pixels"])
-    write_hex("tiles.hex", 128, table)
-    write_hex("meta.hex", 32, [len(writes), len(reference_tiles), start, config["min_views"]])
+    write_hex("tiles.hex", 128, table, directory)
+    write_hex("meta.hex", 32, [len(writes), len(reference_tiles), start, config["min_views"]], directory)
 
-    write_hex("ref.hex", 88, [reference_beat(pixel) for tile in reference_tiles for pixel in tile["pixels"]])
+    write_hex("ref.hex", 88, [reference_beat(pixel) for tile in reference_tiles for pixel in tile["pixels"]],
+              directory)
     fill = []
     for tile in reference_tiles:
         for lane in range(4):
             fill.extend(fill_beats(neighbor_tiles[(lane, tile["tag"])]))
-    write_hex("fill.hex", 272, fill)
-    write_hex("fused.hex", 128, [record for record, _ in fused])
-    write_hex("vis.hex", 64, [data for data, _, _ in visibility])
-    print(f"{len(reference_tiles)} tiles, {start} pixels, {len(writes)} register writes, written to {CASE_DIRECTORY}")
-
+    write_hex("fill.hex", 272, fill, directory)
+    write_hex("fused.hex", 128, [record for record, _ in fused], directory)
+    write_hex("vis.hex", 64, [data for data, _, _ in visibility], directory)
+    print(f"{len(reference_tiles)} tiles, {start} pixels, {len(writes)} register writes, written to {directory}")
 
 if __name__ == "__main__":
     main()
