@@ -5,8 +5,10 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 requirements and the plan. Each entry below is a fault that they showed with a concrete case, checked
 against the plan and the kit's files. DR-13 to DR-16 come from a second review of the plan. The plan,
 and so the specification, carries every fix. The last column names the testbench run, or the layout
-check or sign-off run at the level concerned, that shows the fix. The testbench and the layouts are
-not complete yet, so none of these runs has been made.
+check or sign-off run at the level concerned, that shows the fix. Every testbench run named here
+passes (run bench-1 in the run records). The floorplan check named for DR-9 and DR-11 passes on the
+placed lane (run lane-2); for DR-10 it has run on the first placed fusion partition only. The sign-off
+runs named for DR-12 and DR-16 need routed databases and have not been made.
 
 .. list-table::
    :header-rows: 1

@@ -115,16 +115,23 @@ Two functions are used more than once. The transform of a 3-vector ``a`` by a 3x
 
     transform(T, s, a)[i] = sat(((T[i][0]*a[0] + T[i][1]*a[1] + T[i][2]*a[2]) >> s[i]) + T[i][3], 32)
 
-The world conversion of a position (p, q) in Q6 pixels and a depth z is::
+The world conversion of a position (p, q) in Q6 pixels and a depth z forms the ray first and then
+scales it by the depth::
 
-    a = (p*z) >> 6
-    b = (q*z) >> 6
-    world(p, q, z)[i] = sat(((M_REF[i][0]*a + M_REF[i][1]*b + M_REF[i][2]*z) >> M_SHIFT[i]) + C_REF[i], 24)
+    ray[i] = M_REF[i][0]*p + M_REF[i][1]*q + (M_REF[i][2] << 6)
+    world(p, q, z)[i] = sat(((ray[i]*z) >> (M_SHIFT[i] + 6)) + C_REF[i], 24)
+
+Only the final shift rounds, so the result equals the fixed-point form of M_REF (p z, q z, z) / 64 for
+every input. An earlier form that rounded p z and q z first was replaced because its nine wide
+products made each world conversion about 34,000 cells.
 
 Point unit
 ~~~~~~~~~~
 
-The point unit computes X = world(64u, 64v, d). Since 64u has no fraction, a = u d and b = v d exactly.
+The point unit computes X = world(64u, 64v, d). Since 64u has no fraction, this is
+((M_REF[i][0] u + M_REF[i][1] v + M_REF[i][2]) d) >> M_SHIFT[i] exactly. The point unit and fusion
+use one design of the conversion. Since pixels come at least two cycles apart, it forms the ray in two
+passes (u, then v) on three multipliers and scales it by the depth in two passes of one byte each.
 
 Lane
 ~~~~
@@ -607,45 +614,48 @@ The core margin is 1.08 um (four rows) on every side, so the lane outline is abo
 the fusion outline about 92 x 92 um. Both outlines are near square and are fixed at RTL freeze. The
 whole block holds about 129,000 placed cells and 40 macros.
 
-The measured figures will be entered here.
+Synthesis measured far more cells than these estimates, because each of the lane's thirteen
+multipliers of 24 bits and more, and each world conversion, costs thousands of cells on ASAP7. The
+cores are therefore sized from the measured areas at the same utilization targets. The planned cell
+counts of the three levels are 50,000 (lane), 38,000 (fusion) and 20,000 (top), and synthesis may
+give up to 1.5 times as many. The top is above that bound and is listed as open.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 27 27
+   :widths: 40 20 40
 
    * - figure
      - estimate
-     - measured
-   * - lane cells, after placement
+     - measured (run)
+   * - lane cells, after synthesis
      - 25,000
-     - not yet measured
+     - 67,513 (lane-2)
    * - lane utilization, placed
      - 54%
-     - not yet measured
-   * - lane outline
-     - 108 x 108 um
-     - not yet measured
-   * - fusion cells, after placement
+     - 53.4% (lane-2)
+   * - lane core
+     - 106 x 106 um
+     - 151.36 x 151.47 um (lane-2)
+   * - fusion cells, after synthesis
      - 19,000
-     - not yet measured
+     - 52,323 (fusion-2)
    * - fusion utilization, placed
      - 52%
-     - not yet measured
-   * - fusion outline
-     - 92 x 92 um
-     - not yet measured
-   * - top cells of its own
+     - 51.3% (fusion-2)
+   * - fusion core
+     - 90 x 90 um
+     - 132.41 x 132.57 um (fusion-2)
+   * - top cells of its own, after synthesis
      - 10,000
-     - not yet measured
+     - 36,516 (dfu-1)
    * - die
      - 262 x 338 um
+     - 419.04 x 552.96 um (dfu-1, from older partition outlines)
+   * - lane and fusion power, own workload run
+     - 12 mW and 8 mW of macros plus cells
      - not yet measured
-   * - lane power, own workload run
-     - 12 mW of SRAMs plus cells
-     - not yet measured
-   * - fusion power, own workload run
-     - 8 mW of register files plus cells
-     - not yet measured
+
+The outlines are not yet fixed: RTL freeze, at which they are, has not been declared.
 
 Lane floorplan
 ~~~~~~~~~~~~~~
@@ -818,9 +828,9 @@ Verification
 ------------
 
 The top testbench is self-checking against the reference model and tests the partitions where they
-stand. Its runs are below. Gate-level runs repeat them from random starts and from all ones, and a
-four-state simulation checks that no control output is unknown after reset and that the link outputs
-are known two ``clk_noc`` edges after quiet inputs.
+stand. Its runs are below. The sign-off gate-level runs repeat them from random starts and from all
+ones. A four-state simulation in Icarus, which checks that no control output is unknown after reset
+and that the link outputs are known two ``clk_noc`` edges after quiet inputs, is not built yet.
 
 .. list-table::
    :header-rows: 1
@@ -858,3 +868,7 @@ are known two ``clk_noc`` edges after quiet inputs.
      - lanes interleaved within a tile in several patterns under the fill-port assertion
    * - ``+test=noc``
      - flits and credits through the link, with core and APB resets around them
+   * - ``+test=corner``
+     - a second data set of twelve tiles whose neighbor views are affine images of the reference, with
+       tile origins spread over the whole image, varied normals, and views on and one step past every
+       bound of the vote (reprojection, relative depth, normal angle)

@@ -1,6 +1,7 @@
 # continuous integration
 # The bench, its mutants and coverage run on the RTL; the lane, the main partition, goes through global
-# placement; every level gets the early sign-off run; the placed lane is held to the floorplan targets.
+# placement and is held to the placement and floorplan checks, each also run once on a deliberately bad
+# input that it must fail; every level gets the early sign-off run.
 .PHONY: ci ci-function ci-lane ci-early ci-floorplan
 
 ci: ci-function ci-lane ci-early ci-floorplan
@@ -12,6 +13,11 @@ ci-lane: build/lane/3_place.odb
 	LEVEL=lane openroad -exit -no_init -threads $(NUM_CORES) flow/check_place.tcl > build/lane/check_place.log 2>&1 || (tail -30 build/lane/check_place.log; false)
 	! grep -E 'STA-0366|not found' build/lane/check_place.log
 	tail -1 build/lane/check_place.log
+	sed -e 's/^set inputs \[all_inputs -no_clocks\]/set inputs [get_ports pix_*]/' constraints/lane_flow.sdc > build/lane/ci_bad_flow.sdc
+	echo 'set_input_delay 10 -clock clk_core [get_ports no_such_port]' >> build/lane/ci_bad_flow.sdc
+	! LEVEL=lane SDC=build/lane/ci_bad_flow.sdc openroad -exit -no_init -threads $(NUM_CORES) flow/check_place.tcl > build/lane/check_place_bad.log 2>&1
+	grep -E 'STA-0366' build/lane/check_place_bad.log
+	grep -E 'unconstrained endpoints' build/lane/check_place_bad.log
 
 ci-early: build/lane/3_place.odb build/fusion/1_synth.v build/dfu/1_synth.v
 	signoff run signoff/lane.toml --early build/lane/3_place.odb

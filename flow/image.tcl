@@ -5,4 +5,4 @@ set options {}
 foreach control {Layers/M5 Layers/M6 Layers/M7 Layers/M8 Layers/M9 Nets/Power Nets/Ground} {
   lappend options -display_option [list $control false]
 }
-save_image -width 1600 {*}$options [file normalize build/$::env(LEVEL)/place.png]
+save_image -width 800 {*}$options [file normalize build/$::env(LEVEL)/place.png]

@@ -43,3 +43,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops and are stitched into chains after synthesis; scan_en and test_mode are 0 in functional operation"
+
+# the lanes' SRAM, which the top bench around this partition instantiates
+[[macro]]
+name = "fakeram7_256x34"
+model = ["rtl/sim/fakeram7_256x34.sv"]

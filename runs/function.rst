@@ -1,0 +1,53 @@
+Bench, coverage and mutants
+===========================
+
+bench-1 (commit b00049d)
+------------------------
+
+``signoff run signoff/dfu.toml --only lock,design,bench``::
+
+    PASS  lock         2 of 2 items passed
+    PASS  design       14 of 14 items passed
+    PASS  bench        16 of 16 items passed, 44 s
+    figures: bench_cycles_per_pixel=2 bench_cycles=12542
+
+Before this commit every run failed. The APB slave drove PREADY and PSLVERR high during its own
+reset, returned read data on writes, aliased unaligned addresses and refused the first access after
+an APB reset; all four were fixed in the RTL. The workload measured 2.19 cycles a pixel, because the
+credit round trip (admission to returned dequeue credit, about 71 cycles) exceeded twice the 32-entry
+queue; the queue now holds 40 records and the workload measures 2.0000. The bench had also required
+the visibility drain to follow the last fused record at the port, which the specification leaves
+free, and that check was removed.
+
+coverage-1 and mutants-1 (commit b00049d)
+-----------------------------------------
+
+``signoff run signoff/dfu.toml --only mutants,coverage``::
+
+    PASS  coverage     3 of 3 items passed, 72 s
+    FAIL  mutants      1 of 2 items passed, 646 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+
+Line and branch coverage are 100% by the tool's count; control mutants 95%. The survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - what no test reaches
+   * - lane 1 tile origin x, buffer 1, bit 8 stuck at 1
+     - the scene's tile origins never set that bit to 0 where it matters
+   * - engine negative saturation compare, bit 44 stuck at 1
+     - no transform row saturates negatively with that bit clear
+   * - vote relative-depth lower bound, bit 0 inverted
+     - no view lies exactly on the depth window's lower bound
+   * - lane 0 fill word 2 bit 19 stuck at 0
+     - neighbor normals are nearly uniform on the flat ground, so that normal bit never decides a vote
+   * - a queue clock gate's test_mode stuck at 0
+     - shows only when test_mode rises; test_mode is now held at 0 under [[inserted]], so such mutants
+       are set aside
+   * - divider valid delay reset value inverted (control)
+     - within the control bar
+
+The first four get better test data (scene slopes, spread tile origins, saturating rows, thresholds
+on the bounds).

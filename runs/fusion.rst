@@ -1,0 +1,48 @@
+Fusion placement
+================
+
+fusion-1 (commit 37d1e24)
+-------------------------
+
+The first synthesis of ``dfu_fusion`` gave 91,157 cells against the specification's planned 38,000
+(the size check allows 57,000). Its world conversion, nine products of 24 x 30 bits after rounding
+p z and q z, took about 34,000 cells, and the same unit in the top's point unit took as many. Placed
+at 51.4% in a 160.22 x 160.38 um core, setup met by 36.6 ps at the slow corner, on a path inside the
+world conversion.
+
+Fix: the world conversion forms the ray M (p, q, 1) first and scales it by the depth, so that only
+the final shift rounds (the specification and the model changed with it), and since pixels arrive at
+least two cycles apart it takes two passes on three multipliers for the ray and two byte-wide passes
+for the depth. The Booth multiplier of run lane-2 applies here too.
+
+fusion-2 (commit b00049d)
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - fusion-1
+     - fusion-2
+   * - cells after synthesis
+     - 91,157
+     - 52,323
+   * - core
+     - 160.22 x 160.38 um
+     - 132.41 x 132.57 um
+   * - utilization (cells, taps, macros)
+     - 51.4%
+     - 51.3%
+   * - setup WNS, SS
+     - +36.6 ps
+     - +140.7 ps
+   * - hold, FF, before repair
+     - -6.7 ps
+     - -7.5 ps
+   * - routing overflow estimate
+     - not read
+     - 106 tiles (0.18%)
+
+The world conversion is 20,002 of the 52,323 cells. The floorplan check passes every item. Its
+register files stand as four face-to-face pairs, two along each of the north and south edges
+(``images/fusion_place.png``). Scan, clock tree and routing have not been run.
