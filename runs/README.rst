@@ -92,6 +92,26 @@ empty.
      -
      -
      -
+   * - bench-2
+     - c7db5a3
+     - RTL bench
+     - 12 of 12 runs pass
+     -
+     -
+     -
+     -
+     -
+     -
+   * - mutants-2
+     - c7db5a3
+     - RTL mutants
+     - 28 of 30 caught (93.3%), control 19 of 20 (95%)
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records: `lane placement <lane.rst>`_, `fusion placement <fusion.rst>`_, `top placement <dfu.rst>`_,
 `bench and mutants <function.rst>`_. Layout pictures of the placed levels are in ``images/``.

@@ -51,3 +51,22 @@ Line and branch coverage are 100% by the tool's count; control mutants 95%. The 
 
 The first four get better test data (scene slopes, spread tile origins, saturating rows, thresholds
 on the bounds).
+
+bench-2 and mutants-2
+---------------------
+
+A twelfth run, ``+test=corner``, sends a second data set of twelve tiles whose neighbor views are
+affine images of the reference, with tile origins spread over the whole image so that every origin
+bit of every lane and buffer takes both values, normals that vary in every bit, and views on and one
+step past every bound of the vote. All twelve runs pass (``signoff run ... --only lock,design,bench``:
+bench 17 of 17 items). The mutant draw::
+
+    PASS  mutants ... 28 of 30 caught (93.3%), control 95%
+        note: survivor 12 (all): rtl/dfu_transform_engine.sv:26: bit 44 of 'sum >>> sum_shift' stuck at 1
+        note: survivor 19 (all): rtl/dfu_fill_distribution.sv:80: lane 0 fill_data[87] stuck at 0
+        note: survivor 99 (control): rtl/dfu_delay.sv:17: divider valid delay reset value inverted
+
+Survivor 12 needs a row-0 value of a lane's back projection between -2^44-2^31 and -2^44-1: in the
+forward row such a value already puts the view outside the tile. Catching it needs a second
+configuration loaded between tile groups, which the bench does not have yet. Survivor 19 was not
+analysed further in this run.

@@ -22,9 +22,9 @@ yet, so every check that needs a routed database is open, and `signoff/pending` 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput | at most 2.0 cycles a pixel | 2.0000 (bench `workload`) | bench-1, commit b00049d |
-| bench runs | all pass | 11 of 11 pass | bench-1, commit b00049d |
+| bench runs | all pass | 12 of 12 pass | bench-2, commit c7db5a3 |
 | line and branch coverage | 90% | 100% and 100% | coverage-1, commit b00049d |
-| mutants caught | 85% of 30, 70% of 20 control | 83.3% (open), 95% | mutants-1, commit b00049d |
+| mutants caught | 85% of 30, 70% of 20 control | 93.3%, 95% | mutants-2, commit c7db5a3 |
 | lane cells | 50,000 planned (75,000 allowed) | 67,513 | lane-2, commit b00049d |
 | fusion cells | 38,000 planned (57,000 allowed) | 52,323 | fusion-2, commit b00049d |
 | top cells of its own | 20,000 planned (30,000 allowed) | 36,516 (open) | dfu-1, commit b00049d |
@@ -51,7 +51,7 @@ model (`model/`), the RTL at full size (`rtl/`), the self-checking testbench wit
 (`tb/`, `tests/cases/`), constraints by level and mode (`constraints/`), synthesis and placement at
 every level (`flow/`), the early sign-off run at every level, and the floorplan and placement checks.
 
-Open, each with its figure in `signoff/pending`: the top's cell count, the mutant score, top timing
+Open, each with its figure in `signoff/pending`: the top's cell count, top timing
 at placement, and every check after placement (scan, clock trees, routing, GDS, timing with
 extracted parasitics, power and IR drop, DRC and LVS), and the late change (revision `eco`), which is
 not started. RTL freeze has not been declared.
