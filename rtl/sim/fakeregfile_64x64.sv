@@ -19,7 +19,7 @@ module fakeregfile_64x64 (
     end
   end
 
-  // a read and a write of one address in the same cycle return the old word
+  // masked write; a read in the same cycle as a write to its address returns the old word
   always_ff @(posedge wclk) begin
     if (wen_in) begin
       memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
