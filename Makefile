@@ -34,6 +34,7 @@ define synthesis
 $(1)-synth: build/$(1)/1_synth.v
 
 build/$(1)/.synth.hash: FORCE
+	mkdir -p build/$(1)
 	$(call orfs,$(1)) do-yosys-canonicalize vars > build/$(1)/canonicalize.log 2>&1 || (tail -20 build/$(1)/canonicalize.log; false)
 	$(call update_hash,$$@,$(call orfs_results,$(1))/1_1_yosys_canonicalize.rtlil flow/synth.tcl flow/common.mk flow/$(1).mk constraints/$(1)_flow.sdc,$(DONT_USE_CELLS))
 
@@ -55,18 +56,57 @@ build/$(1)/$(2).odb: build/$(1)/.$(2).hash | $(5)
 endef
 
 define openroad_stages
-$(call stage,$(1),2_1_floorplan,$(2),synth,build/$(1)/1_synth.v,$(3))
+$(call stage,$(1),2_1_floorplan,$(2),synth,build/$(1)/1_synth.v,flow/scan_swap.tcl $(3))
 $(call stage,$(1),2_2_macro_place,flow/$(1)/macro_place.tcl,2_1_floorplan,build/$(1)/2_1_floorplan.odb)
 $(call stage,$(1),2_3_pin_place,flow/$(1)/pin_place.tcl,2_2_macro_place,build/$(1)/2_2_macro_place.odb)
 $(call stage,$(1),2_4_tapcell,flow/tapcell.tcl,2_3_pin_place,build/$(1)/2_3_pin_place.odb)
 $(call stage,$(1),2_5_pdn,flow/$(1)/pdn.tcl,2_4_tapcell,build/$(1)/2_4_tapcell.odb)
 $(call stage,$(1),3_1_global_place,flow/$(1)/global_place.tcl,2_5_pdn,build/$(1)/2_5_pdn.odb)
-$(call stage,$(1),3_place,flow/detail_place.tcl,3_1_global_place,build/$(1)/3_1_global_place.odb)
+$(call stage,$(1),3_place,flow/detail_place.tcl,3_1_global_place,build/$(1)/3_1_global_place.odb,flow/scan_stitch.tcl)
 
 $(1)-floorplan: build/$(1)/2_5_pdn.odb
 $(1)-place: build/$(1)/3_place.odb
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call openroad_stages,$(level),flow/floorplan.tcl)))
+
+# ORFS stages from the clock tree on
+# Each takes its input database and constraints from build/LEVEL, under ORFS's names, so that a stage is
+# redone exactly when its input's content changes: level, stage, input stage, ORFS input name, ORFS
+# targets, results kept, further inputs.
+define orfs_stage
+build/$(1)/.$(2).hash: build/$(1)/.$(3).hash $(7) FORCE
+	$$(call update_hash,$$@,build/$(1)/.$(3).hash flow/common.mk flow/$(1).mk constraints/$(1)_flow.sdc $(7),$(5))
+
+build/$(1)/$(2).odb: build/$(1)/.$(2).hash | build/$(1)/$(3).odb build/$(1)/$(3).sdc
+	mkdir -p $(call orfs_results,$(1)) $(call orfs_objects,$(1))
+	cp build/$(1)/$(3).odb $(call orfs_results,$(1))/$(4).odb
+	cp build/$(1)/$(3).sdc $(call orfs_results,$(1))/$(4).sdc
+	$(call orfs,$(1)) $(5) > build/$(1)/$(2).log 2>&1 || (tail -30 build/$(1)/$(2).log; false)
+	$(foreach result,$(6),cp $(call orfs_results,$(1))/$(result) build/$(1)/$(result);)
+endef
+
+stage_hooks = flow/route.mk flow/pre_cts.tcl flow/post_cts.tcl flow/pre_global_route.tcl flow/final_report.tcl
+
+define routed_stages
+build/$(1)/3_place.sdc: build/$(1)/3_place.odb
+	cp constraints/$(1)_flow.sdc $$@
+
+$(call orfs_stage,$(1),4_cts,3_place,3_place,do-4_1_cts do-4_cts,4_cts.odb 4_cts.sdc,$(stage_hooks))
+$(call orfs_stage,$(1),5_1_grt,4_cts,4_cts,do-5_1_grt,5_1_grt.odb 5_1_grt.sdc,$(stage_hooks))
+$(call orfs_stage,$(1),5_route,5_1_grt,5_1_grt,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb 5_route.sdc,$(stage_hooks))
+$(call orfs_stage,$(1),6_final,5_route,5_route,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,6_final.odb 6_final.sdc 6_final.v 6_final.spef 6_final.def 6_final.gds,$(stage_hooks))
+
+build/$(1)/4_cts.sdc build/$(1)/5_1_grt.sdc build/$(1)/5_route.sdc: build/$(1)/%.sdc: build/$(1)/%.odb
+build/$(1)/6_final.gds build/$(1)/6_final.v build/$(1)/6_final.spef: build/$(1)/6_final.odb
+
+$(1)-cts: build/$(1)/4_cts.odb
+$(1)-grt: build/$(1)/5_1_grt.odb
+$(1)-route: build/$(1)/5_route.odb
+$(1)-final: build/$(1)/6_final.odb
+endef
+$(foreach level,$(LEVELS),$(eval $(call routed_stages,$(level))))
+.PHONY: $(foreach level,$(LEVELS),$(level)-cts $(level)-grt $(level)-route $(level)-final) final
+final: $(foreach level,$(LEVELS),$(level)-final)
 
 # partition views
 # The abstract and each corner's timing view are written in sessions of their own, since with several
@@ -75,11 +115,11 @@ VIEW_CORNERS = slow fast typical
 partition_views = build/$(1)/views/$(2).lef $(foreach corner,$(VIEW_CORNERS),build/$(1)/views/$(2)_$(corner).lib)
 
 define views
-build/$(1)/views/$(2).lef: build/$(1)/3_place.odb flow/abstract.tcl
+build/$(1)/views/$(2).lef: build/$(1)/6_final.odb flow/abstract.tcl
 	mkdir -p build/$(1)/views
 	LEVEL=$(1) VIEW=abstract openroad -exit -no_init -threads $(NUM_CORES) -log build/$(1)/views/abstract.log flow/abstract.tcl > /dev/null || (tail -20 build/$(1)/views/abstract.log; false)
 
-build/$(1)/views/$(2)_%.lib: build/$(1)/3_place.odb flow/abstract.tcl constraints/$(1)_flow.sdc
+build/$(1)/views/$(2)_%.lib: build/$(1)/6_final.odb build/$(1)/6_final.spef flow/abstract.tcl constraints/$(1)_flow.sdc
 	mkdir -p build/$(1)/views
 	LEVEL=$(1) VIEW=$$* openroad -exit -no_init -threads $(NUM_CORES) -log build/$(1)/views/$$*.log flow/abstract.tcl > /dev/null || (tail -20 build/$(1)/views/$$*.log; false)
 
@@ -97,6 +137,21 @@ $(eval $(call openroad_stages,dfu,flow/dfu/floorplan.tcl,$(call partition_views,
 images: $(foreach level,$(LEVELS),build/$(level)/place.png)
 build/%/place.png: build/%/3_place.odb flow/image.tcl
 	LEVEL=$* QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(NUM_CORES) -log build/$*/image.log flow/image.tcl > /dev/null || (tail -20 build/$*/image.log; false)
+
+# sign-off
+# Each level's run writes build/signoff/LEVEL, and the top's levels check reads the partitions' reports,
+# so they run first. Every level runs whatever the verdicts before it, and the target fails at the end if
+# any level is not signed off.
+.PHONY: signoff
+signoff: build/signoff/lane.status build/signoff/fusion.status build/signoff/dfu.status
+	@for level in lane fusion dfu; do echo "$$level: $$(tail -1 build/signoff/$$level.log)"; done
+	@for level in lane fusion dfu; do grep -q '^SIGNOFF PASS' build/signoff/$$level.log || exit 1; done
+
+build/signoff/%.status: build/%/6_final.odb build/%/6_final.gds FORCE
+	mkdir -p build/signoff
+	signoff run signoff/$*.toml -j $(NUM_CORES) --out build/signoff/$* > build/signoff/$*.log 2>&1; echo $$? > $@
+	tail -4 build/signoff/$*.log
+build/signoff/dfu.status: build/signoff/lane.status build/signoff/fusion.status
 
 FORCE:
 include flow/ci.mk

@@ -11,7 +11,7 @@ read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
   read_lef $lef
 }
-read_db build/$level/3_place.odb
+read_db build/$level/6_final.odb
 
 # abstract
 # Every layer the partition uses is blocked whole, so the top routes over it only on the layers above.
@@ -54,10 +54,11 @@ foreach line [split [read $constraints] "\n"] {
 }
 close $constraints
 close $copy
+set ::clock_tree_built 1
 read_sdc $sdc
+set_propagated_clock [all_clocks]
 
-# placed wire estimate
-source $::env(SET_RC_TCL)
-estimate_parasitics -placement
+# extracted parasitics of the routed partition
+read_spef build/$level/6_final.spef
 
 write_timing_model -library_name ${module}_$view -cell_name $module build/$level/views/${module}_$view.lib

@@ -35,7 +35,16 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(RVT_FAST_LIBS) $(MACRO_LIBS)
 export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 
+# scan
+# Every plain flop becomes the scan flop at the floorplan, before the core is sized, and chains are
+# stitched by location after global placement.
+export PLAIN_FLOP = DFFHQNx1_ASAP7_75t_L
+export SCAN_FLOP = SDFHx1_ASAP7_75t_L
+
 # floorplan and placement
 export CORE_MARGIN = 2.16
 export MIN_ROUTING_LAYER = M2
 export TAP_CELL_NAME = TAPCELL_ASAP7_75t_L
+
+# stages from the clock tree on
+include $(PROJECT_DIR)/flow/route.mk

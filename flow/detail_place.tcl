@@ -3,6 +3,7 @@ read_db build/$level/3_1_global_place.odb
 read_sdc constraints/${level}_flow.sdc
 source $::env(SET_RC_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
+source flow/scan_stitch.tcl
 estimate_parasitics -placement
 
 # electrical repair
@@ -19,6 +20,7 @@ check_placement -verbose
 # supplies of the cells added since the grid was built
 global_connect
 write_db build/$level/3_place.odb
+write_verilog build/$level/3_place.v
 
 # placed timing at the slow corner, with the constraints' derates
 estimate_parasitics -placement

@@ -20,6 +20,9 @@ export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/dfu/canonicalize.tcl
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 20000
 
+# scan chains by clock domain
+export SCAN_CHAINS = clk_core:20,21,22,23 clk_noc:24,25 clk_apb:26
+
 # floorplan
 # Channels between partitions are at most 12 um wide, and the spine between the two columns holds the
 # top's datapath. The top routes on M1 to M7, with its supply mesh on M8 and M9.

@@ -1,6 +1,7 @@
 source flow/open.tcl
 read_verilog build/$level/1_synth.v
 link_design $::env(DESIGN_NAME)
+source flow/scan_swap.tcl
 read_sdc constraints/${level}_flow.sdc
 
 # measured area

@@ -10,6 +10,9 @@ export MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 20000
 
+# scan chains by clock domain
+export SCAN_CHAINS = clk_core:0,1,2,3
+
 # floorplan
 export CORE_UTILIZATION = 52
 export MAX_ROUTING_LAYER = M6

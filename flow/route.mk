@@ -1,0 +1,17 @@
+# clock tree
+# The stock stage repairs timing before the port budgets follow the tree, so repair moves to the hook
+# after it, which reads the constraints again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC = $(SDC_FILE)
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/pre_cts.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
+export CTS_BUF_LIST = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+
+# routing
+export ROUTING_ADJUSTMENT = 0.25
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/pre_global_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export SKIP_REPORT_METRICS = 1
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_report.tcl
