@@ -17,6 +17,7 @@
     "rtl/dfu_fusion_config.sv",
     "rtl/dfu_fusion_port.sv",
     "rtl/dfu_fusion_queue.sv",
+    "rtl/dfu_gated_slice.sv",
     "rtl/dfu_lane.sv",
     "rtl/dfu_lane_config.sv",
     "rtl/dfu_lane_gather.sv",

@@ -129,9 +129,11 @@ Point unit
 ~~~~~~~~~~
 
 The point unit computes X = world(64u, 64v, d). Since 64u has no fraction, this is
-((M_REF[i][0] u + M_REF[i][1] v + M_REF[i][2]) d) >> M_SHIFT[i] exactly. The point unit and fusion
-use one design of the conversion. Since pixels come at least two cycles apart, it forms the ray in two
-passes (u, then v) on three multipliers and scales it by the depth in two passes of one byte each.
+((M_REF[i][0] u + M_REF[i][1] v + M_REF[i][2]) d) >> M_SHIFT[i] exactly. The point unit therefore has
+its own copy of the conversion for whole-pixel positions, with 13 x 24 position products and a 37-bit
+integer ray, while fusion converts Q6 positions. Since pixels come at least two cycles apart, each
+forms the ray in two passes (u, then v) on three multipliers and scales it by the depth in two passes
+of one byte each.
 
 Lane
 ~~~~
@@ -618,7 +620,7 @@ Synthesis measured far more cells than these estimates, because each of the lane
 multipliers of 24 bits and more, and each world conversion, costs thousands of cells on ASAP7. The
 cores are therefore sized from the measured areas at the same utilization targets. The planned cell
 counts of the three levels are 50,000 (lane), 38,000 (fusion) and 20,000 (top), and synthesis may
-give up to 1.5 times as many. The top is above that bound and is listed as open.
+give up to 1.5 times as many.
 
 .. list-table::
    :header-rows: 1
@@ -647,7 +649,7 @@ give up to 1.5 times as many. The top is above that bound and is listed as open.
      - 132.41 x 132.57 um (fusion-2)
    * - top cells of its own, after synthesis
      - 10,000
-     - 36,516 (dfu-1)
+     - 27,980
    * - die
      - 262 x 338 um
      - 419.04 x 552.96 um (dfu-1, from older partition outlines)

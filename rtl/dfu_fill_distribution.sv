@@ -3,6 +3,7 @@ module dfu_fill_distribution
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      test_mode,
 
   input  logic [FILL_BITS-1:0]      fill_tdata,
   input  logic [1:0]                fill_tdest,
@@ -33,11 +34,12 @@ module dfu_fill_distribution
   assign unused_last = fill_tlast;
 
   // port register slice
-  dfu_stream_slice #(
+  dfu_gated_slice #(
     .WIDTH (BEAT_BITS)
   ) u_port_slice (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_mode (test_mode),
     .hold      (1'b0),
     .in_valid  (fill_tvalid),
     .in_ready  (fill_tready),
@@ -75,15 +77,23 @@ module dfu_fill_distribution
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 4; lane++) begin
-      if (lane_load[lane]) begin
-        lane_data[lane] <= head_data;
-        lane_first[lane] <= head_user[0];
-        lane_origin_x[lane] <= head_user[12:1];
-        lane_origin_y[lane] <= head_user[24:13];
-        lane_tag[lane] <= head_user[32:25];
-      end
+  // lane data registers, each behind its own clock gate
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    logic lane_clk;
+
+    dfu_clock_gate u_lane_gate (
+      .clk       (clk),
+      .enable    (lane_load[lane]),
+      .test_mode (test_mode),
+      .gated_clk (lane_clk)
+    );
+
+    always_ff @(posedge lane_clk) begin
+      lane_data[lane] <= head_data;
+      lane_first[lane] <= head_user[0];
+      lane_origin_x[lane] <= head_user[12:1];
+      lane_origin_y[lane] <= head_user[24:13];
+      lane_tag[lane] <= head_user[32:25];
     end
   end
 

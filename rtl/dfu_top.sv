@@ -162,6 +162,7 @@ module dfu_top
   dfu_point_unit u_point_unit (
     .clk        (clk_core),
     .rst_n      (core_reset_n),
+    .test_mode  (test_mode),
     .in_valid   (admit_valid),
     .in_u       (admit_u),
     .in_v       (admit_v),
@@ -209,6 +210,7 @@ module dfu_top
   dfu_fill_distribution u_fill_distribution (
     .clk           (clk_core),
     .rst_n         (core_reset_n),
+    .test_mode     (test_mode),
     .fill_tdata    (fill_tdata),
     .fill_tdest    (fill_tdest),
     .fill_tuser    (fill_tuser),
@@ -639,11 +641,12 @@ module dfu_top
   );
 
   // output port register slices
-  dfu_stream_slice #(
+  dfu_gated_slice #(
     .WIDTH (129)
   ) u_fused_slice (
     .clk       (clk_core),
     .rst_n     (core_reset_n),
+    .test_mode (test_mode),
     .hold      (1'b0),
     .in_valid  (queue_tvalid),
     .in_ready  (queue_tready),
@@ -653,11 +656,12 @@ module dfu_top
     .out_data  ({fused_tlast, fused_tdata})
   );
 
-  dfu_stream_slice #(
+  dfu_gated_slice #(
     .WIDTH (81)
   ) u_vis_slice (
     .clk       (clk_core),
     .rst_n     (core_reset_n),
+    .test_mode (test_mode),
     .hold      (1'b0),
     .in_valid  (drain_tvalid),
     .in_ready  (drain_tready),
