@@ -144,14 +144,57 @@ build/%/place.png: build/%/3_place.odb flow/image.tcl
 # any level is not signed off.
 .PHONY: signoff
 signoff: build/signoff/lane.status build/signoff/fusion.status build/signoff/dfu.status
+	$(MAKE) --no-print-directory -k checks; echo $$? > build/signoff/checks.status
 	@for level in lane fusion dfu; do echo "$$level: $$(tail -1 build/signoff/$$level.log)"; done
+	@echo "own checks: exit $$(cat build/signoff/checks.status)"
 	@for level in lane fusion dfu; do grep -q '^SIGNOFF PASS' build/signoff/$$level.log || exit 1; done
+	@test "$$(cat build/signoff/checks.status)" = 0
 
 build/signoff/%.status: build/%/6_final.odb build/%/6_final.gds FORCE
 	mkdir -p build/signoff
 	signoff run signoff/$*.toml -j $(NUM_CORES) --out build/signoff/$* > build/signoff/$*.log 2>&1; echo $$? > $@
 	tail -4 build/signoff/$*.log
 build/signoff/dfu.status: build/signoff/lane.status build/signoff/fusion.status
+
+# own checks
+# The targets that sign-off does not measure. Each script is also run once on a deliberately bad input
+# in CI (flow/ci.mk). Flat timing reads the netlists and parasitics that the sign-off runs wrote.
+.PHONY: checks scan-flush reset-sim flat-timing slvt-share ir-split noc-stages floorplan-check
+checks: scan-flush reset-sim flat-timing slvt-share ir-split noc-stages floorplan-check
+
+scan-flush: build/lane/6_final.v build/fusion/6_final.v build/dfu/6_final.v
+	python3 scripts/scan_flush.py build/lane/6_final.v --top dfu_lane --chains 4 --clock 0-3=clk_core \
+	  --chain-list build/lane/scan_chains.txt --threads $(NUM_CORES) --out build/lane/scan_flush
+	python3 scripts/scan_flush.py build/fusion/6_final.v --top dfu_fusion --chains 4 --clock 0-3=clk_core \
+	  --chain-list build/fusion/scan_chains.txt --threads $(NUM_CORES) --out build/fusion/scan_flush
+	python3 scripts/scan_flush.py build/dfu/6_final.v build/lane/6_final.v build/fusion/6_final.v --top dfu_top \
+	  --chains 27 --clock 0-23=clk_core --clock 24-25=clk_noc --clock 26=clk_apb --threads $(NUM_CORES) \
+	  --out build/dfu/scan_flush
+
+reset-sim:
+	python3 tests/reset/run_reset.py --out build/reset
+
+flat_inputs = TOP_NETLIST=build/signoff/dfu/layout/final.v LANE_NETLIST=build/signoff/lane/layout/final.v \
+  FUSION_NETLIST=build/signoff/fusion/layout/final.v TOP_SPEF=build/signoff/dfu/parasitics/$$corner.spef \
+  LANE_SPEF=build/signoff/lane/parasitics/$$corner.spef FUSION_SPEF=build/signoff/fusion/parasitics/$$corner.spef
+flat-timing: build/signoff/dfu.status
+	for run in func:slow func:fast shift:slow shift:fast; do mode=$${run%:*}; corner=$${run#*:}; \
+	  $(flat_inputs) MODE=$$mode CORNER=$$corner sta -no_init -no_splash -threads $(NUM_CORES) -exit \
+	  scripts/flat_timing.tcl > build/signoff/flat_$${mode}_$$corner.log 2>&1 || exit 1; \
+	  tail -3 build/signoff/flat_$${mode}_$$corner.log; done
+
+slvt-share: build/lane/6_final.odb build/fusion/6_final.odb build/dfu/6_final.odb
+	for level in $(LEVELS); do LEVEL=$$level openroad -exit -no_init scripts/slvt_share.tcl || exit 1; done
+
+ir-split: build/signoff/dfu.status
+	python3 scripts/ir_split.py
+
+noc-stages: build/dfu/6_final.v
+	NETLIST=build/dfu/6_final.v sta -no_init -no_splash -exit scripts/noc_stages.tcl
+
+floorplan-check: build/lane/6_final.odb build/fusion/6_final.odb build/dfu/6_final.odb
+	for level in $(LEVELS); do LEVEL=$$level CHECK_DB=build/$$level/6_final.odb openroad -exit -no_init \
+	  scripts/check_floorplan.tcl || exit 1; done
 
 FORCE:
 include flow/ci.mk

@@ -730,15 +730,17 @@ A band of 5 um inside each die edge holds the port buffers and pin access. The c
      - pin layer
      - ports
    * - west
-     - M6
+     - M6 for the input streams, M4 for the output streams
      - ``ref_*`` and ``fill_*`` beside lanes 0 and 1, whose wires reach the spine on M6 over those
-       lanes, ``fused_*`` and ``vis_*`` beside fusion, and ``clk_core`` and ``rst_core_n``
+       lanes, and ``fused_*`` and ``vis_*`` beside fusion, whose west pins face them across the band
+       west of it
    * - east
-     - M6
-     - ``apb_*``, ``clk_apb`` and ``rst_apb_n``
+     - M4
+     - ``apb_*``, ``clk_apb`` and ``rst_apb_n`` beside the APB region
    * - south
      - M7 for the link, M5 for the rest
-     - ``noc_s_*`` at the spine, ``clk_noc``, ``scan_*`` and ``test_mode``
+     - ``noc_s_*`` at the spine, and ``clk_core``, ``rst_core_n``, ``clk_noc``, ``scan_*`` and
+       ``test_mode`` under the spine, where the clock trees start
    * - north
      - M7
      - ``noc_n_*`` at the spine

@@ -2,9 +2,9 @@
 # The bench, its mutants and coverage run on the RTL; the lane, the main partition, goes through global
 # placement and is held to the placement and floorplan checks, each also run once on a deliberately bad
 # input that it must fail; every level gets the early sign-off run.
-.PHONY: ci ci-function ci-lane ci-early ci-floorplan
+.PHONY: ci ci-function ci-lane ci-early ci-floorplan ci-checks
 
-ci: ci-function ci-lane ci-early ci-floorplan
+ci: ci-function ci-lane ci-early ci-floorplan ci-checks
 
 ci-function:
 	signoff run signoff/dfu.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/dfu.function
@@ -30,3 +30,32 @@ ci-floorplan: build/lane/3_place.odb
 	LEVEL=lane openroad -exit -no_init tests/faults/break_lane_floorplan.tcl > build/lane/break_floorplan.log 2>&1
 	! LEVEL=lane CHECK_DB=build/lane/ci_bad_floorplan.odb openroad -exit -no_init scripts/check_floorplan.tcl > build/lane/check_bad_floorplan.log 2>&1
 	grep -c '^FAIL' build/lane/check_bad_floorplan.log
+
+# own checks on the placed lane and the top's netlist, each passing on the design and failing on a bad copy
+ci-checks: build/lane/3_place.odb build/dfu/1_synth.v build/fusion/1_synth.v
+	mkdir -p build/ci
+	python3 scripts/scan_flush.py build/lane/3_place.v --top dfu_lane --chains 4 --clock 0-3=clk_core \
+	  --chain-list build/lane/scan_chains.txt --threads $(NUM_CORES) --out build/ci/scan_flush
+	python3 tests/faults/break_scan_chain.py build/lane/3_place.v build/ci/scan_fault/3_place.v --fault scan-enable
+	! python3 scripts/scan_flush.py build/ci/scan_fault/3_place.v --top dfu_lane --chains 4 --clock 0-3=clk_core \
+	  --threads $(NUM_CORES) --out build/ci/scan_fault > build/ci/scan_fault.log 2>&1
+	grep -E 'FAIL \(first at cycle' build/ci/scan_fault.log
+	LEVEL=lane BAD_DB=build/ci/bad_scan_chain.odb openroad -exit -no_init tests/faults/cut_scan_chain.tcl > build/ci/cut_scan_chain.log 2>&1
+	! LEVEL=lane CHECK_DB=build/ci/bad_scan_chain.odb openroad -exit -no_init scripts/check_floorplan.tcl > build/ci/check_bad_scan_chain.log 2>&1
+	grep '^FAIL scan-chains' build/ci/check_bad_scan_chain.log
+	python3 tests/reset/run_reset.py --out build/ci/reset
+	python3 tests/faults/break_reset.py build/ci/reset_fault/dfu_apb_slave.sv --fault apb-error
+	! python3 tests/reset/run_reset.py --out build/ci/reset_fault --replace rtl/dfu_apb_slave.sv=build/ci/reset_fault/dfu_apb_slave.sv > build/ci/reset_fault.log 2>&1
+	grep 'RESET ERROR' build/ci/reset_fault.log
+	LEVEL=lane CHECK_DB=build/lane/3_place.odb openroad -exit -no_init scripts/slvt_share.tcl
+	LEVEL=lane CHECK_DB=build/lane/3_place.odb BAD_DB=build/ci/bad_slvt.odb openroad -exit -no_init tests/faults/slvt_swap.tcl > build/ci/slvt_swap.log 2>&1
+	! LEVEL=lane CHECK_DB=build/ci/bad_slvt.odb openroad -exit -no_init scripts/slvt_share.tcl
+	NETLIST=build/dfu/1_synth.v sta -no_init -no_splash -exit scripts/noc_stages.tcl
+	python3 tests/faults/break_noc_link.py build/dfu/1_synth.v build/ci/bad_noc.v
+	! NETLIST=build/ci/bad_noc.v sta -no_init -no_splash -exit scripts/noc_stages.tcl
+	python3 tests/faults/ir_over_budget.py build/ci/ir_faults
+	! python3 scripts/ir_split.py --report dfu=build/ci/ir_faults/dfu --report lane=build/ci/ir_faults/lane --report fusion=build/ci/ir_faults/fusion
+	python3 tests/faults/break_flat_timing.py build/ci/flat_faults build/lane/1_synth.v
+	for fault in LANE_NETLIST=build/ci/flat_faults/unlinked.v LANE_NETLIST=build/ci/flat_faults/cut.v SDC=build/ci/flat_faults/unmatched.sdc; do \
+	  ! env PARASITICS=none TOP_NETLIST=build/dfu/1_synth.v LANE_NETLIST=build/lane/1_synth.v FUSION_NETLIST=build/fusion/1_synth.v $$fault \
+	    sta -no_init -no_splash -exit scripts/flat_timing.tcl > /dev/null 2>&1 || exit 1; done

@@ -15,6 +15,9 @@ export MACRO_LEFS = $(PROJECT_DIR)/build/lane/views/dfu_lane.lef $(PROJECT_DIR)/
 export PARTITION_SLOW_LIBS = $(PROJECT_DIR)/build/lane/views/dfu_lane_slow.lib $(PROJECT_DIR)/build/fusion/views/dfu_fusion_slow.lib
 export PARTITION_FAST_LIBS = $(PROJECT_DIR)/build/lane/views/dfu_lane_fast.lib $(PROJECT_DIR)/build/fusion/views/dfu_fusion_fast.lib
 
+# the top's GDS takes in the partitions' own
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/lane/6_final.gds $(PROJECT_DIR)/build/fusion/6_final.gds
+
 # synthesis
 export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/dfu/canonicalize.tcl
 export SYNTH_HIERARCHICAL = 1

@@ -7,6 +7,11 @@ export PRE_CTS_TCL = $(PROJECT_DIR)/flow/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
 export CTS_BUF_LIST = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 
+# hold margin
+# The constraints carry 10 ps of hold uncertainty already. A margin of 20 ps on top put a hold buffer on
+# almost every shift path of the lane (10,874 buffers), while 5 ps leaves about a tenth of them.
+export HOLD_SLACK_MARGIN = 5
+
 # routing
 export ROUTING_ADJUSTMENT = 0.25
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/pre_global_route.tcl

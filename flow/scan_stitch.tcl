@@ -1,13 +1,18 @@
 # scan chains
-# The flops of each clock domain are ordered along 10 um bands across the core, alternately east and
-# west, and cut into equal chains, so every shift path runs to a near flop. The domains and their chain
+# The flops of each clock domain are grouped by the clock gate that drives them, each group is ordered
+# along 10 um bands across the core, alternately east and west, and the groups follow one another by
+# the position of their middle flop. The sequence is cut into equal chains. The tree builder leaves
+# gated branches up to 150 ps apart, so a shift path between two branches needs hold buffers, and the
+# grouping keeps such paths to one a branch. The domains and their chain
 # numbers come from SCAN_CHAINS (clock:first,second,...). A chain never ends on a synchronizer's first
 # stage, since the crossing check then sees the asynchronous input reach the scan output.
 set block [ord::get_db_block]
 set band [ord::microns_to_dbu 10.0]
+# timing-driven global placement may have sized some scan flops up, so every drive strength counts
+set scan_pattern "[string range $::env(SCAN_FLOP) 0 [string first x $::env(SCAN_FLOP)]]*"
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $::env(SCAN_FLOP)} {
+  if {[string match $scan_pattern [[$inst getMaster] getName]]} {
     incr scan_flops
   }
 }
@@ -23,6 +28,17 @@ proc scan_port_net {block name} {
     $bterm connect $net
   }
   return $net
+}
+
+# the cell that drives a flop's clock net: a clock gate, or nothing for the ungated tree
+proc clock_driver {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return ""
 }
 
 # a net left without loads goes with its driver, and so on back to the tie cell
@@ -69,17 +85,30 @@ foreach group $::env(SCAN_CHAINS) {
   lassign [split $group :] clock indices
   set indices [split $indices ,]
 
-  set keyed {}
+  # flops sorted by clock branch, then along the bands
+  set branches {}
   foreach cell [all_registers -clock [get_clocks $clock] -cells] {
     set inst [sta::sta_to_db_inst $cell]
-    if {[[$inst getMaster] getName] ne $::env(SCAN_FLOP)} continue
+    if {![string match $scan_pattern [[$inst getMaster] getName]]} continue
     lassign [$inst getLocation] x y
     set row [expr {$y / $band}]
     set position [expr {$row % 2 ? -$x : $x}]
-    lappend keyed [list $row $position [$inst getName] $inst]
+    set driver [clock_driver $inst]
+    dict lappend branches $driver [list $row $position [$inst getName] $inst]
   }
-  set ordered [lsort -integer -index 1 $keyed]
-  set ordered [lsort -integer -index 0 $ordered]
+  set keyed_branches {}
+  dict for {driver members} $branches {
+    set members [lsort -integer -index 1 $members]
+    set members [lsort -integer -index 0 $members]
+    set middle [lindex $members [expr {[llength $members] / 2}]]
+    lappend keyed_branches [list [lindex $middle 0] [lindex $middle 1] $members]
+  }
+  set keyed_branches [lsort -integer -index 1 $keyed_branches]
+  set keyed_branches [lsort -integer -index 0 $keyed_branches]
+  set ordered {}
+  foreach branch $keyed_branches {
+    lappend ordered {*}[lindex $branch 2]
+  }
   set count [llength $ordered]
   if {$count == 0} {
     error "scan stitch: no scan flops on $clock"

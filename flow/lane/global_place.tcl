@@ -2,6 +2,7 @@ source flow/open.tcl
 read_db build/$level/2_floorplan.odb
 read_sdc constraints/${level}_flow.sdc
 source $::env(SET_RC_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # channel mouths
