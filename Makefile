@@ -11,8 +11,15 @@ LEVELS = $(PARTITIONS) dfu
 # twin, and RVT cells stay for the clock gate and the port driver that the RTL and constraints name.
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R
 
+# Fillers come in every threshold voltage in use, since the filler step stops at a row gap beside an
+# RVT clock gate or port driver when it has no RVT filler. The platform sets the list as well, so it
+# is given on ORFS's command line too.
+FILL_CELLS = $(foreach vt,L SL R,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
+  $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
+
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1).mk \
-  WORK_HOME=$(CURDIR)/build/$(1)/orfs NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
+  WORK_HOME=$(CURDIR)/build/$(1)/orfs NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+  FILL_CELLS='$(strip $(FILL_CELLS))' $(2)
 orfs_results = build/$(1)/orfs/results/asap7/$(1)/base
 orfs_objects = build/$(1)/orfs/objects/asap7/$(1)/base
 
@@ -21,7 +28,7 @@ orfs_objects = build/$(1)/orfs/objects/asap7/$(1)/base
 update_hash = mkdir -p $(dir $(1)) && (echo '$(3)'; cat $(2)) | sha256sum > $(1).new && \
   if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 .PHONY: all synth floorplan place views $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place) $(foreach level,$(PARTITIONS),$(level)-views) FORCE
-all: place
+all: final
 synth: $(foreach level,$(LEVELS),$(level)-synth)
 floorplan: $(foreach level,$(LEVELS),$(level)-floorplan)
 place: $(foreach level,$(LEVELS),$(level)-place)
@@ -81,20 +88,37 @@ build/$(1)/$(2).odb: build/$(1)/.$(2).hash | build/$(1)/$(3).odb build/$(1)/$(3)
 	mkdir -p $(call orfs_results,$(1)) $(call orfs_objects,$(1))
 	cp build/$(1)/$(3).odb $(call orfs_results,$(1))/$(4).odb
 	cp build/$(1)/$(3).sdc $(call orfs_results,$(1))/$(4).sdc
-	$(call orfs,$(1)) $(5) > build/$(1)/$(2).log 2>&1 || (tail -30 build/$(1)/$(2).log; false)
+	$(call orfs,$(1),$($(1)_orfs_settings)) $(5) > build/$(1)/$(2).log 2>&1 || (tail -30 build/$(1)/$(2).log; false)
 	$(foreach result,$(6),cp $(call orfs_results,$(1))/$(result) build/$(1)/$(result);)
 endef
 
+# from the clock tree on, the top reads the partitions' routed views
+dfu_orfs_settings = PARTITION_VIEWS=routed
+dfu_cts_inputs = $(call routed_views,lane,dfu_lane) $(call routed_views,fusion,dfu_fusion)
 stage_hooks = flow/route.mk flow/pre_cts.tcl flow/post_cts.tcl flow/pre_global_route.tcl flow/final_report.tcl
 
 define routed_stages
 build/$(1)/3_place.sdc: build/$(1)/3_place.odb
 	cp constraints/$(1)_flow.sdc $$@
 
-$(call orfs_stage,$(1),4_cts,3_place,3_place,do-4_1_cts do-4_cts,4_cts.odb 4_cts.sdc,$(stage_hooks))
+$(call orfs_stage,$(1),4_cts,3_place,3_place,do-4_1_cts do-4_cts,4_cts.odb 4_cts.sdc,$(stage_hooks) $($(1)_cts_inputs))
 $(call orfs_stage,$(1),5_1_grt,4_cts,4_cts,do-5_1_grt,5_1_grt.odb 5_1_grt.sdc,$(stage_hooks))
 $(call orfs_stage,$(1),5_route,5_1_grt,5_1_grt,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb 5_route.sdc,$(stage_hooks))
 $(call orfs_stage,$(1),6_final,5_route,5_route,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,6_final.odb 6_final.sdc 6_final.v 6_final.spef 6_final.def 6_final.gds,$(stage_hooks))
+
+# closure: the last hold and slew misses are repaired on the routed database by a scripted stage, and
+# ORFS writes the final report, netlist, parasitics and GDS from its result
+build/$(1)/.7_closure.hash: build/$(1)/.6_final.hash flow/closure.tcl FORCE
+	$$(call update_hash,$$@,build/$(1)/.6_final.hash flow/closure.tcl,closure)
+
+build/$(1)/closure/6_final.odb: build/$(1)/.7_closure.hash | build/$(1)/6_final.odb
+	mkdir -p build/$(1)/closure
+	LEVEL=$(1) openroad -exit -no_init -threads $(NUM_CORES) -log build/$(1)/closure/closure.log flow/closure.tcl > /dev/null || (tail -20 build/$(1)/closure/closure.log; false)
+	cp build/$(1)/closure/6_1_fill.odb build/$(1)/closure/6_1_fill.sdc $(call orfs_results,$(1))/
+	$(call orfs,$(1),$($(1)_orfs_settings)) do-6_final.sdc do-6_report do-gds > build/$(1)/closure/final.log 2>&1 || (tail -30 build/$(1)/closure/final.log; false)
+	$(foreach result,6_final.sdc 6_final.v 6_final.spef 6_final.def 6_final.gds 6_final.odb,cp $(call orfs_results,$(1))/$(result) build/$(1)/closure/$(result);)
+build/$(1)/closure/6_final.gds build/$(1)/closure/6_final.v build/$(1)/closure/6_final.spef: build/$(1)/closure/6_final.odb
+$(1)-closure: build/$(1)/closure/6_final.odb
 
 build/$(1)/4_cts.sdc build/$(1)/5_1_grt.sdc build/$(1)/5_route.sdc: build/$(1)/%.sdc: build/$(1)/%.odb
 build/$(1)/6_final.gds build/$(1)/6_final.v build/$(1)/6_final.spef: build/$(1)/6_final.odb
@@ -105,38 +129,46 @@ $(1)-route: build/$(1)/5_route.odb
 $(1)-final: build/$(1)/6_final.odb
 endef
 $(foreach level,$(LEVELS),$(eval $(call routed_stages,$(level))))
-.PHONY: $(foreach level,$(LEVELS),$(level)-cts $(level)-grt $(level)-route $(level)-final) final
-final: $(foreach level,$(LEVELS),$(level)-final)
+.PHONY: $(foreach level,$(LEVELS),$(level)-cts $(level)-grt $(level)-route $(level)-final $(level)-closure) final
+final: $(foreach level,$(LEVELS),$(level)-closure)
 
 # partition views
-# The abstract and each corner's timing view are written in sessions of their own, since with several
-# corners loaded every view gets the slow corner's clock-to-output.
+# The abstract, which holds the outline, pins and blocked layers, is fixed once the partition is placed.
+# Each corner's timing view is written in a session of its own, since with several corners loaded every
+# view gets the slow corner's clock-to-output: from the placed database for the top's placement, and from
+# the routed database with its extracted parasitics for the top's clock tree and every stage after it.
 VIEW_CORNERS = slow fast typical
-partition_views = build/$(1)/views/$(2).lef $(foreach corner,$(VIEW_CORNERS),build/$(1)/views/$(2)_$(corner).lib)
+placed_views = build/$(1)/views/$(2).lef $(foreach corner,$(VIEW_CORNERS),build/$(1)/views/placed/$(2)_$(corner).lib)
+routed_views = $(foreach corner,$(VIEW_CORNERS),build/$(1)/views/routed/$(2)_$(corner).lib)
 
 define views
-build/$(1)/views/$(2).lef: build/$(1)/6_final.odb flow/abstract.tcl
+build/$(1)/views/$(2).lef: build/$(1)/3_place.odb flow/abstract.tcl
 	mkdir -p build/$(1)/views
 	LEVEL=$(1) VIEW=abstract openroad -exit -no_init -threads $(NUM_CORES) -log build/$(1)/views/abstract.log flow/abstract.tcl > /dev/null || (tail -20 build/$(1)/views/abstract.log; false)
 
-build/$(1)/views/$(2)_%.lib: build/$(1)/6_final.odb build/$(1)/6_final.spef flow/abstract.tcl constraints/$(1)_flow.sdc
-	mkdir -p build/$(1)/views
-	LEVEL=$(1) VIEW=$$* openroad -exit -no_init -threads $(NUM_CORES) -log build/$(1)/views/$$*.log flow/abstract.tcl > /dev/null || (tail -20 build/$(1)/views/$$*.log; false)
+build/$(1)/views/placed/$(2)_%.lib: build/$(1)/3_place.odb flow/abstract.tcl constraints/$(1)_flow.sdc
+	mkdir -p build/$(1)/views/placed
+	LEVEL=$(1) VIEW=$$* SOURCE=placed openroad -exit -no_init -threads $(NUM_CORES) -log build/$(1)/views/placed/$$*.log flow/abstract.tcl > /dev/null || (tail -20 build/$(1)/views/placed/$$*.log; false)
 
-$(1)-views: $(call partition_views,$(1),$(2))
+build/$(1)/views/routed/$(2)_%.lib: build/$(1)/closure/6_final.odb build/$(1)/closure/6_final.spef flow/abstract.tcl constraints/$(1)_flow.sdc
+	mkdir -p build/$(1)/views/routed
+	LEVEL=$(1) VIEW=$$* SOURCE=routed openroad -exit -no_init -threads $(NUM_CORES) -log build/$(1)/views/routed/$$*.log flow/abstract.tcl > /dev/null || (tail -20 build/$(1)/views/$$*.log; false)
+
+$(1)-views: $(call placed_views,$(1),$(2)) $(call routed_views,$(1),$(2))
 endef
 $(eval $(call views,lane,dfu_lane))
 $(eval $(call views,fusion,dfu_fusion))
 
 # the top reads the partitions by their views
-$(eval $(call openroad_stages,dfu,flow/dfu/floorplan.tcl,$(call partition_views,lane,dfu_lane) $(call partition_views,fusion,dfu_fusion)))
+$(eval $(call openroad_stages,dfu,flow/dfu/floorplan.tcl,$(call placed_views,lane,dfu_lane) $(call placed_views,fusion,dfu_fusion)))
 
-# picture of the placed top, drawn without a display
-# layout pictures of the placed levels
+# layout pictures of the placed and the final levels, drawn without a display
 .PHONY: images
-images: $(foreach level,$(LEVELS),build/$(level)/place.png)
+images: $(foreach level,$(LEVELS),build/$(level)/place.png build/$(level)/final.png)
 build/%/place.png: build/%/3_place.odb flow/image.tcl
-	LEVEL=$* QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(NUM_CORES) -log build/$*/image.log flow/image.tcl > /dev/null || (tail -20 build/$*/image.log; false)
+	LEVEL=$* STAGE=place QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(NUM_CORES) -log build/$*/image.log flow/image.tcl > /dev/null || (tail -20 build/$*/image.log; false)
+build/%/final.png: build/%/closure/6_final.odb flow/image.tcl
+	LEVEL=$* STAGE=final QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(NUM_CORES) -log build/$*/image_final.log flow/image.tcl > /dev/null || (tail -20 build/$*/image_final.log; false)
 
 # sign-off
 # Each level's run writes build/signoff/LEVEL, and the top's levels check reads the partitions' reports,
@@ -150,9 +182,9 @@ signoff: build/signoff/lane.status build/signoff/fusion.status build/signoff/dfu
 	@for level in lane fusion dfu; do grep -q '^SIGNOFF PASS' build/signoff/$$level.log || exit 1; done
 	@test "$$(cat build/signoff/checks.status)" = 0
 
-build/signoff/%.status: build/%/6_final.odb build/%/6_final.gds FORCE
+build/signoff/%.status: build/%/closure/6_final.odb build/%/closure/6_final.gds FORCE
 	mkdir -p build/signoff
-	signoff run signoff/$*.toml -j $(NUM_CORES) --out build/signoff/$* > build/signoff/$*.log 2>&1; echo $$? > $@
+	signoff run signoff/$*.toml -j $(NUM_CORES) --record --out build/signoff/$* > build/signoff/$*.log 2>&1; echo $$? > $@
 	tail -4 build/signoff/$*.log
 build/signoff/dfu.status: build/signoff/lane.status build/signoff/fusion.status
 
@@ -162,12 +194,12 @@ build/signoff/dfu.status: build/signoff/lane.status build/signoff/fusion.status
 .PHONY: checks scan-flush reset-sim flat-timing slvt-share ir-split noc-stages floorplan-check
 checks: scan-flush reset-sim flat-timing slvt-share ir-split noc-stages floorplan-check
 
-scan-flush: build/lane/6_final.v build/fusion/6_final.v build/dfu/6_final.v
-	python3 scripts/scan_flush.py build/lane/6_final.v --top dfu_lane --chains 4 --clock 0-3=clk_core \
+scan-flush: build/lane/closure/6_final.v build/fusion/closure/6_final.v build/dfu/closure/6_final.v
+	python3 scripts/scan_flush.py build/lane/closure/6_final.v --top dfu_lane --chains 4 --clock 0-3=clk_core \
 	  --chain-list build/lane/scan_chains.txt --threads $(NUM_CORES) --out build/lane/scan_flush
-	python3 scripts/scan_flush.py build/fusion/6_final.v --top dfu_fusion --chains 4 --clock 0-3=clk_core \
+	python3 scripts/scan_flush.py build/fusion/closure/6_final.v --top dfu_fusion --chains 4 --clock 0-3=clk_core \
 	  --chain-list build/fusion/scan_chains.txt --threads $(NUM_CORES) --out build/fusion/scan_flush
-	python3 scripts/scan_flush.py build/dfu/6_final.v build/lane/6_final.v build/fusion/6_final.v --top dfu_top \
+	python3 scripts/scan_flush.py build/dfu/closure/6_final.v build/lane/closure/6_final.v build/fusion/closure/6_final.v --top dfu_top \
 	  --chains 27 --clock 0-23=clk_core --clock 24-25=clk_noc --clock 26=clk_apb --threads $(NUM_CORES) \
 	  --out build/dfu/scan_flush
 
@@ -183,16 +215,16 @@ flat-timing: build/signoff/dfu.status
 	  scripts/flat_timing.tcl > build/signoff/flat_$${mode}_$$corner.log 2>&1 || exit 1; \
 	  tail -3 build/signoff/flat_$${mode}_$$corner.log; done
 
-slvt-share: build/lane/6_final.odb build/fusion/6_final.odb build/dfu/6_final.odb
+slvt-share: build/lane/closure/6_final.odb build/fusion/closure/6_final.odb build/dfu/closure/6_final.odb
 	for level in $(LEVELS); do LEVEL=$$level openroad -exit -no_init scripts/slvt_share.tcl || exit 1; done
 
 ir-split: build/signoff/dfu.status
 	python3 scripts/ir_split.py
 
-noc-stages: build/dfu/6_final.v
-	NETLIST=build/dfu/6_final.v sta -no_init -no_splash -exit scripts/noc_stages.tcl
+noc-stages: build/dfu/closure/6_final.v
+	NETLIST=build/dfu/closure/6_final.v sta -no_init -no_splash -exit scripts/noc_stages.tcl
 
-floorplan-check: build/lane/6_final.odb build/fusion/6_final.odb build/dfu/6_final.odb
+floorplan-check: build/lane/closure/6_final.odb build/fusion/closure/6_final.odb build/dfu/closure/6_final.odb
 	for level in $(LEVELS); do LEVEL=$$level CHECK_DB=build/$$level/6_final.odb openroad -exit -no_init \
 	  scripts/check_floorplan.tcl || exit 1; done
 

@@ -553,6 +553,12 @@ QN output, so a chain inverts at each stage. The RTL ties ``scan_out`` to 0, and
 after synthesis. The chains of a hardened partition enter and leave through its own ``scan_in[3:0]``
 and ``scan_out[3:0]``.
 
+Each plain flop is replaced by the scan flop at the floorplan, before the core is sized, with its SE
+on ``scan_en``. After global placement the flops of each clock domain are grouped by the clock gate
+that drives them, ordered along 10 um bands across the core, and cut into equal chains. Because the
+tree builder leaves gated branches up to 150 ps apart, a shift path from one branch to another needs
+hold buffers, and the grouping keeps such paths to about one a branch.
+
 .. list-table::
    :header-rows: 1
    :widths: 20 20 60
@@ -632,32 +638,34 @@ give up to 1.5 times as many.
    * - lane cells, after synthesis
      - 25,000
      - 67,513 (lane-2)
-   * - lane utilization, placed
+   * - lane utilization, placed with scan flops
      - 54%
-     - 53.4% (lane-2)
-   * - lane core
+     - 54.0% (lane-3)
+   * - lane core and outline
      - 106 x 106 um
-     - 151.36 x 151.47 um (lane-2)
+     - core 155.95 x 156.06 um, outline 160.27 x 160.38 um (lane-3)
    * - fusion cells, after synthesis
      - 19,000
      - 52,323 (fusion-2)
-   * - fusion utilization, placed
+   * - fusion utilization, placed with scan flops
      - 52%
-     - 51.3% (fusion-2)
-   * - fusion core
+     - 52.1% (fusion-3)
+   * - fusion core and outline
      - 90 x 90 um
-     - 132.41 x 132.57 um (fusion-2)
+     - core 137.48 x 137.70 um, outline 141.80 x 142.02 um (fusion-3)
    * - top cells of its own, after synthesis
      - 10,000
-     - 27,980
+     - 27,980 (dfu-2)
    * - die
      - 262 x 338 um
-     - 419.04 x 552.96 um (dfu-1, from older partition outlines)
-   * - lane and fusion power, own workload run
-     - 12 mW and 8 mW of macros plus cells
-     - not yet measured
+     - 401.76 x 511.92 um, core 397.44 x 507.60 um (dfu-2)
+   * - lane power, own workload run
+     - 12 mW of macros plus cells
+     - 70.0 mW, an estimate since the SRAM view gives no power (lane-3)
 
-The outlines are not yet fixed: RTL freeze, at which they are, has not been declared.
+The partition outlines above are fixed at RTL freeze, and the top's die follows from them, the 10.8 um
+channels and the 54 um spine. The die is about 50% larger than the estimate, because the partitions
+came out about 2.2 times the estimated cell counts.
 
 Lane floorplan
 ~~~~~~~~~~~~~~
@@ -833,8 +841,15 @@ Verification
 
 The top testbench is self-checking against the reference model and tests the partitions where they
 stand. Its runs are below. The sign-off gate-level runs repeat them from random starts and from all
-ones. A four-state simulation in Icarus, which checks that no control output is unknown after reset
-and that the link outputs are known two ``clk_noc`` edges after quiet inputs, is not built yet.
+ones. A four-state simulation in Icarus (``tests/reset``) starts every flop unknown, holds both
+resets for 80 ns with all clocks running and the inputs quiet, and checks that no stream valid or
+ready, ``PREADY`` or ``PSLVERR`` is unknown after reset, that ``PRDATA`` is known whenever ``PREADY``
+is 1, and that the link outputs are known from the second ``clk_noc`` edge on. Icarus cannot read the
+RTL's unpacked arrays of packed vectors, so slang elaborates the RTL and Yosys writes it as plain
+Verilog for the simulation. A scan shift simulation (``scripts/scan_flush.py``) traces every chain of
+a netlist from its ``scan_in`` to its ``scan_out``, shifts a pseudo-random sequence through all chains
+at once and compares each output with the input delayed by the chain's length and inverted by its
+parity.
 
 .. list-table::
    :header-rows: 1

@@ -11,7 +11,12 @@ read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
   read_lef $lef
 }
-read_db build/$level/6_final.odb
+set source [expr {[info exists ::env(SOURCE)] ? $::env(SOURCE) : "placed"}]
+if {$view eq "abstract" || $source eq "placed"} {
+  read_db build/$level/3_place.odb
+} else {
+  read_db build/$level/closure/6_final.odb
+}
 
 # abstract
 # Every layer the partition uses is blocked whole, so the top routes over it only on the layers above.
@@ -45,7 +50,7 @@ foreach lib $libraries {
 # The model would count the driving cell into every arc from an input, so the partition's constraints
 # are read without set_driving_cell.
 set constraints [open constraints/${level}_flow.sdc]
-set sdc build/$level/views/${level}_$view.sdc
+set sdc build/$level/views/${level}_${view}_$source.sdc
 set copy [open $sdc w]
 foreach line [split [read $constraints] "\n"] {
   if {![string match "set_driving_cell *" $line]} {
@@ -54,11 +59,17 @@ foreach line [split [read $constraints] "\n"] {
 }
 close $constraints
 close $copy
-set ::clock_tree_built 1
-read_sdc $sdc
-set_propagated_clock [all_clocks]
+# the placed partition with ideal clocks and its wire estimate, or the routed one with its tree and
+# extracted parasitics
+if {$source eq "placed"} {
+  read_sdc $sdc
+  source $::env(SET_RC_TCL)
+  estimate_parasitics -placement
+} else {
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+  read_spef build/$level/closure/6_final.spef
+}
 
-# extracted parasitics of the routed partition
-read_spef build/$level/6_final.spef
-
-write_timing_model -library_name ${module}_$view -cell_name $module build/$level/views/${module}_$view.lib
+write_timing_model -library_name ${module}_$view -cell_name $module build/$level/views/$source/${module}_$view.lib

@@ -12,11 +12,14 @@ export MACRO_LIBS =
 
 # after synthesis the partitions are read by the abstracts and timing views of their placed databases
 export MACRO_LEFS = $(PROJECT_DIR)/build/lane/views/dfu_lane.lef $(PROJECT_DIR)/build/fusion/views/dfu_fusion.lef
-export PARTITION_SLOW_LIBS = $(PROJECT_DIR)/build/lane/views/dfu_lane_slow.lib $(PROJECT_DIR)/build/fusion/views/dfu_fusion_slow.lib
-export PARTITION_FAST_LIBS = $(PROJECT_DIR)/build/lane/views/dfu_lane_fast.lib $(PROJECT_DIR)/build/fusion/views/dfu_fusion_fast.lib
+# The top is placed against the views of the placed partitions, and from its clock tree on it reads those
+# of the routed partitions (PARTITION_VIEWS = routed on the command line).
+PARTITION_VIEWS ?= placed
+export PARTITION_SLOW_LIBS = $(foreach view,lane/views/$(PARTITION_VIEWS)/dfu_lane fusion/views/$(PARTITION_VIEWS)/dfu_fusion,$(PROJECT_DIR)/build/$(view)_slow.lib)
+export PARTITION_FAST_LIBS = $(foreach view,lane/views/$(PARTITION_VIEWS)/dfu_lane fusion/views/$(PARTITION_VIEWS)/dfu_fusion,$(PROJECT_DIR)/build/$(view)_fast.lib)
 
 # the top's GDS takes in the partitions' own
-export ADDITIONAL_GDS = $(PROJECT_DIR)/build/lane/6_final.gds $(PROJECT_DIR)/build/fusion/6_final.gds
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/lane/closure/6_final.gds $(PROJECT_DIR)/build/fusion/closure/6_final.gds
 
 # synthesis
 export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/dfu/canonicalize.tcl

@@ -1,8 +1,13 @@
-read_db [file normalize build/$::env(LEVEL)/3_place.odb]
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
+set database [dict get {place 3_place.odb final closure/6_final.odb} $stage]
+read_db [file normalize build/$::env(LEVEL)/$database]
 
-# placed cells without the supply grid, which would hide them
+# placed cells and signal wires without the supply grid, which would hide them
 set options {}
-foreach control {Layers/M5 Layers/M6 Layers/M7 Layers/M8 Layers/M9 Nets/Power Nets/Ground} {
+foreach control {Layers/M6 Layers/M7 Layers/M8 Layers/M9 Nets/Power Nets/Ground} {
   lappend options -display_option [list $control false]
 }
-save_image -width 800 {*}$options [file normalize build/$::env(LEVEL)/place.png]
+if {$stage eq "place"} {
+  lappend options -display_option [list Layers/M5 false]
+}
+save_image -width 560 {*}$options [file normalize build/$::env(LEVEL)/$stage.png]

@@ -33,3 +33,24 @@ the global placer's congestion estimate of 11.7% overflowed tiles. ``signoff run
 database gives SIGNOFF PARTIAL with lock, placement (taps), constrained, exceptions and sdc passing; 20
 scan pins have no driver because scan is not stitched yet. The floorplan check has no top-level mode
 yet (channel widths, partition orientation and pin sides at the top are not checked by a script).
+
+dfu-2 (commit 868d9af RTL, flow of this record's commit)
+--------------------------------------------------------
+
+The top was synthesized again after its point unit gained a whole-pixel conversion and its fill
+registers and output slices moved behind clock gates: 27,980 cells of its own, within the 30,000 that
+the size check allows (17,128 in the point unit, 10,852 in the rest). Its 6,584 flops became scan
+flops at the floorplan and form seven chains by clock domain: four of 1,497 or 1,498 on clk_core,
+two of 258 on clk_noc (the link stages) and one of 78 on clk_apb.
+
+The partitions are placed as blocks by the abstracts and timing views of their placed databases
+(lane-3, fusion-3). The die is 401.76 x 511.92 um (core 397.44 x 507.60 um), with 10.8 um channels and
+a 54 um spine. At placement, with placement parasitics, ideal clocks and before timing repair::
+
+    clk_core   wns -15.6 ps   tns -41.8 ps   (admit_normal, the admission register of the normal field)
+    clk_noc    met, +69.6 ps at scan_out[25]
+    clk_apb    met
+
+The clk_core miss fell from -126.7 ps (dfu-1) to 1.6% of the period, within the 5% that placement may
+leave to the repair after the clock tree. From the clock tree on the top reads the partitions' routed
+views.

@@ -70,3 +70,28 @@ Survivor 12 needs a row-0 value of a lane's back projection between -2^44-2^31 a
 forward row such a value already puts the view outside the tile. Catching it needs a second
 configuration loaded between tile groups, which the bench does not have yet. Survivor 19 was not
 analysed further in this run.
+
+mutants-3 (commit 868d9af)
+--------------------------
+
+After the point unit gained its own whole-pixel conversion and the fill registers and output slices
+moved behind clock gates, ``signoff run signoff/dfu.toml --only mutants`` caught 29 of 30 (96.7%) and
+19 of 20 in control (95%). The survivors are the engine's negative saturation compare (bit 44 of
+``sum >>> sum_shift`` stuck at 1, as in mutants-2) and the divider's valid-delay reset value. A fault
+in the new output slice (``head_free`` stuck at 0) was caught. This draw ran before a last type rename
+in the point unit, which was checked with the design and bench checks only.
+
+The lane's own sign-off run draws its mutants from the same RTL with its own seed: 26 of 30 (86.7%)
+and 17 of 20 in control (85%), both at the bar. Its survivors include the bank address enable
+(``write_buffer[buffer] || reading`` stuck at 1 under reset) and are listed in that run's log.
+
+Four-state reset and scan flush
+-------------------------------
+
+``tests/reset/run_reset.py`` converts the RTL with slang and Yosys, simulates it in Icarus from an
+unknown state and reports RESET PASS (1,406 samples after reset, STATUS reads 0xA0). With the APB
+slave's PSLVERR reset removed it fails (PSLVERR unknown from 80 ns), and with both resets released
+after 3 ns it fails on PREADY and PSLVERR. ``scripts/scan_flush.py`` on the placed lane netlist passes
+on all four chains (2,583 or 2,584 flops, parity alternating), and fails on a copy with one flop's scan
+enable tied low (chain 2, first error at cycle 2,582). Its first run on the placed lane found the 23
+resized flops that the stitch had left off the chains.

@@ -46,3 +46,21 @@ fusion-2 (commit b00049d)
 The world conversion is 20,002 of the 52,323 cells. The floorplan check passes every item. Its
 register files stand as four face-to-face pairs, two along each of the north and south edges
 (``images/fusion_place.png``). Scan, clock tree and routing have not been run.
+
+fusion-3 (commit 868d9af RTL, flow of this record's commit)
+-----------------------------------------------------------
+
+Fusion went from synthesis to GDS with the same scan, clock-tree and routing stages as lane-3. With
+scan flops the core grew to 137.48 x 137.70 um at 52.1%, and the 9,701 flops form four chains of 2,425
+or 2,426.
+
+The first clock-tree run stopped in hold repair with ``[ERROR RSZ-0060] Max buffer count reached``.
+Two thirds of fusion's flops sit behind the output queue's 80 clock gates, and the tree builder left
+their branches between 390 and 473 ps at SS while the ungated registers were at 433 to 456 ps, so
+shift paths between branches missed by up to 121 ps, on top of a 20 ps hold margin that every direct
+shift path missed. With the 5 ps margin and the chains grouped by clock gate (lane-3), the tree step
+needed 2,761 hold buffers (+2.0%) and global routing 322 more.
+
+Global routing overflowed nowhere (M2 39.2%, M3 44.4%, M4 19.1%, M5 14.7%, M6 5.4%). Detailed routing
+took eight passes to reach 0 violations (22,600, 3,374, 2,836, 242, 24, 4, 4, 0), about 80 minutes
+with four threads and a lane routing beside it.

@@ -58,3 +58,65 @@ fixes.
 Open: the global placer's routing estimate shows 9.4% of tiles overflowed (total 470), since the
 lane routes only to M5. The congestion map has not been read yet, and the lane should not go to
 detailed routing until that is cleared. Scan, clock tree and routing have not been run.
+
+lane-3 (commit 868d9af RTL, flow of this record's commit)
+---------------------------------------------------------
+
+The lane went from synthesis to GDS with scan, the clock tree, routing and fill. Every plain flop
+became ``SDFHx1`` at the floorplan, which grew the core to 155.95 x 156.06 um at 54.0%, and the
+10,333 flops were stitched into four chains of 2,583 or 2,584 after global placement.
+
+The first clock-tree run put 10,874 hold buffers in (+5.9% area) and still missed hold by 94 ps::
+
+    [INFO RSZ-0046] Found 11678 endpoints with hold violations.
+        final |       0 |   10874 |            0 |    +5.9% | -94.189 | -3071.635 | u_engine/g_unit[1].coefficient[40]$_DFF_P_/SI
+
+Two causes were found. A 20 ps hold margin on top of the constraints' 10 ps uncertainty made almost
+every direct QN to SI shift path fail by a few picoseconds. And the tree builder left gated branches
+apart: the leaf arrivals per clock gate spread from 267 to 406 ps at SS, one configuration branch
+sitting 120 ps ahead of the ungated registers, so a shift path from that branch into its neighbour
+missed by 60 to 120 ps. The margin became 5 ps, and the stitch now groups flops by their clock gate
+before ordering them by location, so each branch has about one shift path into another. The second
+run needed 1,287 hold buffers (+0.7%) after the tree and 437 after global routing.
+
+Timing-driven global placement had also resized 23 scan flops (to ``SDFHx2``, some RVT), which the
+stitch then left off the chains; the scan flush and the floorplan check both found them. The stitch
+now takes every scan flop, and global placement runs with the flow's don't-use list.
+
+Global routing overflowed nowhere (M2 39.7%, M3 42.1%, M4 18.4%, M5 7.9%), so the 9.4% of tiles that
+lane-2's placement estimate showed did not survive into routing. Detailed routing reached 0
+violations after its fourth optimization pass (19,186 after the first). The filler step stopped at
+first (``DPL-0050 No fillers found for RVTN``) beside the RVT clock gates, and RVT fillers were added
+to the list.
+
+The sign-off run on this database failed only where the closure stage below was still to come, and in
+``rtl``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - lane-3
+   * - setup, func, SS
+     - +19.6 ps
+   * - hold, func and shift, FF
+     - -0.58 ps, 3 of 21,051 endpoints (register to SRAM write data)
+   * - slew, SS
+     - 2 pins at 321.5 ps against 320 ps
+   * - port skew, SS
+     - 115 ps against 50 ps, 16 of 1,326 port registers (one gated configuration branch)
+   * - clock latency and skew
+     - 357.5 ps mean, 173.6 ps skew
+   * - static IR drop
+     - 0.46% (3.2 mV)
+   * - DRC
+     - 0 markers judged (16,604 in rules that stock blocks break too)
+   * - power, workload
+     - 70.0 mW (an estimate: the SRAM's power is only what its view states)
+   * - rtl
+     - 1,517 of 8,040 registers not matched, 2,829 RTL registers without a partner
+
+``rtl`` compares the netlist with the RTL register by register. The multipliers' sum and carry rows
+and the delay lines' stages keep no name that the check can pair through synthesis, so what they feed
+is unproved. ``equiv`` (synthesized against final netlist) and the gate-level bench pass, so this is
+listed as open rather than taken for a functional fault; a synthesis that keeps flop names is the fix.

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/dfu/1_synth.v"
-odb = "build/dfu/6_final.odb"
-gds = "build/dfu/6_final.gds"
+odb = "build/dfu/closure/6_final.odb"
+gds = "build/dfu/closure/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -32,15 +32,15 @@ output_ns = [0.0, 3.0]
 [[macro]]
 name = "dfu_lane"
 lef = "build/lane/views/dfu_lane.lef"
-gds = "build/lane/6_final.gds"
-lib = { slow = "build/lane/views/dfu_lane_slow.lib", fast = "build/lane/views/dfu_lane_fast.lib", typical = "build/lane/views/dfu_lane_typical.lib" }
+gds = "build/lane/closure/6_final.gds"
+lib = { slow = "build/lane/views/routed/dfu_lane_slow.lib", fast = "build/lane/views/routed/dfu_lane_fast.lib", typical = "build/lane/views/routed/dfu_lane_typical.lib" }
 report = "build/signoff/lane/report.json"
 
 [[macro]]
 name = "dfu_fusion"
 lef = "build/fusion/views/dfu_fusion.lef"
-gds = "build/fusion/6_final.gds"
-lib = { slow = "build/fusion/views/dfu_fusion_slow.lib", fast = "build/fusion/views/dfu_fusion_fast.lib", typical = "build/fusion/views/dfu_fusion_typical.lib" }
+gds = "build/fusion/closure/6_final.gds"
+lib = { slow = "build/fusion/views/routed/dfu_fusion_slow.lib", fast = "build/fusion/views/routed/dfu_fusion_fast.lib", typical = "build/fusion/views/routed/dfu_fusion_typical.lib" }
 report = "build/signoff/fusion/report.json"
 
 [[macro]]

@@ -3,8 +3,8 @@ design = "designs/fusion.json"
 
 [files]
 synth = "build/fusion/1_synth.v"
-odb = "build/fusion/6_final.odb"
-gds = "build/fusion/6_final.gds"
+odb = "build/fusion/closure/6_final.odb"
+gds = "build/fusion/closure/6_final.gds"
 
 [[mode]]
 name = "func"

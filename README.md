@@ -8,53 +8,64 @@ pixel, with a 4-bit visibility count for every matched neighbor pixel. The block
 levels: the view lane `dfu_lane` (placed four times, eight 256x34 SRAMs each), the fusion partition
 `dfu_fusion` (eight 64x64 register files) and the top `dfu_top`.
 
-![placed lane](runs/images/lane_place.png)
+![routed lane](runs/images/lane_final.png)
 
-The placed lane (run lane-2): four face-to-face SRAM pairs, one per bank, on the side away from the
-pin edge (east).
+The routed lane (run lane-3): four face-to-face SRAM pairs, one per bank, on the west side, away from
+the pin edge (east).
 
-**Status: not signed off.** The RTL, its testbench and the flow through detailed placement exist at
-every level at full size. Clock trees, scan stitching, routing, GDS and the late change are not built
-yet, so every check that needs a routed database is open, and `signoff/pending` lists each miss.
+**Status: not signed off.** The lane and the fusion partition are built from RTL to GDS with scan,
+clock trees, routing and fill, and the lane's sign-off run misses only by picoseconds of hold and in
+the RTL-to-netlist register proof (`rtl`). The top is placed; its clock tree, routing and GDS, and
+therefore its sign-off, are open. `signoff/pending` lists each open check with its figure. RTL freeze
+is declared at commit 868d9af: later RTL changes need a reason from a report, a review or a failing
+test.
 
 ## Targets and measured figures
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | at most 2.0 cycles a pixel | 2.0000 (bench `workload`) | bench-1, commit b00049d |
-| bench runs | all pass | 12 of 12 pass | bench-2, commit c7db5a3 |
-| line and branch coverage | 90% | 100% and 100% | coverage-1, commit b00049d |
-| mutants caught | 85% of 30, 70% of 20 control | 93.3%, 95% | mutants-2, commit c7db5a3 |
-| lane cells | 50,000 planned (75,000 allowed) | 67,513 | lane-2, commit b00049d |
-| fusion cells | 38,000 planned (57,000 allowed) | 52,323 | fusion-2, commit b00049d |
-| top cells of its own | 20,000 planned (30,000 allowed) | 36,516 (open) | dfu-1, commit b00049d |
-| lane utilization | 54% | 53.4%, core 151.36 x 151.47 um | lane-2 |
-| fusion utilization | 52% | 51.3%, core 132.41 x 132.57 um | fusion-2 |
-| lane setup at placement, SS | 0 ps | +149.8 ps | lane-2 |
-| fusion setup at placement, SS | 0 ps | +140.7 ps | fusion-2 |
-| top clk_core setup at placement | 0 ps | -126.7 ps (open) | dfu-1 |
-| top clk_noc setup at placement | 0 ps | +231 ps | dfu-1 |
-| channels between partitions | at most 12 um | 10.26 and 11.88 um | dfu-1 |
-| clock 1.0 GHz at SS, hold at SS and FF, with extracted parasitics | met | not measured: no routed database | |
-| SLVT share | at most 25% of cells | 18% at first synthesis of lane and fusion (lane-1, fusion-1) | |
-| static IR drop | 1.0% per partition, 1.5% top | not measured | |
-| DRC and LVS | clean | not run | |
+| throughput | at most 2.0 cycles a pixel | 2.0000 (bench `workload`) | lane-3 sign-off, commit 868d9af |
+| bench runs | all pass | 12 of 12, on RTL and on the lane's final netlist | lane-3 sign-off |
+| line and branch coverage | 90% | 100% and 100% | lane-3 sign-off |
+| mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | mutants-3, commit 868d9af |
+| lane cells | 50,000 planned (75,000 allowed) | 67,505 | lane-3 sign-off |
+| fusion cells | 38,000 planned (57,000 allowed) | 52,323 | fusion-3 |
+| top cells of its own | 20,000 planned (30,000 allowed) | 27,980 | dfu-2 |
+| lane utilization | 54% | 54.0% placed, 56.0% routed; core 155.95 x 156.06 um | lane-3 |
+| fusion utilization | 52% | 52.1% placed; core 137.48 x 137.70 um | fusion-3 |
+| lane setup, func, SS, extracted | 0 ps | +19.6 ps | lane-3 sign-off |
+| lane hold, FF, extracted | 0 ps | -0.6 ps, 3 endpoints (open, closure stage) | lane-3 sign-off |
+| lane port skew | 50 ps | 115 ps, one gated branch (open, closure stage) | lane-3 sign-off |
+| lane static IR drop | 1.0% | 0.46% | lane-3 sign-off |
+| lane DRC and LVS | clean | 0 judged markers; LVS pass | lane-3 sign-off |
+| lane detailed routing | 0 violations | 0 | lane-3 |
+| fusion detailed routing | 0 violations | 0 | fusion-3 |
+| top clk_core setup at placement | within 5% before repair | -15.6 ps (1.6%) | dfu-2 |
+| top die | follows the partitions | 401.76 x 511.92 um | dfu-2 |
+| channels between partitions | at most 12 um | 10.8 um | dfu-2 |
+| SLVT share | at most 25% of cells | lane 4.7% placed | lane-3, `scripts/slvt_share.tcl` |
+| NoC link stages | exactly two each way | 2 on all 516 paths (synthesized top) | dfu-2, `scripts/noc_stages.tcl` |
+| fusion and top sign-off | SIGNOFF PASS | not run | |
 
-Figures at placement use placement parasitics and ideal clocks, before timing repair; the records in
-`runs/` give the tool lines and the causes. The SRAM and register-file views are typical only, so
-every timing figure that involves them is an estimate with a 10% derate.
+The SRAM and register-file views are typical only, so every timing figure that involves them is an
+estimate with a 10% derate, and so is power. `runs/` holds the run table, a record of each run and
+the layout pictures.
 
 ## Closed and open
 
 Closed: the specification, interface and design review documents (`doc/`), a bit-exact reference
 model (`model/`), the RTL at full size (`rtl/`), the self-checking testbench with its vector generator
-(`tb/`, `tests/cases/`), constraints by level and mode (`constraints/`), synthesis and placement at
-every level (`flow/`), the early sign-off run at every level, and the floorplan and placement checks.
+(`tb/`, `tests/cases/`), constraints by level and mode (`constraints/`), synthesis, scan insertion and
+stitching, placement, clock trees, routing, fill and GDS of both partitions (`flow/`), the top's
+placement, the project's own checks (`scripts/`, `tests/`): scan flush, four-state reset simulation,
+flat timing, SLVT share, IR split, NoC stage count and the floorplan check, each shown to fail on a
+bad input in CI.
 
-Open, each with its figure in `signoff/pending`: the top's cell count, top timing
-at placement, and every check after placement (scan, clock trees, routing, GDS, timing with
-extracted parasitics, power and IR drop, DRC and LVS), and the late change (revision `eco`), which is
-not started. RTL freeze has not been declared.
+Open, each with its figure in `signoff/pending`: the lane's last hold and port-skew misses, which the
+closure stage (`flow/closure.tcl`) repairs on the routed database and which a second run must confirm;
+the lane's `rtl` check, which cannot pair 2,829 renamed RTL registers; the fusion partition's sign-off
+run; the top's clock tree, routing, GDS and sign-off, and with them flat timing and the IR split; and
+the late change (revision `eco`), which is not started.
 
 ## Use
 
@@ -66,8 +77,11 @@ The test command, which `.ci/run` calls:
     make -j 3 ci
 
 It runs `signoff run signoff/dfu.toml --only lock,design,bench,coverage,mutants`, takes the lane
-through placement and holds it to the placement and floorplan checks (each of which is also shown to
-fail on a broken copy), and runs `signoff run --early` on every level. Other targets: `make synth`,
-`make place`, `make views` (partition abstracts and timing views), `make images`. `build/` holds every
+through placement and holds it to the placement, floorplan and scan-chain checks, runs the scan flush,
+the reset simulation and the SLVT, NoC-stage, IR-split and flat-timing scripts (each of which is also
+shown to fail on a broken copy), and runs `signoff run --early` on every level. `make` builds every
+level to its final GDS; `make signoff` runs `signoff run --record` on each level and then the
+project's own checks (`make checks`). Other targets: `make synth`, `make place`, `make views`
+(partition abstracts and timing views), `make images`. `build/` holds every
 result and is rebuilt from the committed files; a stage is redone when the content of its inputs
 changes. `python3 tests/cases/generate.py` rewrites the bench vectors from the model.
