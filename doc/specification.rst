@@ -793,6 +793,13 @@ few gates between its pins and its own registers, so every crossing is a short p
 The ``clk_noc`` tree reaches only the link's stages at the south and north ends of the spine. The
 ``clk_apb`` tree stays in the APB region.
 
+The tree builder treats the clock gates and the SRAMs as one group of sinks and the ungated registers
+as another, and balances gated branches only coarsely. In the lane their registers' arrivals spread
+from 267 to 406 ps at SS, and in fusion from 324 to 473 ps. The closure stage therefore puts buffers
+ahead of any clock gate whose registers are more than 40 ps ahead of the mean, since registers that
+meet ports must be within 50 ps of it. Measured in the lane's sign-off run (lane-3), the mean
+insertion delay is 357.5 ps at SS and the skew 173.6 ps.
+
 Known risks
 ~~~~~~~~~~~
 

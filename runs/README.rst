@@ -1,12 +1,14 @@
 Runs
 ====
 
-Each row is one flow or sign-off run that decided something. Slack is at the slow corner (SS, 0.63 V,
-100 C) with 5% OCV and the clock uncertainty, on placement parasitics and ideal clocks, before any
-timing repair; hold is at the fast corner before hold repair. Overflow is the global placer's routing
-estimate (GPL-0041, share of overflowed tiles). Cells are those of synthesis (files.synth), area is the
-placed standard-cell area. The commit is the one whose RTL the run used. No run has reached the clock tree, routing or DRC, so those columns are
-empty.
+Each row is one flow or sign-off run that decided something. For placed runs, slack is at the slow
+corner (SS, 0.63 V, 100 C) with 5% OCV and the clock uncertainty, on placement parasitics and ideal
+clocks, before timing repair, and hold is at the fast corner before hold repair. For routed runs the
+figures are the sign-off command's, on its own extraction, worst over modes and corners. Overflow is
+the global placer's estimate (share of overflowed tiles) for placed runs and the global router's for
+routed ones. DRC is the detailed router's count, or the sign-off deck's judged markers where a
+sign-off run was made. Cells are those of synthesis, area the placed standard-cell area. The commit is
+the one whose RTL the run used; the flow is that of the commit that added the row.
 
 .. list-table::
    :header-rows: 1
@@ -72,6 +74,46 @@ empty.
      - n/a
      - 36,516
      - 148,026 (die)
+   * - lane-3
+     - 868d9af
+     - routed, sign-off
+     - +19.6
+     - 0
+     - -0.6
+     - 0
+     - 0
+     - 67,505
+     - 10,520
+   * - lane-4
+     - 868d9af
+     - closure, sign-off
+     - +45.8
+     - 0
+     - -2.8
+     - 0
+     - 0
+     - 67,505
+     - 10,523
+   * - fusion-3
+     - 868d9af
+     - routed
+     - met at global route
+     - 0
+     - met at global route
+     - 0
+     - 0 (router)
+     - 52,323
+     - not read
+   * - dfu-2
+     - 868d9af
+     - placed
+     - -15.6
+     - -41.8
+     - not read
+     - 1.04 (weighted)
+     - n/a
+     - 27,980
+     - 128,434 (die, cells and blocks)
    * - bench-1
      - b00049d
      - RTL bench
@@ -112,6 +154,17 @@ empty.
      -
      -
      -
+   * - mutants-3
+     - 868d9af
+     - RTL mutants
+     - 29 of 30 caught (96.7%), control 19 of 20 (95%)
+     -
+     -
+     -
+     -
+     -
+     -
 
-Records: `lane placement <lane.rst>`_, `fusion placement <fusion.rst>`_, `top placement <dfu.rst>`_,
-`bench and mutants <function.rst>`_. Layout pictures of the placed levels are in ``images/``.
+Records: `lane <lane.rst>`_, `fusion <fusion.rst>`_, `top <dfu.rst>`_, `bench, mutants and own
+simulations <function.rst>`_. Layout pictures are in ``images/``. ``signoff.csv`` holds the figures
+of the last recorded sign-off run of each level, which the command's ``record`` check compares.

@@ -120,3 +120,31 @@ The sign-off run on this database failed only where the closure stage below was 
 and the delay lines' stages keep no name that the check can pair through synthesis, so what they feed
 is unproved. ``equiv`` (synthesized against final netlist) and the gate-level bench pass, so this is
 listed as open rather than taken for a functional fault; a synthesis that keeps flop names is the fix.
+
+lane-4 (closure stage, first form)
+----------------------------------
+
+``flow/closure.tcl`` works on the routed database with the flow's extracted parasitics: it removes the
+fillers, puts buffers ahead of a clock gate whose registers are early, repairs slew and hold with
+small margins while the routed cells stay locked, routes again the nets of every new, resized or
+moved cell, fills, and hands the result to ORFS for the final report, netlist, parasitics and GDS. Its
+first form buffered every branch more than 30 ps early (four buffers ahead of the configuration gate
+that the tree builder had left 115 ps ahead, one ahead of the fill writer's hold gate at 15 ps) and
+repaired hold to 3 ps: 41 cells added, 71 nets routed again.
+
+Port skew, slew and the three register-to-SRAM hold misses passed in the sign-off run that followed
+(clocks 10 of 10, electrical 13 of 13), but hold then missed at the fill ports::
+
+    fail hold/func/FF: -0.002791 ns (at least 0), fill_data[269] to u_gather/u_fill_writer.hold_data[269]$_DFF_P_/D;
+         52 of 21051 endpoints miss, by 0.05667 ns in all
+
+The buffer ahead of the fill writer's hold gate made those port registers later, and the 3 ps margin
+did not cover the difference between the flow's parasitics, which lack the rerouted nets, and
+sign-off's own extraction. The stage now leaves branches within 40 ps of the mean as built and
+repairs hold to 8 ps.
+
+The sign-off run on this database (lane-4) gave SIGNOFF FAIL with 25 checks passing, ``slack``
+failing on the hold misses above and ``rtl`` open. Setup improved to +45.8 ps, clock skew fell from
+173.6 to 89.0 ps and port skew from 115 to 27.5 ps; IR drop (0.46%), DRC (0 judged markers), LVS,
+gate-level bench, equivalence and mutants (26 of 30, 17 of 20) pass. Its figures are in
+``signoff.csv``.

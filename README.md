@@ -14,8 +14,8 @@ The routed lane (run lane-3): four face-to-face SRAM pairs, one per bank, on the
 the pin edge (east).
 
 **Status: not signed off.** The lane and the fusion partition are built from RTL to GDS with scan,
-clock trees, routing and fill, and the lane's sign-off run misses only by picoseconds of hold and in
-the RTL-to-netlist register proof (`rtl`). The top is placed; its clock tree, routing and GDS, and
+clock trees, routing and fill, and the lane's sign-off run (lane-4) passes 25 checks and misses only by
+2.8 ps of hold at its fill ports and in the RTL-to-netlist register proof (`rtl`). The top is placed; its clock tree, routing and GDS, and
 therefore its sign-off, are open. `signoff/pending` lists each open check with its figure. RTL freeze
 is declared at commit 868d9af: later RTL changes need a reason from a report, a review or a failing
 test.
@@ -33,11 +33,12 @@ test.
 | top cells of its own | 20,000 planned (30,000 allowed) | 27,980 | dfu-2 |
 | lane utilization | 54% | 54.0% placed, 56.0% routed; core 155.95 x 156.06 um | lane-3 |
 | fusion utilization | 52% | 52.1% placed; core 137.48 x 137.70 um | fusion-3 |
-| lane setup, func, SS, extracted | 0 ps | +19.6 ps | lane-3 sign-off |
-| lane hold, FF, extracted | 0 ps | -0.6 ps, 3 endpoints (open, closure stage) | lane-3 sign-off |
-| lane port skew | 50 ps | 115 ps, one gated branch (open, closure stage) | lane-3 sign-off |
-| lane static IR drop | 1.0% | 0.46% | lane-3 sign-off |
-| lane DRC and LVS | clean | 0 judged markers; LVS pass | lane-3 sign-off |
+| lane setup, func, SS, extracted | 0 ps | +45.8 ps | lane-4 sign-off |
+| lane hold, FF, extracted | 0 ps | -2.8 ps, 52 of 21,051 endpoints (open) | lane-4 sign-off |
+| lane port skew and clock skew | 50 ps at port registers | 27.5 ps; clock skew 89 ps, insertion 359 ps | lane-4 sign-off |
+| lane static IR drop | 1.0% | 0.46% | lane-4 sign-off |
+| lane DRC and LVS | clean | 0 judged markers; LVS pass | lane-4 sign-off |
+| lane sign-off | SIGNOFF PASS | FAIL: 25 checks pass, slack fails (hold), rtl open | lane-4 |
 | lane detailed routing | 0 violations | 0 | lane-3 |
 | fusion detailed routing | 0 violations | 0 | fusion-3 |
 | top clk_core setup at placement | within 5% before repair | -15.6 ps (1.6%) | dfu-2 |
@@ -61,8 +62,9 @@ placement, the project's own checks (`scripts/`, `tests/`): scan flush, four-sta
 flat timing, SLVT share, IR split, NoC stage count and the floorplan check, each shown to fail on a
 bad input in CI.
 
-Open, each with its figure in `signoff/pending`: the lane's last hold and port-skew misses, which the
-closure stage (`flow/closure.tcl`) repairs on the routed database and which a second run must confirm;
+Open, each with its figure in `signoff/pending`: the lane's last hold miss, which the second form of
+the closure stage (`flow/closure.tcl`) repairs on the routed database and which its sign-off run must
+confirm;
 the lane's `rtl` check, which cannot pair 2,829 renamed RTL registers; the fusion partition's sign-off
 run; the top's clock tree, routing, GDS and sign-off, and with them flat timing and the IR split; and
 the late change (revision `eco`), which is not started.
