@@ -54,3 +54,8 @@ a 54 um spine. At placement, with placement parasitics, ideal clocks and before 
 The clk_core miss fell from -126.7 ps (dfu-1) to 1.6% of the period, within the 5% that placement may
 leave to the repair after the clock tree. From the clock tree on the top reads the partitions' routed
 views.
+
+The floorplan check at the top level (``LEVEL=dfu scripts/check_floorplan.tcl``) passes every item on
+this database: partition orientation and the 3 x 3 arrangement, channels of 10.26 um (lane 1 to
+fusion) and 11.34 um (fusion to lane 0), the spine 55.30 um wide, pin sides and layers as the
+specification's pin table gives them, and the seven chains of the top's own flops.

@@ -144,10 +144,11 @@ if {$level eq "dfu"} {
 
   # pin plan of the specification: ports, edge, layer
   set top_pins {
-    {ref_* fill_* fused_* vis_* clk_core rst_core_n} west M6
-    {apb_* clk_apb rst_apb_n} east M6
+    {ref_* fill_*} west M6
+    {fused_* vis_*} west M4
+    {apb_* clk_apb rst_apb_n} east M4
     {noc_s_*} south M7
-    {clk_noc scan_* test_mode} south M5
+    {clk_core rst_core_n clk_noc scan_* test_mode} south M5
     {noc_n_*} north M7
   }
 

@@ -43,7 +43,7 @@ test.
 | fusion detailed routing | 0 violations | 0 | fusion-3 |
 | top clk_core setup at placement | within 5% before repair | -15.6 ps (1.6%) | dfu-2 |
 | top die | follows the partitions | 401.76 x 511.92 um | dfu-2 |
-| channels between partitions | at most 12 um | 10.8 um | dfu-2 |
+| channels between partitions | at most 12 um | 10.26 and 11.34 um (floorplan check, all items pass) | dfu-2 |
 | SLVT share | at most 25% of cells | lane 4.7% placed | lane-3, `scripts/slvt_share.tcl` |
 | NoC link stages | exactly two each way | 2 on all 516 paths (synthesized top) | dfu-2, `scripts/noc_stages.tcl` |
 | fusion and top sign-off | SIGNOFF PASS | not run | |
