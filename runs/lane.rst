@@ -148,3 +148,16 @@ failing on the hold misses above and ``rtl`` open. Setup improved to +45.8 ps, c
 173.6 to 89.0 ps and port skew from 115 to 27.5 ps; IR drop (0.46%), DRC (0 judged markers), LVS,
 gate-level bench, equivalence and mutants (26 of 30, 17 of 20) pass. Its figures are in
 ``signoff.csv``.
+
+lane-5 (closure stage, second form)
+-----------------------------------
+
+With branches within 40 ps left as built and hold repaired to 8 ps, the closure stage added 865 cells
+and routed 1,707 nets again. Detailed routing then stopped::
+
+    [ERROR DRT-1231] Pin u_engine/g_unit\[2\].g_multiply\[2\].u_multiply.sum_row\[16\]$_DFF_P_/SI does not have access point
+
+The surrounding routes left that scan input no access point. The stage now reads the failing pin from
+its log, routes again the wires of every net on that cell and its neighbours within 2 um, and retries
+up to four times. That run had not finished when this record was written, so lane-4 stays the lane's
+latest sign-off run.
