@@ -10,12 +10,13 @@ levels: the view lane `dfu_lane` (placed four times, eight 256x34 SRAMs each), t
 
 ![routed lane](runs/images/lane_final.png)
 
-The routed lane (run lane-3): four face-to-face SRAM pairs, one per bank, on the west side, away from
+The routed lane (run lane-4): four face-to-face SRAM pairs, one per bank, on the west side, away from
 the pin edge (east).
 
 **Status: not signed off.** The lane and the fusion partition are built from RTL to GDS with scan,
-clock trees, routing and fill, and the lane's sign-off run (lane-4) passes 25 checks and misses only by
-2.8 ps of hold at its fill ports and in the RTL-to-netlist register proof (`rtl`). The top is placed; its clock tree, routing and GDS, and
+clock trees, routing and fill, and the lane's sign-off run (lane-4) passes 25 checks and misses
+only by 2.8 ps of hold at its fill ports and in the RTL-to-netlist register proof (`rtl`). The
+fusion partition has no sign-off run yet. The top is placed; its clock tree, routing and GDS, and
 therefore its sign-off, are open. `signoff/pending` lists each open check with its figure. RTL freeze
 is declared at commit 868d9af: later RTL changes need a reason from a report, a review or a failing
 test.
