@@ -114,57 +114,56 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# The router stops on a pin whose access the surrounding routes block (DRT-1231), which happened at
+# scan inputs beside new hold buffers. So the nets of every cell within 1 um of a cell on a rerouted net
+# are routed again as well.
+set bucket [ord::microns_to_dbu 5.0]
+set margin [ord::microns_to_dbu 1.0]
+set grid {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend grid "[expr {[$box xMin] / $bucket}],[expr {[$box yMin] / $bucket}]" $inst
+}
+set touched {}
 dict for {name net} $changed {
+  foreach iterm [$net getITerms] {
+    dict set touched [[$iterm getInst] getName] [$iterm getInst]
+  }
+}
+set around $changed
+dict for {name inst} $touched {
+  set box [$inst getBBox]
+  set column [expr {[$box xMin] / $bucket}]
+  set row [expr {[$box yMin] / $bucket}]
+  foreach dx {-1 0 1} {
+    foreach dy {-1 0 1} {
+      set key "[expr {$column + $dx}],[expr {$row + $dy}]"
+      if {![dict exists $grid $key]} continue
+      foreach other [dict get $grid $key] {
+        set near [$other getBBox]
+        if {[$near xMax] < [$box xMin] - $margin || [$near xMin] > [$box xMax] + $margin} continue
+        if {[$near yMax] < [$box yMin] - $margin || [$near yMin] > [$box yMax] + $margin} continue
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            dict set around [$net getName] $net
+          }
+        }
+      }
+    }
+  }
+}
+dict for {name net} $around {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "closure: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $changed] nets routed again"
+puts "closure: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $changed] nets changed, [dict size $around] routed again"
 global_route -end_incremental
 
-# The router can stop on a pin whose access points the surrounding routes block (DRT-1231), on nets the
-# repair did not touch. The wires of every net on that cell and its neighbours within 2 um are then
-# routed again, up to four times.
-proc reroute_around {pin_name} {
-  set block [ord::get_db_block]
-  set instance [[sta::sta_to_db_pin [get_pins $pin_name]] getInst]
-  set box [$instance getBBox]
-  set margin [ord::microns_to_dbu 2.0]
-  set nets {}
-  foreach inst [$block getInsts] {
-    set other [$inst getBBox]
-    if {[$other xMax] < [$box xMin] - $margin || [$other xMin] > [$box xMax] + $margin} continue
-    if {[$other yMax] < [$box yMin] - $margin || [$other yMin] > [$box yMax] + $margin} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  global_route -start_incremental
-  dict for {name net} $nets {
-    odb::dbWire_destroy [$net getWire]
-  }
-  global_route -end_incremental
-  puts "closure: [dict size $nets] nets around $pin_name routed again"
-}
-for {set attempt 0} {$attempt < 5} {incr attempt} {
-  if {![catch {detailed_route -droute_end_iter 64 -verbose 0 -output_drc build/$level/closure/drc.rpt} message]} {
-    break
-  }
-  # the error carries only its number, and the pin stands in the log
-  set log [open build/$level/closure/closure.log]
-  set lines [read $log]
-  close $log
-  set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $lines]
-  if {$attempt == 4 || [llength $found] == 0} {
-    error $message
-  }
-  set pin_name [lindex $found end]
-  reroute_around $pin_name
-}
+detailed_route -droute_end_iter 64 -verbose 0 -output_drc build/$level/closure/drc.rpt
 
 # fill and supplies
 filler_placement [dict keys $fillers]

@@ -157,7 +157,14 @@ and routed 1,707 nets again. Detailed routing then stopped::
 
     [ERROR DRT-1231] Pin u_engine/g_unit\[2\].g_multiply\[2\].u_multiply.sum_row\[16\]$_DFF_P_/SI does not have access point
 
-The surrounding routes left that scan input no access point. The stage now reads the failing pin from
-its log, routes again the wires of every net on that cell and its neighbours within 2 um, and retries
-up to four times. That run had not finished when this record was written, so lane-4 stays the lane's
-latest sign-off run.
+The surrounding routes left that scan input no access point. A retry inside the same session, which
+routed again the nets around the pin named in the log, never ran: the error ends the process from
+the router's worker threads, and the next run stopped the same way on two scan inputs::
+
+    [ERROR DRT-1231] Pin u_reference_delay.stage\[1\]\[723\]$_DFF_P_/SI does not have access point
+    [ERROR DRT-1231] Pin u_engine/g_unit\[2\].g_multiply\[2\].u_multiply.sum_row\[16\]$_DFF_P_/SI does not have access point
+
+Both are scan inputs whose nets gained a hold buffer. The stage now routes again, besides the changed
+nets, the nets of every cell within 1 um of a cell on a changed net, so that the router finds those
+pins' neighbourhoods free. That run had not finished when this record was written, so lane-4 stays
+the lane's latest sign-off run.
