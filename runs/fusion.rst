@@ -64,3 +64,33 @@ needed 2,761 hold buffers (+2.0%) and global routing 322 more.
 Global routing overflowed nowhere (M2 39.2%, M3 44.4%, M4 19.1%, M5 14.7%, M6 5.4%). Detailed routing
 took eight passes to reach 0 violations (22,600, 3,374, 2,836, 242, 24, 4, 4, 0), about 80 minutes
 with four threads and a lane routing beside it.
+
+The sign-off command ran on this routed database, before the closure stage, with a copy of
+``signoff/fusion.toml`` whose ``[files]`` named ``build/fusion/6_final.*`` (the configuration itself
+names the closure stage's result, which was not built for fusion in this session). Apart from the
+pending rows that no longer fail, it failed on four things:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - fusion-3, before closure
+   * - setup, func, SS
+     - +12.0 ps
+   * - hold, FF
+     - -5.9 ps, 17 of 20,616 endpoints (worst ``matrix[72]`` into the world conversion's multiplier)
+   * - port skew, SS
+     - 95.4 ps against 50 ps, 306 of 1,109 port registers, exactly the configuration gate's branch
+   * - static IR drop
+     - 1.50% on VDD and 1.40% on VSS against 1.0%, worst at register file ``u_vis_l0_b0``
+   * - constant outputs
+     - ``fused_tdata[127:120]``, which the record format fixes at 0; now listed under ``[[allow]]``
+   * - clock latency and skew
+     - 390.7 ps mean, 135.8 ps skew
+   * - power, workload
+     - 69.1 mW (an estimate: the register files' power is only what their view states)
+
+DRC (0 judged markers), LVS, equivalence, ``rtl``, the gate-level bench, crossings, electrical and
+mutants (27 of 30, 18 of 20) passed. The hold and port-skew misses are of the kind the closure stage
+repairs. The IR drop is not: the register files' supply is fed only where the M5 straps cross their
+M4 rails, and the grid needs more straps over them, a change to the floorplan stage.

@@ -62,3 +62,9 @@ scheme = "reset"
 from = ["rst_core_n", "rst_apb_n"]
 modes = ["func"]
 reason = "both reset pins are asynchronous and reach only their two-flop reset synchronizers"
+
+# reserved bits of the fused record
+[[allow]]
+what = "constant_output"
+names = ["fused_tdata[120]", "fused_tdata[121]", "fused_tdata[122]", "fused_tdata[123]", "fused_tdata[124]", "fused_tdata[125]", "fused_tdata[126]", "fused_tdata[127]"]
+reason = "bits 127 to 120 of the fused record are 0 by the interface's record format"

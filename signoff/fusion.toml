@@ -48,3 +48,9 @@ reason = "scan flops replace the plain flops and are stitched into chains after 
 [[macro]]
 name = "fakeram7_256x34"
 model = ["rtl/sim/fakeram7_256x34.sv"]
+
+# reserved bits of the fused record
+[[allow]]
+what = "constant_output"
+names = ["fused_tdata[120]", "fused_tdata[121]", "fused_tdata[122]", "fused_tdata[123]", "fused_tdata[124]", "fused_tdata[125]", "fused_tdata[126]", "fused_tdata[127]"]
+reason = "bits 127 to 120 of the fused record are 0 by the interface's record format"
