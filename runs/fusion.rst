@@ -92,5 +92,6 @@ pending rows that no longer fail, it failed on four things:
 
 DRC (0 judged markers), LVS, equivalence, ``rtl``, the gate-level bench, crossings, electrical and
 mutants (27 of 30, 18 of 20) passed. The hold and port-skew misses are of the kind the closure stage
-repairs. The IR drop is not: the register files' supply is fed only where the M5 straps cross their
-M4 rails, and the grid needs more straps over them, a change to the floorplan stage.
+repairs. The IR drop is not: the register files are fed only where the core's M5 straps, 5.4 um
+apart, cross their M4 rails. A denser grid over them is the likely fix; it has not been tried, and it
+changes the floorplan stage, so fusion must be placed and routed again.
