@@ -16,7 +16,8 @@ the pin edge (east).
 **Status: not signed off.** The lane and the fusion partition are built from RTL to GDS with scan,
 clock trees, routing and fill, and the lane's sign-off run (lane-4) passes 25 checks and misses
 only by 2.8 ps of hold at its fill ports and in the RTL-to-netlist register proof (`rtl`). The
-fusion partition has no sign-off run yet. The top is placed; its clock tree, routing and GDS, and
+fusion partition's routed database, before its closure stage, passes DRC, LVS, equivalence and the
+gate-level bench and misses hold by 5.9 ps, port skew and its 1.0% IR budget (1.50%). The top is placed; its clock tree, routing and GDS, and
 therefore its sign-off, are open. `signoff/pending` lists each open check with its figure. RTL freeze
 is declared at commit 868d9af: later RTL changes need a reason from a report, a review or a failing
 test.
@@ -47,7 +48,8 @@ test.
 | channels between partitions | at most 12 um | 10.26 and 11.34 um (floorplan check, all items pass) | dfu-2 |
 | SLVT share | at most 25% of cells | lane 4.7% placed | lane-3, `scripts/slvt_share.tcl` |
 | NoC link stages | exactly two each way | 2 on all 516 paths (synthesized top) | dfu-2, `scripts/noc_stages.tcl` |
-| fusion and top sign-off | SIGNOFF PASS | not run | |
+| fusion sign-off, routed database before closure | SIGNOFF PASS | DRC, LVS, equiv, rtl, gatesim pass; hold -5.9 ps, port skew 95 ps, IR drop 1.50% (open) | fusion-3 |
+| top sign-off | SIGNOFF PASS | not run: no clock tree, routing or GDS | dfu-2 |
 
 The SRAM and register-file views are typical only, so every timing figure that involves them is an
 estimate with a 10% derate, and so is power. `runs/` holds the run table, a record of each run and
@@ -66,8 +68,8 @@ bad input in CI.
 Open, each with its figure in `signoff/pending`: the lane's last hold miss, which the second form of
 the closure stage (`flow/closure.tcl`) repairs on the routed database and which its sign-off run must
 confirm;
-the lane's `rtl` check, which cannot pair 2,829 renamed RTL registers; the fusion partition's sign-off
-run; the top's clock tree, routing, GDS and sign-off, and with them flat timing and the IR split; and
+the lane's `rtl` check, which cannot pair 2,829 renamed RTL registers; fusion's closure stage, its
+IR drop (1.50% against 1.0%, a grid change) and its recorded sign-off run; the top's clock tree, routing, GDS and sign-off, and with them flat timing and the IR split; and
 the late change (revision `eco`), which is not started.
 
 ## Use
