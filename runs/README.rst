@@ -94,6 +94,16 @@ the one whose RTL the run used; the flow is that of the commit that added the ro
      - 0
      - 67,505
      - 10,523
+   * - lane-5
+     - 868d9af
+     - closure, partial sign-off
+     - +44.8
+     - 0
+     - +5.2
+     - 0
+     - 0 (router)
+     - 67,505
+     - not read
    * - fusion-3
      - 868d9af
      - routed

@@ -165,6 +165,32 @@ the router's worker threads, and the next run stopped the same way on two scan i
     [ERROR DRT-1231] Pin u_engine/g_unit\[2\].g_multiply\[2\].u_multiply.sum_row\[16\]$_DFF_P_/SI does not have access point
 
 Both are scan inputs whose nets gained a hold buffer. The stage now routes again, besides the changed
-nets, the nets of every cell within 1 um of a cell on a changed net, so that the router finds those
-pins' neighbourhoods free. That run had not finished when this record was written, so lane-4 stays
-the lane's latest sign-off run.
+nets, the nets of every cell within 1 um of a cell on a changed net (27,365 nets for 1,707 changed),
+so that the router finds those pins' neighbourhoods free. That run routed through, and a partial
+sign-off run on it (``--only slack,clocks,electrical,routing``) passed all four checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lane-4
+     - lane-5
+   * - setup, SS
+     - +45.8 ps
+     - +44.8 ps
+   * - hold, worst corner
+     - -2.8 ps, 52 endpoints
+     - +5.2 ps
+   * - port skew
+     - 27.5 ps
+     - 38.4 ps
+   * - clock skew
+     - 89.0 ps
+     - 97.1 ps
+   * - router violations
+     - 0
+     - 0
+
+The whole sign-off run on lane-5 (DRC, LVS, IR, equivalence, gate-level bench, mutants and the
+recorded figures) was not made in this session, so ``signoff.csv`` still holds lane-4's figures and
+the lane is not signed off.

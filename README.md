@@ -14,8 +14,9 @@ The routed lane (run lane-4): four face-to-face SRAM pairs, one per bank, on the
 the pin edge (east).
 
 **Status: not signed off.** The lane and the fusion partition are built from RTL to GDS with scan,
-clock trees, routing and fill, and the lane's sign-off run (lane-4) passes 25 checks and misses
-only by 2.8 ps of hold at its fill ports and in the RTL-to-netlist register proof (`rtl`). The
+clock trees, routing and fill. The lane's last whole sign-off run (lane-4) passed 25 checks and
+missed 2.8 ps of hold and the RTL-to-netlist register proof (`rtl`); the closure stage's second form
+(lane-5) passes slack, clocks, electrical and routing, and its whole run has not been made. The
 fusion partition's routed database, before its closure stage, passes DRC, LVS, equivalence and the
 gate-level bench and misses hold by 5.9 ps, port skew and its 1.0% IR budget (1.50%). The top is placed; its clock tree, routing and GDS, and
 therefore its sign-off, are open. `signoff/pending` lists each open check with its figure. RTL freeze
@@ -35,12 +36,12 @@ test.
 | top cells of its own | 20,000 planned (30,000 allowed) | 27,980 | dfu-2 |
 | lane utilization | 54% | 54.0% placed, 56.0% routed; core 155.95 x 156.06 um | lane-3 |
 | fusion utilization | 52% | 52.1% placed; core 137.48 x 137.70 um | fusion-3 |
-| lane setup, func, SS, extracted | 0 ps | +45.8 ps | lane-4 sign-off |
-| lane hold, FF, extracted | 0 ps | -2.8 ps, 52 of 21,051 endpoints (open) | lane-4 sign-off |
-| lane port skew and clock skew | 50 ps at port registers | 27.5 ps; clock skew 89 ps, insertion 359 ps | lane-4 sign-off |
+| lane setup, func, SS, extracted | 0 ps | +44.8 ps | lane-5 partial sign-off |
+| lane hold, extracted, every corner | 0 ps | +5.2 ps (lane-4: -2.8 ps on 52 endpoints) | lane-5 partial sign-off |
+| lane port skew and clock skew | 50 ps at port registers | 38.4 ps; clock skew 97 ps, insertion 359 ps | lane-5 partial sign-off |
 | lane static IR drop | 1.0% | 0.46% | lane-4 sign-off |
 | lane DRC and LVS | clean | 0 judged markers; LVS pass | lane-4 sign-off |
-| lane sign-off | SIGNOFF PASS | FAIL: 25 checks pass, slack fails (hold), rtl open | lane-4 |
+| lane sign-off | SIGNOFF PASS | lane-4 whole run: 25 pass, slack failed, rtl open; lane-5: slack, clocks, electrical, routing pass, whole run not made | lane-4, lane-5 |
 | lane detailed routing | 0 violations | 0 | lane-3 |
 | fusion detailed routing | 0 violations | 0 | fusion-3 |
 | top clk_core setup at placement | within 5% before repair | -15.6 ps (1.6%) | dfu-2 |
@@ -65,9 +66,8 @@ placement, the project's own checks (`scripts/`, `tests/`): scan flush, four-sta
 flat timing, SLVT share, IR split, NoC stage count and the floorplan check, each shown to fail on a
 bad input in CI.
 
-Open, each with its figure in `signoff/pending`: the lane's last hold miss, which the second form of
-the closure stage (`flow/closure.tcl`) repairs on the routed database and which its sign-off run must
-confirm;
+Open, each with its figure in `signoff/pending`: the lane's whole sign-off run on lane-5, whose
+partial run passes the hold that lane-4 missed;
 the lane's `rtl` check, which cannot pair 2,829 renamed RTL registers; fusion's closure stage, its
 IR drop (1.50% against 1.0%, a grid change) and its recorded sign-off run; the top's clock tree, routing, GDS and sign-off, and with them flat timing and the IR split; and
 the late change (revision `eco`), which is not started.
