@@ -97,6 +97,26 @@ dfu_orfs_settings = PARTITION_VIEWS=routed
 dfu_cts_inputs = $(call routed_views,lane,dfu_lane) $(call routed_views,fusion,dfu_fusion)
 stage_hooks = flow/route.mk flow/pre_cts.tcl flow/post_cts.tcl flow/pre_global_route.tcl flow/final_report.tcl
 
+# ORFS's final report, netlist, parasitics and GDS from a closed database: level, database
+define closure_final
+	cp $(2) $(call orfs_results,$(1))/6_1_fill.odb
+	cp build/$(1)/closure/6_1_fill.sdc $(call orfs_results,$(1))/6_1_fill.sdc
+	$(call orfs,$(1),$($(1)_orfs_settings)) do-6_final.sdc do-6_report do-gds > build/$(1)/closure/final.log 2>&1 || (tail -30 build/$(1)/closure/final.log; false)
+	$(foreach result,6_final.sdc 6_final.v 6_final.spef 6_final.def 6_final.gds 6_final.odb,cp $(call orfs_results,$(1))/$(result) build/$(1)/closure/$(result);)
+endef
+define closure_plain
+build/$(1)/closure/6_final.odb: build/$(1)/closure/6_1_fill.odb
+$(call closure_final,$(1),build/$(1)/closure/6_1_fill.odb)
+endef
+define closure_grid
+build/$(1)/.7_grid.hash: build/$(1)/.7_closure.hash flow/$(1)/grid.tcl FORCE
+	$$(call update_hash,$$@,build/$(1)/.7_closure.hash flow/$(1)/grid.tcl,grid)
+
+build/$(1)/closure/6_final.odb: build/$(1)/.7_grid.hash | build/$(1)/closure/6_1_fill.odb
+	LEVEL=$(1) openroad -exit -no_init -threads $(NUM_CORES) -log build/$(1)/closure/grid.log flow/$(1)/grid.tcl > /dev/null || (tail -20 build/$(1)/closure/grid.log; false)
+$(call closure_final,$(1),build/$(1)/closure/6_1_grid.odb)
+endef
+
 define routed_stages
 build/$(1)/3_place.sdc: build/$(1)/3_place.odb
 	cp constraints/$(1)_flow.sdc $$@
@@ -107,16 +127,16 @@ $(call orfs_stage,$(1),5_route,5_1_grt,5_1_grt,do-5_2_route do-5_3_fillcell do-5
 $(call orfs_stage,$(1),6_final,5_route,5_route,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,6_final.odb 6_final.sdc 6_final.v 6_final.spef 6_final.def 6_final.gds,$(stage_hooks))
 
 # closure: the last hold and slew misses are repaired on the routed database by a scripted stage, and
-# ORFS writes the final report, netlist, parasitics and GDS from its result
+# ORFS writes the final report, netlist, parasitics and GDS from its result. A level with a grid script
+# of its own (fusion's register-file straps) runs it on the closed database before ORFS's last steps.
 build/$(1)/.7_closure.hash: build/$(1)/.6_final.hash flow/closure.tcl FORCE
 	$$(call update_hash,$$@,build/$(1)/.6_final.hash flow/closure.tcl,closure)
 
-build/$(1)/closure/6_final.odb: build/$(1)/.7_closure.hash | build/$(1)/6_final.odb
+build/$(1)/closure/6_1_fill.odb: build/$(1)/.7_closure.hash | build/$(1)/6_final.odb
 	mkdir -p build/$(1)/closure
 	LEVEL=$(1) openroad -exit -no_init -threads $(NUM_CORES) -log build/$(1)/closure/closure.log flow/closure.tcl > /dev/null || (tail -20 build/$(1)/closure/closure.log; false)
-	cp build/$(1)/closure/6_1_fill.odb build/$(1)/closure/6_1_fill.sdc $(call orfs_results,$(1))/
-	$(call orfs,$(1),$($(1)_orfs_settings)) do-6_final.sdc do-6_report do-gds > build/$(1)/closure/final.log 2>&1 || (tail -30 build/$(1)/closure/final.log; false)
-	$(foreach result,6_final.sdc 6_final.v 6_final.spef 6_final.def 6_final.gds 6_final.odb,cp $(call orfs_results,$(1))/$(result) build/$(1)/closure/$(result);)
+
+$(if $(wildcard flow/$(1)/grid.tcl),$(call closure_grid,$(1)),$(call closure_plain,$(1)))
 build/$(1)/closure/6_final.gds build/$(1)/closure/6_final.v build/$(1)/closure/6_final.spef: build/$(1)/closure/6_final.odb
 $(1)-closure: build/$(1)/closure/6_final.odb
 
@@ -152,7 +172,7 @@ build/$(1)/views/placed/$(2)_%.lib: build/$(1)/3_place.odb flow/abstract.tcl con
 
 build/$(1)/views/routed/$(2)_%.lib: build/$(1)/closure/6_final.odb build/$(1)/closure/6_final.spef flow/abstract.tcl constraints/$(1)_flow.sdc
 	mkdir -p build/$(1)/views/routed
-	LEVEL=$(1) VIEW=$$* SOURCE=routed openroad -exit -no_init -threads $(NUM_CORES) -log build/$(1)/views/routed/$$*.log flow/abstract.tcl > /dev/null || (tail -20 build/$(1)/views/$$*.log; false)
+	LEVEL=$(1) VIEW=$$* SOURCE=routed openroad -exit -no_init -threads $(NUM_CORES) -log build/$(1)/views/routed/$$*.log flow/abstract.tcl > /dev/null || (tail -20 build/$(1)/views/routed/$$*.log; false)
 
 $(1)-views: $(call placed_views,$(1),$(2)) $(call routed_views,$(1),$(2))
 endef
