@@ -104,6 +104,16 @@ the one whose RTL the run used; the flow is that of the commit that added the ro
      - 0 (router)
      - 67,505
      - not read
+   * - lane-6
+     - 868d9af
+     - whole sign-off on lane-5
+     - +44.8
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 67,505
+     - 10,583
    * - fusion-3
      - 868d9af
      - routed

@@ -191,6 +191,42 @@ sign-off run on it (``--only slack,clocks,electrical,routing``) passed all four 
      - 0
      - 0
 
-The whole sign-off run on lane-5 (DRC, LVS, IR, equivalence, gate-level bench, mutants and the
-recorded figures) was not made in this session, so ``signoff.csv`` still holds lane-4's figures and
-the lane is not signed off.
+lane-6 (whole sign-off run on lane-5)
+-------------------------------------
+
+``make build/signoff/lane.status`` ran ``signoff run signoff/lane.toml --record`` on the lane-5
+database and wrote its figures to ``signoff.csv``::
+
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  mutants      2 of 2 items passed
+    OPEN  rtl          5 of 6 items passed
+    SIGNOFF OPEN lane (not signed off): 26 passed; open: rtl
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lane-6
+   * - setup, SS / hold, FF
+     - +44.8 ps / +5.2 ps
+   * - port skew / clock skew / insertion, SS
+     - 38.4 ps / 97.1 ps / 359 ps
+   * - static IR drop
+     - 0.46% (3.2 mV)
+   * - DRC judged markers / router violations
+     - 0 / 0
+   * - routed utilization
+     - 56.3%
+   * - power, workload (estimate, SRAMs by their view)
+     - 70.1 mW
+   * - mutants caught
+     - 26 of 30, 17 of 20 control
+
+DRC, LVS, equivalence, the gate-level bench, crossings and coverage (100% lines and branches) pass.
+The one open check is ``rtl``: 2,829 RTL registers (the multipliers' sum and carry rows, the delay
+lines' stages) have no partner among the netlist's flops, whose names synthesis changed, and the 1,517
+registers that they feed are reported as differing. The survivors of this draw are a constant bit in
+the back-projection input, two multiplier digit bits, a fill writer reset term, the delay line's reset
+polarity and two bank-enable terms; the draw passes its bars, and these have no added test yet.
