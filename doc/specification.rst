@@ -768,7 +768,8 @@ Layers and power
      - M1 and M2 rails, M5 straps crossing the macros' M4 supply pins, supply pins on M5
    * - fusion
      - M1 to M6
-     - M1 and M2 rails, M5 and M6 straps, supply pins on M6
+     - M1 and M2 rails, M5 and M6 straps, with M5 pairs 1.08 um apart over the register files, supply
+       pins on M6
    * - top
      - M1 to M7
      - M8 and M9 mesh, with stacked vias down to the partitions' supply pins and to the spine's rails
