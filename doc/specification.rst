@@ -848,7 +848,8 @@ Verification
 ------------
 
 The top testbench is self-checking against the reference model and tests the partitions where they
-stand. Its runs are below. The sign-off gate-level runs repeat them from random starts and from all
+stand. Its runs are below, and in each of them an output beat that is offered and not taken must stay
+offered and unchanged until it is taken or a core reset. The sign-off gate-level runs repeat them from random starts and from all
 ones. A four-state simulation in Icarus (``tests/reset``) starts every flop unknown, holds both
 resets for 80 ns with all clocks running and the inputs quiet, and checks that no stream valid or
 ready, ``PREADY`` or ``PSLVERR`` is unknown after reset, that ``PRDATA`` is known whenever ``PREADY``
@@ -873,14 +874,17 @@ parity.
        activity for power.
    * - ``+test=gaps``
      - one-cycle and random gaps in the reference stream, so that pixels arrive in every phase of the
-       slot
+       slot, and two tiles' drain requests in successive cycles
    * - ``+test=backpressure``
-     - back pressure on the fused and visibility streams, back-to-back increments of one word
+     - back pressure on the fused and visibility streams, back-to-back increments of one word, a
+       record offered while ``fused_tready`` is low, and a full queue that releases a record every
+       cycle once back pressure ends
    * - ``+test=fill_timing``
      - late and early fill, fill into a buffer whose tile is still reading, two tiles of complementary
-       patterns through one buffer, tile edges, count saturation
+       patterns through one buffer, tile edges, counts ending at every value from 8 to 15
    * - ``+test=apb``
-     - every register, the address map, writes while busy, errors
+     - every register, the address map, writes while busy, errors, reset values after a core reset
+       and a tile run on them
    * - ``+test=reset_core``
      - core reset alone mid-traffic and mid-tile on both input streams, the resynchronisation example
        above, a full drain after the reset, accesses in the first cycle after it
@@ -898,4 +902,5 @@ parity.
    * - ``+test=corner``
      - a second data set of twelve tiles whose neighbor views are affine images of the reference, with
        tile origins spread over the whole image, varied normals, and views on and one step past every
-       bound of the vote (reprojection, relative depth, normal angle)
+       bound of the vote (reprojection, relative depth, normal angle), a projection row of whole
+       numbers at shift 0, and a world Z beyond 2^17

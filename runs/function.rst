@@ -95,3 +95,51 @@ after 3 ns it fails on PREADY and PSLVERR. ``scripts/scan_flush.py`` on the plac
 on all four chains (2,583 or 2,584 flops, parity alternating), and fails on a copy with one flop's scan
 enable tied low (chain 2, first error at cycle 2,582). Its first run on the placed lane found the 23
 resized flops that the stitch had left off the chains.
+
+mutants-4 (commit 868d9af RTL, bench of this record's commit)
+---------------------------------------------------------------
+
+The draws of the lane and fusion sign-off runs left survivors that better tests could reach. The bench
+gained, inside its twelve runs: a check in every run that an offered output beat stays offered and
+unchanged until taken; a record offered under ``fused_tready`` low and a full queue released one a
+cycle (``backpressure``); two drain requests in successive cycles (``gaps``); a thirteenth scene tile
+whose pixels repeat so that counts end at 8 to 15 (``fill_timing``); reset values read back after a
+core reset and a tile run on them (``apb``); and in ``corner`` a lane's projection row of whole
+numbers at shift 0 and a world Z beyond 2^17. ``signoff run ... --only mutants`` on each level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - before
+     - after
+     - left
+   * - lane
+     - 26 of 30, 17 of 20
+     - 28 of 30, 17 of 20
+     - 12, 22; control 97, 99, 101
+   * - fusion
+     - 27 of 30, 18 of 20
+     - 29 of 30, 20 of 20
+     - 23
+   * - dfu
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+     - 14; control 98
+
+The bench passes all twelve runs (``--only lock,design,bench``, 17 of 17 items) and still measures
+2.0 cycles a pixel. The survivors left were traced by reading the RTL and are not observable at the
+block's ports, except dfu 14:
+
+* lane 12: the mutated bit appears only when the back-projection quotient saturates, and the operand
+  ranges (|u| at most 2^19, depth at most 65,535) keep it within +-8,388,480.
+* lane 22: the lane's ``fill_ready`` ignoring reset never matters, since the fill distribution clears
+  its lane register a cycle before the lane's reset and offers no beat until a cycle after it ends.
+* lane 97 and dfu 98: stray valids from a delay line's wrong reset value leave within about 10 cycles,
+  while no pixel arrives before the 64-cycle clear sweep ends.
+* lane 99 and 101: a bank enable stuck on adds only reads while idle, whose data nothing takes.
+* fusion 23: the top answers matrix reads from the point unit's copy, so fusion's matrix read path
+  is not observable.
+* dfu 14 (bit 44 of the engine's negative saturation compare) still survives: it changes a result
+  only for a back-projection row whose shifted sum lies within 2^31 below -2^44, which needs a
+  separate, non-physical lane configuration loaded inside a run. It has no test yet.

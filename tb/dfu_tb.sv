@@ -198,9 +198,16 @@ module dfu_tb;
   int vis_position;
   int tiles_checked;
   int tiles_since_reset;
+  int zero_config_from;
   int fused_records_checked;
   int vis_beats_checked;
   real last_output_ns;
+
+  // output beats offered and not yet taken
+  bit fused_waiting;
+  logic [128:0] fused_offered;
+  bit vis_waiting;
+  logic [80:0] vis_offered;
 
   // output ready policy
   int fused_ready_percent;
@@ -592,6 +599,18 @@ module dfu_tb;
 
   // output checks
 
+  // with every matrix at 0 no view votes and the world point is 0, so a record holds only the reference fields
+  function automatic logic [127:0] zero_config_record(int seq, int position);
+    logic [87:0] word;
+    logic [127:0] record;
+    word = reference_words[tile_first_pixel(seq) + position];
+    record = '0;
+    record[83:72] = word[75:64];
+    record[95:84] = word[87:76];
+    record[119:112] = word[59:52];
+    return record;
+  endfunction
+
   task automatic show_fused(input string label, input logic [127:0] record);
     $display("  %s: X %0d Y %0d Z %0d u %0d v %0d mask %b count %0d accepted %0b tag %02h conf %0d top %02h", label,
              $signed(record[23:0]), $signed(record[47:24]), $signed(record[71:48]), record[83:72], record[95:84],
@@ -609,7 +628,11 @@ module dfu_tb;
       return;
     end
     seq = fused_queue[0];
-    expected = fused_words[tile_first_pixel(seq) + fused_position];
+    if (seq >= zero_config_from) begin
+      expected = zero_config_record(seq, fused_position);
+    end else begin
+      expected = fused_words[tile_first_pixel(seq) + fused_position];
+    end
     expected[111:104] = tag_of(seq);
     expected[103] = int'(expected[102:100]) >= min_views_current;
     expected_last = fused_position == tile_pixels(seq) - 1;
@@ -643,7 +666,7 @@ module dfu_tb;
       return;
     end
     seq = vis_queue[0];
-    expected = vis_words[schedule[seq] * WORDS_PER_DRAIN + vis_position];
+    expected = seq >= zero_config_from ? 64'h0 : vis_words[schedule[seq] * WORDS_PER_DRAIN + vis_position];
     expected_user = {tag_of(seq), 2'(vis_position / 64), 6'(vis_position % 64)};
     expected_last = vis_position == WORDS_PER_DRAIN - 1;
     checks++;
@@ -701,6 +724,22 @@ module dfu_tb;
     end
   endtask
 
+  // an output beat that is not taken stays offered and unchanged, except across a core reset
+  task automatic check_output_hold();
+    if (rst_core_n && fused_waiting) begin
+      check(fused_tvalid && {fused_tlast, fused_tdata} === fused_offered,
+            "a fused record was withdrawn or changed before it was taken");
+    end
+    if (rst_core_n && vis_waiting) begin
+      check(vis_tvalid && {vis_tlast, vis_tuser, vis_tdata} === vis_offered,
+            "a visibility beat was withdrawn or changed before it was taken");
+    end
+    fused_waiting = rst_core_n && fused_tvalid && !fused_tready;
+    fused_offered = {fused_tlast, fused_tdata};
+    vis_waiting = rst_core_n && vis_tvalid && !vis_tready;
+    vis_offered = {vis_tlast, vis_tuser, vis_tdata};
+  endtask
+
   task automatic drive_ready();
     bit fused_ready;
     bit vis_ready;
@@ -714,6 +753,7 @@ module dfu_tb;
     core_cycle++;
     core_reset_bookkeeping();
     check_ports_in_reset();
+    check_output_hold();
     if (core_reset_seen && fused_tvalid && fused_tready) begin
       check_fused_record();
     end
@@ -1123,6 +1163,15 @@ module dfu_tb;
       fill_gap_percent[seq] = 20;
     end
     start_streams();
+
+    // The records of the end of tile sequence 2 wait at the fused port until the single pixel of 3 has joined them,
+    // then leave back to back, so the two tiles' drain requests come in successive cycles.
+    wait_reference_at(3, 0);
+    fused_hold = 1'b1;
+    wait_reference_at(4, 0);
+    repeat (150) @(posedge clk_core);
+    fused_hold = 1'b0;
+
     wait_reference_at(4, 401);
     repeat (650) @(posedge clk_core);
     check(vis_queue.size() > 0 && vis_queue[0] == 4 && vis_position == 0,
@@ -1135,7 +1184,24 @@ module dfu_tb;
     start_block();
     set_tiles(4, 3);
     schedule[2] = 8;
+
+    // the first records meet fused_tready low, and tvalid must not wait for it
+    fused_hold = 1'b1;
     start_streams();
+    wait_reference_at(0, 20);
+    repeat (150) @(posedge clk_core);
+    check(fused_tvalid, "no fused record offered while fused_tready was low");
+
+    // the queue is full by now, and after back pressure it releases a record every cycle
+    fused_hold = 1'b0;
+    while (!(fused_tvalid && fused_tready)) begin
+      @(posedge clk_core);
+    end
+    for (int cycle = 0; cycle < 30; cycle++) begin
+      @(posedge clk_core);
+      check(fused_tvalid && fused_tready,
+            $sformatf("the waiting fused records did not leave one a cycle after back pressure (cycle %0d)", cycle));
+    end
     fused_ready_percent = 50;
     vis_ready_percent = 30;
     wait_reference_at(0, 300);
@@ -1167,13 +1233,14 @@ module dfu_tb;
   endtask
 
   task automatic run_fill_timing();
-    int order [8];
+    int order [9];
     start_block();
-    set_tiles(8, 0);
+    set_tiles(9, 0);
 
-    // tile 10 holds tile 0's neighbor words inverted, and all three pass through the same buffers
-    order = '{6, 7, 0, 8, 10, 9, 0, 1};
-    for (int seq = 0; seq < 8; seq++) begin
+    // tile 10 holds tile 0's neighbor words inverted, and all three pass through the same buffers;
+    // tile 11 repeats pixels so that counts end at every value from 8 to 15
+    order = '{6, 7, 0, 8, 10, 9, 0, 1, 11};
+    for (int seq = 0; seq < 9; seq++) begin
       schedule[seq] = order[seq];
     end
 
@@ -1185,7 +1252,7 @@ module dfu_tb;
     end
 
     // early fill, offered at once, so the next tile but one waits in the lanes
-    for (int seq = 3; seq < 8; seq++) begin
+    for (int seq = 3; seq < 9; seq++) begin
       fill_order_mode[seq] = seq % 2 == 0 ? 0 : 1;
     end
     start_streams();
@@ -1301,6 +1368,32 @@ module dfu_tb;
     apb_release();
     min_views_current = 3;
     reference_tiles = 3;
+    wait_traffic_done();
+    check_idle_status();
+
+    // an idle core reset sets every configuration register to 0, from values that are not
+    reset_handler_armed = 1'b0;
+    apb_claim();
+    apb_align();
+    for (int index = 0; index < count; index++) begin
+      apb_write_expect(addresses[index], pattern[index], 1'b0);
+    end
+    apb_release();
+    core_reset_pulse(RESET_MIN_NS);
+    apb_claim();
+    apb_align();
+    apb_read_settled(STATUS, read_data);
+    for (int index = 0; index < count; index++) begin
+      apb_read_expect(addresses[index], 32'h0, 32'hFFFF_FFFF, 1'b0);
+    end
+    apb_release();
+
+    // a tile on the reset values
+    min_views_current = 0;
+    zero_config_from = 3;
+    schedule[3] = 8;
+    fill_tiles = 4;
+    reference_tiles = 4;
     wait_traffic_done();
     check_idle_status();
   endtask
@@ -1733,6 +1826,7 @@ module dfu_tb;
     vis_position = 0;
     tiles_checked = 0;
     tiles_since_reset = 0;
+    zero_config_from = MAX_SEQUENCE;
     fused_records_checked = 0;
     vis_beats_checked = 0;
     last_output_ns = 0.0;
@@ -1740,6 +1834,10 @@ module dfu_tb;
     vis_ready_percent = 100;
     fused_hold = 1'b0;
     vis_hold = 1'b0;
+    fused_waiting = 1'b0;
+    fused_offered = '0;
+    vis_waiting = 1'b0;
+    vis_offered = '0;
     core_reset_previous = 1'b0;
     core_reset_seen = 1'b0;
     core_low_cycles = 0;

@@ -101,13 +101,17 @@ class Scene:
 
 
 def quantize_rows(rows, offsets, output_scale):
-    """24-bit coefficients with one right shift per row; every row keeps the same output scale."""
+    """24-bit coefficients with one right shift per row; every row keeps the same output scale.
+
+    A row of whole numbers keeps shift 0, so that the low bits of its products reach the result.
+    """
     coefficients = []
     shifts = []
     for row, offset in zip(rows, offsets):
         largest = max(abs(value) for value in row) * output_scale
+        exact = all(float(value * output_scale).is_integer() for value in row)
         shift = 0
-        while shift < 31 and round(largest * (1 << (shift + 1))) <= COEFFICIENT_MAX:
+        while not exact and shift < 31 and round(largest * (1 << (shift + 1))) <= COEFFICIENT_MAX:
             shift += 1
         coefficients.append([round(value * output_scale * (1 << shift)) for value in row] + [round(offset * output_scale)])
         shifts.append(shift)
@@ -229,6 +233,35 @@ def render_neighbor(camera, scene, points, generator):
     return {"origin_x": origin_x, "origin_y": origin_y, "words": words}
 
 
+def repeat_tile(config, source, neighbor_tiles, tag):
+    """Pixels of a tile that every view accepts, each sent several times in a row, over the source tile's neighbor data.
+
+    The chosen pixels match different neighbor pixels in every lane, so each lane's counts are the repeat counts.
+    """
+    repeats = [8, 9, 10, 11, 12, 13, 14, 16]
+    chosen = []
+    used = [set() for _ in range(4)]
+    for pixel in source["pixels"]:
+        point = dfu_model.point_unit(config, pixel)
+        results = [dfu_model.lane_pixel(config["lanes"][lane], neighbor_tiles[(lane, source["tag"])], pixel, point)
+                   for lane in range(4)]
+        if not all(result["agree"] for result in results):
+            continue
+        if any(results[lane]["index"] in used[lane] for lane in range(4)):
+            continue
+        for lane in range(4):
+            used[lane].add(results[lane]["index"])
+        chosen.append(pixel)
+        if len(chosen) == len(repeats):
+            break
+    if len(chosen) < len(repeats):
+        raise SystemExit("too few pixels that every view accepts for the repeat tile")
+    for lane in range(4):
+        neighbor_tiles[(lane, tag)] = neighbor_tiles[(lane, source["tag"])]
+    pixels = [dict(pixel, tag=tag) for pixel, count in zip(chosen, repeats) for _ in range(count)]
+    return {"tag": tag, "pixels": pixels}
+
+
 def signed_field(value, bits):
     return value & ((1 << bits) - 1)
 
@@ -334,12 +367,16 @@ def statistics(config, reference_tiles, neighbor_tiles):
 
 # corner dataset: synthetic neighbor views that are affine images of the reference, with tiles spread over the
 # whole 12-bit image so that every origin bit toggles, varied normals, and thresholds set on the error spread
-# (a, b, c, e, du, dv): u_n = a u + b v + du, v_n = c u + e v + dv
-CORNER_MAPS = [(1.04, 0.06, -0.05, 0.97, 17.3, 9.6), (0.95, -0.08, 0.07, 1.03, 41.7, -6.2),
+# (a, b, c, e, du, dv): u_n = a u + b v + du, v_n = c u + e v + dv; lane 0's first row is
+# whole in units of 1/32, so that its products are not shifted
+CORNER_MAPS = [(33 / 32, 1 / 32, -0.05, 0.97, 17.0, 9.6), (0.95, -0.08, 0.07, 1.03, 41.7, -6.2),
                (1.01, 0.11, -0.09, 0.99, -8.4, 25.9), (0.97, -0.03, 0.04, 1.06, 3.1, -12.7)]
 CORNER_ORIGINS = [(0x0A6, 0xF3A), (0xE59, 0x0C5), (0x5C3, 0x3A9), (0xA1C, 0xC56), (0x33A, 0x6E3), (0xCC5, 0x91C),
                   (0x6F0, 0x2F5), (0x90F, 0xD0A), (0x1E9, 0xA71), (0xE16, 0x58E), (0x858, 0x1E7), (0x7A7, 0xE18)]
 CORNER_SIZE = 12
+
+# world Z offset, so that Z crosses 2^17 in the data set and the transform's upper Booth digits turn negative
+CORNER_HEIGHT = 120000
 
 
 def corner_depth(u, v):
@@ -358,12 +395,15 @@ def corner_inverse(lane_map, x, y):
 
 
 def corner_configuration():
-    config = {"m_ref": [[1, 0, 0], [0, 1, 0], [0, 0, 1]], "c_ref": [0, 0, 0], "m_shift": [5, 5, 0],
+    config = {"m_ref": [[1, 0, 0], [0, 1, 0], [0, 0, 1]], "c_ref": [0, 0, CORNER_HEIGHT], "m_shift": [5, 5, 0],
               "min_views": 2, "lanes": []}
     thresholds = [(400, 3, 1, 0.97, 30), (300, 2, 2, 0.95, 60), (600, 2, 1, 0.98, 45), (350, 2, 2, 0.96, 20)]
     for lane_map, (spread, reproj, rel_depth, cosine, conf) in zip(CORNER_MAPS, thresholds):
         a, b, c, e, du, dv = lane_map
         p, p_shift = quantize_rows([[32 * a, 32 * b, du], [32 * c, 32 * e, dv], [0, 0, 1]], [0, 0, 0], 1.0)
+        # the projection takes the Z offset back out
+        for row in range(3):
+            p[row][3] = -((p[row][2] * CORNER_HEIGHT) >> p_shift[row])
         determinant = a * e - b * c
         inverse = [[e / determinant, -b / determinant], [-c / determinant, a / determinant]]
         # the divider truncates, so the back map is biased up to centre the reprojection error on the window
@@ -570,6 +610,9 @@ def main():
         neighbor_tiles[(lane, complement)] = {
             "origin_x": original["origin_x"], "origin_y": original["origin_y"],
             "words": [[word ^ ((1 << 34) - 1) for word in row] for row in original["words"]]}
+
+    # then pixels of tile 0 repeated, so that counts stop between 8 and 15
+    reference_tiles.append(repeat_tile(config, reference_tiles[0], neighbor_tiles, len(reference_tiles)))
 
     write_case(CASE_DIRECTORY, config, reference_tiles, neighbor_tiles)
     write_case(CORNER_DIRECTORY, *build_corner())
