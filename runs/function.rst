@@ -102,7 +102,7 @@ mutants-4 (commit 868d9af RTL, bench of this record's commit)
 The draws of the lane and fusion sign-off runs left survivors that better tests could reach. The bench
 gained, inside its twelve runs: a check in every run that an offered output beat stays offered and
 unchanged until taken; a record offered under ``fused_tready`` low and a full queue released one a
-cycle (``backpressure``); two drain requests in successive cycles (``gaps``); a thirteenth scene tile
+cycle (``backpressure``); two drain requests in successive cycles (``gaps``); a twelfth scene tile
 whose pixels repeat so that counts end at 8 to 15 (``fill_timing``); reset values read back after a
 core reset and a tile run on them (``apb``); and in ``corner`` a lane's projection row of whole
 numbers at shift 0 and a world Z beyond 2^17. ``signoff run ... --only mutants`` on each level:
