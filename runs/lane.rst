@@ -230,3 +230,10 @@ lines' stages) have no partner among the netlist's flops, whose names synthesis 
 registers that they feed are reported as differing. The survivors of this draw are a constant bit in
 the back-projection input, two multiplier digit bits, a fill writer reset term, the delay line's reset
 polarity and two bank-enable terms; the draw passes its bars, and these have no added test yet.
+
+lane-7 (the same database, bench of commit 44373fa)
+---------------------------------------------------
+
+With the bench's added checks (mutants-4 in the function records) the whole sign-off run was made
+again on the same database. It gave the same verdict and figures (26 checks pass, ``rtl`` open), and
+the draw caught 28 of 30 and 17 of 20 control mutants.
