@@ -82,7 +82,7 @@ $(foreach level,$(PARTITIONS),$(eval $(call openroad_stages,$(level),flow/floorp
 # targets, results kept, further inputs.
 define orfs_stage
 build/$(1)/.$(2).hash: build/$(1)/.$(3).hash $(7) FORCE
-	$$(call update_hash,$$@,build/$(1)/.$(3).hash flow/common.mk flow/$(1).mk constraints/$(1)_flow.sdc $(7),$(5))
+	$$(call update_hash,$$@,build/$(1)/.$(3).hash flow/common.mk flow/$(1).mk constraints/$(1)_flow.sdc $(7),$(subst $(CURDIR)/,,$(strip $(5) $($(1)_orfs_settings))))
 
 build/$(1)/$(2).odb: build/$(1)/.$(2).hash | build/$(1)/$(3).odb build/$(1)/$(3).sdc
 	mkdir -p $(call orfs_results,$(1)) $(call orfs_objects,$(1))
@@ -93,8 +93,10 @@ build/$(1)/$(2).odb: build/$(1)/.$(2).hash | build/$(1)/$(3).odb build/$(1)/$(3)
 endef
 
 # from the clock tree on, the top reads the partitions' routed views
-dfu_orfs_settings = PARTITION_VIEWS=routed
-dfu_cts_inputs = $(call routed_views,lane,dfu_lane) $(call routed_views,fusion,dfu_fusion)
+# The top's tree spans the die, so its buffers stand at most 60 um apart, and its clock wires keep to
+# M4 and above (flow/dfu/pre_cts.tcl).
+dfu_orfs_settings = PARTITION_VIEWS=routed CTS_BUF_DISTANCE=60 PRE_CTS_TCL=$(CURDIR)/flow/dfu/pre_cts.tcl
+dfu_cts_inputs = $(call routed_views,lane,dfu_lane) $(call routed_views,fusion,dfu_fusion) flow/dfu/pre_cts.tcl
 stage_hooks = flow/route.mk flow/pre_cts.tcl flow/post_cts.tcl flow/pre_global_route.tcl flow/final_report.tcl
 
 # ORFS's final report, netlist, parasitics and GDS from a closed database: level, database
