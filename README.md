@@ -14,9 +14,8 @@ The routed lane (run lane-4): four face-to-face SRAM pairs, one per bank, on the
 the pin edge (east).
 
 **Status: not signed off.** The lane and the fusion partition are built from RTL to GDS with scan,
-clock trees, routing and fill. The lane's last whole sign-off run (lane-4) passed 25 checks and
-missed 2.8 ps of hold and the RTL-to-netlist register proof (`rtl`); the closure stage's second form
-(lane-5) passes slack, clocks, electrical and routing, and its whole run has not been made. The
+clock trees, routing and fill. The lane's whole sign-off run on its closed database (lane-7) passes
+26 checks, hold included, and leaves only the RTL-to-netlist register proof (`rtl`) open. The
 fusion partition's routed database, before its closure stage, passes DRC, LVS, equivalence and the
 gate-level bench and misses hold by 5.9 ps, port skew and its 1.0% IR budget (1.50%). The top is placed; its clock tree, routing and GDS, and
 therefore its sign-off, are open. `signoff/pending` lists each open check with its figure. RTL freeze
@@ -27,21 +26,21 @@ test.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | at most 2.0 cycles a pixel | 2.0000 (bench `workload`) | lane-3 sign-off, commit 868d9af |
-| bench runs | all pass | 12 of 12, on RTL and on the lane's final netlist | lane-3 sign-off |
-| line and branch coverage | 90% | 100% and 100% | lane-3 sign-off |
-| mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | mutants-3, commit 868d9af |
+| throughput | at most 2.0 cycles a pixel | 2.0000 (bench `workload`) | lane-7 sign-off, commit 44373fa |
+| bench runs | all pass | 12 of 12, on RTL and on the lane's final netlist | lane-7 sign-off |
+| line and branch coverage | 90% | 100% and 100% | lane-7 sign-off |
+| mutants caught | 26 of 30, 14 of 20 control | lane 28/30 and 17/20, fusion 29/30 and 20/20, top 29/30 and 19/20 | mutants-4, commit 44373fa |
 | lane cells | 50,000 planned (75,000 allowed) | 67,505 | lane-3 sign-off |
 | fusion cells | 38,000 planned (57,000 allowed) | 52,323 | fusion-3 |
 | top cells of its own | 20,000 planned (30,000 allowed) | 27,980 | dfu-2 |
 | lane utilization | 54% | 54.0% placed, 56.0% routed; core 155.95 x 156.06 um | lane-3 |
 | fusion utilization | 52% | 52.1% placed; core 137.48 x 137.70 um | fusion-3 |
-| lane setup, func, SS, extracted | 0 ps | +44.8 ps | lane-5 partial sign-off |
-| lane hold, extracted, every corner | 0 ps | +5.2 ps (lane-4: -2.8 ps on 52 endpoints) | lane-5 partial sign-off |
-| lane port skew and clock skew | 50 ps at port registers | 38.4 ps; clock skew 97 ps, insertion 359 ps | lane-5 partial sign-off |
-| lane static IR drop | 1.0% | 0.46% | lane-4 sign-off |
-| lane DRC and LVS | clean | 0 judged markers; LVS pass | lane-4 sign-off |
-| lane sign-off | SIGNOFF PASS | lane-4 whole run: 25 pass, slack failed, rtl open; lane-5: slack, clocks, electrical, routing pass, whole run not made | lane-4, lane-5 |
+| lane setup, func, SS, extracted | 0 ps | +44.8 ps | lane-7 sign-off |
+| lane hold, extracted, every corner | 0 ps | +5.2 ps (lane-4: -2.8 ps on 52 endpoints) | lane-7 sign-off |
+| lane port skew and clock skew | 50 ps at port registers | 38.4 ps; clock skew 97 ps, insertion 359 ps | lane-7 sign-off |
+| lane static IR drop | 1.0% | 0.46% | lane-7 sign-off |
+| lane DRC and LVS | clean | 0 judged markers; LVS pass | lane-7 sign-off |
+| lane sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 pass, rtl open | lane-7 (`runs/signoff.csv`) |
 | lane detailed routing | 0 violations | 0 | lane-3 |
 | fusion detailed routing | 0 violations | 0 | fusion-3 |
 | top clk_core setup at placement | within 5% before repair | -15.6 ps (1.6%) | dfu-2 |
@@ -66,8 +65,7 @@ placement, the project's own checks (`scripts/`, `tests/`): scan flush, four-sta
 flat timing, SLVT share, IR split, NoC stage count and the floorplan check, each shown to fail on a
 bad input in CI.
 
-Open, each with its figure in `signoff/pending`: the lane's whole sign-off run on lane-5, whose
-partial run passes the hold that lane-4 missed;
+Open, each with its figure in `signoff/pending`:
 the lane's `rtl` check, which cannot pair 2,829 renamed RTL registers; fusion's closure stage, its
 IR drop (1.50% against 1.0%, a grid change) and its recorded sign-off run; the top's clock tree, routing, GDS and sign-off, and with them flat timing and the IR split; and
 the late change (revision `eco`), which is not started.
