@@ -92,6 +92,11 @@ build/$(1)/$(2).odb: build/$(1)/.$(2).hash | build/$(1)/$(3).odb build/$(1)/$(3)
 	$(foreach result,$(6),cp $(call orfs_results,$(1))/$(result) build/$(1)/$(result);)
 endef
 
+# partition views by level and module, defined ahead of the stages that list them
+VIEW_CORNERS = slow fast typical
+placed_views = build/$(1)/views/$(2).lef $(foreach corner,$(VIEW_CORNERS),build/$(1)/views/placed/$(2)_$(corner).lib)
+routed_views = $(foreach corner,$(VIEW_CORNERS),build/$(1)/views/routed/$(2)_$(corner).lib)
+
 # from the clock tree on, the top reads the partitions' routed views
 # The top's tree spans the die, so its buffers stand at most 60 um apart, and its clock wires keep to
 # M4 and above (flow/dfu/pre_cts.tcl).
@@ -159,9 +164,6 @@ final: $(foreach level,$(LEVELS),$(level)-closure)
 # Each corner's timing view is written in a session of its own, since with several corners loaded every
 # view gets the slow corner's clock-to-output: from the placed database for the top's placement, and from
 # the routed database with its extracted parasitics for the top's clock tree and every stage after it.
-VIEW_CORNERS = slow fast typical
-placed_views = build/$(1)/views/$(2).lef $(foreach corner,$(VIEW_CORNERS),build/$(1)/views/placed/$(2)_$(corner).lib)
-routed_views = $(foreach corner,$(VIEW_CORNERS),build/$(1)/views/routed/$(2)_$(corner).lib)
 
 define views
 build/$(1)/views/$(2).lef: build/$(1)/3_place.odb flow/abstract.tcl

@@ -1,4 +1,20 @@
 name,figure,value
+fusion,bench_cycles,12542
+fusion,bench_cycles_per_pixel,2
+fusion,bench_workload_end_ns,23982.5
+fusion,bench_workload_start_ns,11099.5
+fusion,cell_area_um2,8556.56
+fusion,core_area_um2,18931.5
+fusion,die_area_um2,20139
+fusion,excepted_endpoints,0
+fusion,exceptions,4
+fusion,hold_slack_ns,0.006589
+fusion,period_ns,1
+fusion,power_mw,69.1587
+fusion,setup_slack_ns,0.054717
+fusion,synth_cells,52315
+fusion,timed_endpoints,41704
+fusion,wire_length_um,366950
 lane,bench_cycles,12542
 lane,bench_cycles_per_pixel,2
 lane,bench_workload_end_ns,23982.5
