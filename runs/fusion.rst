@@ -95,3 +95,60 @@ mutants (27 of 30, 18 of 20) passed. The hold and port-skew misses are of the ki
 repairs. The IR drop is not: the register files are fed only where the core's M5 straps, 5.4 um
 apart, cross their M4 rails. A denser grid over them is the likely fix; it has not been tried, and it
 changes the floorplan stage, so fusion must be placed and routed again.
+
+fusion-4 (closure and register-file straps)
+-------------------------------------------
+
+The closure stage ran on fusion's routed database. It put three buffers ahead of the configuration
+gate, whose branch had been 95 ps ahead of the mean, and one ahead of a queue entry's gate, added 9
+slew buffers and 454 hold buffers (467 cells in all), and routed 23,899 nets again, with 0 violations
+left. Detailed routing took most of its three hours.
+
+The grid stage (``flow/fusion/grid.tcl``) then added 80 M5 straps over the eight register files, in
+pairs at a fifth of the core grid's pitch, with 1,480 vias to their M4 rails and 420 to the M6
+straps, and routed again the 9 nets whose M5 wires lay in the way (0 violations, about an hour of
+detailed routing).
+
+``make build/signoff/fusion.status`` on the result::
+
+    PASS  drc          3 of 3 items passed
+    PASS  gatesim      24 of 24 items passed
+    FAIL  slack        36 of 37 items passed
+            fail pending/*: nothing fails under the pending row fusion:slack: remove the row
+    FAIL  clocks       10 of 11 items passed
+    FAIL  ir           2 of 3 items passed
+    SIGNOFF FAIL fusion (not signed off): 24 passed; failed: ir, slack, clocks, record
+
+Every check that the pending rows held passes now, and the only failures are those rows, which were
+removed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - fusion-3 (before closure)
+     - fusion-4
+   * - setup, SS
+     - +12.0 ps
+     - +54.7 ps
+   * - hold, worst corner
+     - -5.9 ps, 17 endpoints
+     - +6.6 ps
+   * - port skew
+     - 95.4 ps
+     - 28.3 ps
+   * - clock skew / insertion, SS
+     - 135.8 ps / 390.7 ps
+     - 76.0 ps / 394.3 ps
+   * - static IR drop
+     - 1.50%
+     - 0.75%
+   * - routed utilization
+     - not read
+     - 55.7%
+   * - power, workload (estimate)
+     - 69.1 mW
+     - 69.2 mW
+   * - mutants caught
+     - 27 of 30, 18 of 20
+     - 29 of 30, 20 of 20
