@@ -59,3 +59,38 @@ The floorplan check at the top level (``LEVEL=dfu scripts/check_floorplan.tcl``)
 this database: partition orientation and the 3 x 3 arrangement, channels of 10.26 um (lane 1 to
 fusion) and 11.34 um (fusion to lane 0), the spine 55.30 um wide, pin sides and layers as the
 specification's pin table gives them, and the seven chains of the top's own flops.
+
+dfu-3 (clock tree and global route on the closed partitions' views)
+-------------------------------------------------------------------
+
+A first trial built the top's tree with the stock buffer spacing against the routed views. After the
+tree the flow's estimate read 5 ps of hold, but at global route the clock reached lane 2 and fusion
+350 ps later than at lanes 1 and 3 and hold read -297 ps on thousands of endpoints: CTS had left
+segments of about 400 um between buffers on the macro branch (lanes, fusion and the clock gates),
+and the clock nets were free to take M2 and M3. The tree now has buffers at most 60 um apart
+(``CTS_BUF_DISTANCE``) and its nets are held to M4 to M7 (``flow/dfu/pre_cts.tcl``); in the trial
+the hold miss at global route fell to -91 ps, which repair then closed. The same run showed that the
+top's tree stage had not depended on the partitions' routed views at all, since the Makefile named
+them before defining their list; it does now.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - after the tree
+     - global route, after repair
+   * - clk_core setup
+     - -32.8 ps (2 endpoints, lane scan and configuration inputs)
+     - -17.7 ps (3 endpoints into ``u_lane0/cfg_addr``)
+   * - hold
+     - +5.0 ps after 3,507 buffers
+     - being repaired when this was written
+   * - overflow
+     -
+     - 0 on every layer, 8.6% of tracks used
+   * - partition clock pins, top registers (trial, global route estimate)
+     - lanes 404 to 500 ps, fusion 477 ps, registers median 886 ps
+     - lanes 427 to 578 ps, fusion 555 ps, registers median 935 ps
+
+Detailed routing, the GDS, the closure stage and the sign-off run of the top had not ended when this
+was recorded.

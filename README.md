@@ -10,17 +10,23 @@ levels: the view lane `dfu_lane` (placed four times, eight 256x34 SRAMs each), t
 
 ![routed lane](runs/images/lane_final.png)
 
+![closed fusion partition](runs/images/fusion_final.png)
+
 The routed lane (run lane-4): four face-to-face SRAM pairs, one per bank, on the west side, away from
-the pin edge (east).
+the pin edge (east). The closed fusion partition (run fusion-4): eight register files in two rows at
+the north and south edges, with its M5 straps over them, and pins on the east and west edges.
 
 **Status: not signed off.** The lane and the fusion partition are built from RTL to GDS with scan,
-clock trees, routing and fill. The lane's whole sign-off run on its closed database (lane-7) passes
-26 checks, hold included, and leaves only the RTL-to-netlist register proof (`rtl`) open. The
-fusion partition's routed database, before its closure stage, passes DRC, LVS, equivalence and the
-gate-level bench and misses hold by 5.9 ps, port skew and its 1.0% IR budget (1.50%). The top is placed; its clock tree, routing and GDS, and
-therefore its sign-off, are open. `signoff/pending` lists each open check with its figure. RTL freeze
-is declared at commit 868d9af: later RTL changes need a reason from a report, a review or a failing
-test.
+clock trees, routing, fill and a scripted closure stage. The lane's whole sign-off run on its closed
+database (lane-7) passes 26 checks, hold included, and leaves only the RTL-to-netlist register proof
+(`rtl`) open. Fusion's closed database, with M5 strap pairs over its register files (fusion-4),
+passes every check that was open before: setup +54.7 ps, hold +6.6 ps, port skew 28 ps, IR drop
+0.75%. Its run failed only on the pending rows that no longer failed; they are removed, and the
+run without them had not ended when this was written. The top's clock
+tree is built and it is in global routing (dfu-3); its detailed routing, GDS and sign-off, and with
+them flat timing and the IR split, are open. `signoff/pending` lists each open check with its
+figure. RTL freeze is declared at commit 868d9af: later RTL changes need a reason from a report, a
+review or a failing test.
 
 ## Targets and measured figures
 
@@ -34,7 +40,7 @@ test.
 | fusion cells | 38,000 planned (57,000 allowed) | 52,323 | fusion-3 |
 | top cells of its own | 20,000 planned (30,000 allowed) | 27,980 | dfu-2 |
 | lane utilization | 54% | 54.0% placed, 56.0% routed; core 155.95 x 156.06 um | lane-3 |
-| fusion utilization | 52% | 52.1% placed; core 137.48 x 137.70 um | fusion-3 |
+| fusion utilization | 52% | 52.1% placed, 55.7% routed; core 137.48 x 137.70 um | fusion-3, fusion-4 |
 | lane setup, func, SS, extracted | 0 ps | +44.8 ps | lane-7 sign-off |
 | lane hold, extracted, every corner | 0 ps | +5.2 ps (lane-4: -2.8 ps on 52 endpoints) | lane-7 sign-off |
 | lane port skew and clock skew | 50 ps at port registers | 38.4 ps; clock skew 97 ps, insertion 359 ps | lane-7 sign-off |
@@ -48,8 +54,13 @@ test.
 | channels between partitions | at most 12 um | 10.26 and 11.34 um (floorplan check, all items pass) | dfu-2 |
 | SLVT share | at most 25% of cells | lane 4.7% placed | lane-3, `scripts/slvt_share.tcl` |
 | NoC link stages | exactly two each way | 2 on all 516 paths (synthesized top) | dfu-2, `scripts/noc_stages.tcl` |
-| fusion sign-off, routed database before closure | SIGNOFF PASS | DRC, LVS, equiv, rtl, gatesim pass; hold -5.9 ps, port skew 95 ps, IR drop 1.50% (open) | fusion-3 |
-| top sign-off | SIGNOFF PASS | not run: no clock tree, routing or GDS | dfu-2 |
+| fusion setup and hold, extracted | 0 ps | +54.7 ps and +6.6 ps (fusion-3: hold -5.9 ps) | fusion-4 sign-off |
+| fusion port skew, clock skew | 50 ps at port registers | 28.3 ps; clock skew 76 ps, insertion 394 ps | fusion-4 sign-off |
+| fusion static IR drop | 1.0% | 0.75% (fusion-3: 1.50%) | fusion-4 sign-off |
+| fusion DRC, LVS, equiv, rtl, gatesim | pass | pass | fusion-4 sign-off |
+| fusion sign-off | SIGNOFF PASS | FAIL on pending rows alone, which were removed; the run without them is not finished | fusion-4 |
+| top clk_core after the tree and at global route | 0 ps | -32.8 ps and -17.7 ps (3 endpoints into lane configuration ports) before detailed routing | dfu-3 |
+| top sign-off | SIGNOFF PASS | not run: no detailed routing or GDS yet | dfu-3 |
 
 The SRAM and register-file views are typical only, so every timing figure that involves them is an
 estimate with a 10% derate, and so is power. `runs/` holds the run table, a record of each run and
@@ -60,15 +71,14 @@ the layout pictures.
 Closed: the specification, interface and design review documents (`doc/`), a bit-exact reference
 model (`model/`), the RTL at full size (`rtl/`), the self-checking testbench with its vector generator
 (`tb/`, `tests/cases/`), constraints by level and mode (`constraints/`), synthesis, scan insertion and
-stitching, placement, clock trees, routing, fill and GDS of both partitions (`flow/`), the top's
-placement, the project's own checks (`scripts/`, `tests/`): scan flush, four-state reset simulation,
+stitching, placement, clock trees, routing, fill, closure and GDS of both partitions (`flow/`), the
+top's placement and clock tree, the project's own checks (`scripts/`, `tests/`): scan flush, four-state reset simulation,
 flat timing, SLVT share, IR split, NoC stage count and the floorplan check, each shown to fail on a
 bad input in CI.
 
-Open, each with its figure in `signoff/pending`:
-the lane's `rtl` check, which cannot pair 2,829 renamed RTL registers; fusion's closure stage, its
-IR drop (1.50% against 1.0%, a grid change) and its recorded sign-off run; the top's clock tree, routing, GDS and sign-off, and with them flat timing and the IR split; and
-the late change (revision `eco`), which is not started.
+Open, each with its figure in `signoff/pending`: the lane's `rtl` check, which cannot pair 2,829
+renamed RTL registers; the top's detailed routing, GDS and sign-off, and with them flat timing and
+the IR split; and the late change (revision `eco`), which is not started.
 
 ## Use
 
