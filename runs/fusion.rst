@@ -152,3 +152,14 @@ removed:
    * - mutants caught
      - 27 of 30, 18 of 20
      - 29 of 30, 20 of 20
+
+fusion-5 (the same database, without the pending rows)
+------------------------------------------------------
+
+``make build/signoff/fusion.status`` again, with fusion's pending rows removed::
+
+    SIGNOFF PASS fusion: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its figures are those of fusion-4 and stand in ``signoff.csv``. The ``rtl`` check passed with one of
+30,608 compare points (``u_drain.pending_tag[0]``) resting on 20,000 random cycles rather than a
+proof, as its note says.

@@ -16,13 +16,13 @@ The routed lane (run lane-4): four face-to-face SRAM pairs, one per bank, on the
 the pin edge (east). The closed fusion partition (run fusion-4): eight register files in two rows at
 the north and south edges, with its M5 straps over them, and pins on the east and west edges.
 
-**Status: not signed off.** The lane and the fusion partition are built from RTL to GDS with scan,
+**Status: not signed off.** The fusion partition is signed off (SIGNOFF PASS, run fusion-5). The lane and the fusion partition are built from RTL to GDS with scan,
 clock trees, routing, fill and a scripted closure stage. The lane's whole sign-off run on its closed
 database (lane-7) passes 26 checks, hold included, and leaves only the RTL-to-netlist register proof
 (`rtl`) open. Fusion's closed database, with M5 strap pairs over its register files (fusion-4),
 passes every check that was open before: setup +54.7 ps, hold +6.6 ps, port skew 28 ps, IR drop
-0.75%. Its run failed only on the pending rows that no longer failed; they are removed, and the
-run without them had not ended when this was written. The top's clock
+0.75%. Its first run failed only on the pending rows that no longer failed; without them the
+same database gives SIGNOFF PASS (fusion-5, figures in `runs/signoff.csv`). The top's clock
 tree is built and it is in global routing (dfu-3); its detailed routing, GDS and sign-off, and with
 them flat timing and the IR split, are open. `signoff/pending` lists each open check with its
 figure. RTL freeze is declared at commit 868d9af: later RTL changes need a reason from a report, a
@@ -58,7 +58,7 @@ review or a failing test.
 | fusion port skew, clock skew | 50 ps at port registers | 28.3 ps; clock skew 76 ps, insertion 394 ps | fusion-4 sign-off |
 | fusion static IR drop | 1.0% | 0.75% (fusion-3: 1.50%) | fusion-4 sign-off |
 | fusion DRC, LVS, equiv, rtl, gatesim | pass | pass | fusion-4 sign-off |
-| fusion sign-off | SIGNOFF PASS | FAIL on pending rows alone, which were removed; the run without them is not finished | fusion-4 |
+| fusion sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | fusion-5 (`runs/signoff.csv`) |
 | top clk_core after the tree and at global route | 0 ps | -32.8 ps and -17.7 ps (3 endpoints into lane configuration ports) before detailed routing | dfu-3 |
 | top sign-off | SIGNOFF PASS | not run: no detailed routing or GDS yet | dfu-3 |
 
