@@ -8,7 +8,8 @@ and so the specification, carries every fix. The last column names the testbench
 check or sign-off run at the level concerned, that shows the fix. Every testbench run named here
 passes (run bench-1 in the run records). The floorplan check named for DR-9 and DR-11 passes on the
 placed lane (run lane-2); for DR-10 it has run on the first placed fusion partition only. The sign-off
-runs named for DR-12 and DR-16 need routed databases and have not been made.
+runs named for DR-12 pass at the lane (lane-7) and fusion (fusion-5); the top's, and the top's IR run
+for DR-16, need its routed database and have not been made.
 
 .. list-table::
    :header-rows: 1
