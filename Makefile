@@ -17,7 +17,9 @@ DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_
 FILL_CELLS = $(foreach vt,L SL R,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
   $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
 
-orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1).mk \
+# ORFS runs the steps of a stage one after another, whatever the job count given here, since some
+# of its targets depend on others only by their files.
+orfs = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1).mk \
   WORK_HOME=$(CURDIR)/build/$(1)/orfs NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
   FILL_CELLS='$(strip $(FILL_CELLS))' $(2)
 orfs_results = build/$(1)/orfs/results/asap7/$(1)/base
