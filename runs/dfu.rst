@@ -92,5 +92,16 @@ them before defining their list; it does now.
      - lanes 404 to 500 ps, fusion 477 ps, registers median 886 ps
      - lanes 427 to 578 ps, fusion 555 ps, registers median 935 ps
 
-Detailed routing, the GDS, the closure stage and the sign-off run of the top had not ended when this
-was recorded.
+Detailed routing of the top then reached 0 violations in 1 h 03 min (peak 25 GB), and antenna
+checking found 0 net and 0 pin violations::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 0 net violations.
+    Design area 129368 um^2 64% utilization.
+    mv: cannot stat '.../logs/asap7/dfu/base/5_2_route.tmp.log': No such file or directory
+    make[1]: *** [Makefile:553: do-5_2_route] Error 1
+
+ORFS wrote ``5_2_route.odb`` and then stopped on moving its own log, so the stage's fill step, the
+GDS, the closure stage and the top's sign-off run were not made. The cause of the missing log was not
+found; the earlier attempt of this stage had been stopped by hand while ORFS raced two of its steps
+under ``make -j``, which may have left its log folder in that state.

@@ -23,8 +23,9 @@ database (lane-7) passes 26 checks, hold included, and leaves only the RTL-to-ne
 passes every check that was open before: setup +54.7 ps, hold +6.6 ps, port skew 28 ps, IR drop
 0.75%. Its first run failed only on the pending rows that no longer failed; without them the
 same database gives SIGNOFF PASS (fusion-5, figures in `runs/signoff.csv`). The top's clock
-tree is built and it is in global routing (dfu-3); its detailed routing, GDS and sign-off, and with
-them flat timing and the IR split, are open. `signoff/pending` lists each open check with its
+tree is built and it is detailed-routed to 0 violations (dfu-3), but the route stage stopped on
+ORFS's log move before fill, so its GDS and sign-off, and with them flat timing and the IR split,
+are open. `signoff/pending` lists each open check with its
 figure. RTL freeze is declared at commit 868d9af: later RTL changes need a reason from a report, a
 review or a failing test.
 
@@ -60,7 +61,8 @@ review or a failing test.
 | fusion DRC, LVS, equiv, rtl, gatesim | pass | pass | fusion-4 sign-off |
 | fusion sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | fusion-5 (`runs/signoff.csv`) |
 | top clk_core after the tree and at global route | 0 ps | -32.8 ps and -17.7 ps (3 endpoints into lane configuration ports) before detailed routing | dfu-3 |
-| top sign-off | SIGNOFF PASS | not run: no detailed routing or GDS yet | dfu-3 |
+| top detailed routing | 0 violations | 0 violations, 0 antenna violations; the stage stopped after routing | dfu-3 |
+| top sign-off | SIGNOFF PASS | not run: no GDS yet | dfu-3 |
 
 The SRAM and register-file views are typical only, so every timing figure that involves them is an
 estimate with a 10% derate, and so is power. `runs/` holds the run table, a record of each run and
@@ -77,7 +79,7 @@ flat timing, SLVT share, IR split, NoC stage count and the floorplan check, each
 bad input in CI.
 
 Open, each with its figure in `signoff/pending`: the lane's `rtl` check, which cannot pair 2,829
-renamed RTL registers; the top's detailed routing, GDS and sign-off, and with them flat timing and
+renamed RTL registers; the top's fill, GDS, closure and sign-off, and with them flat timing and
 the IR split; and the late change (revision `eco`), which is not started.
 
 ## Use
