@@ -63,8 +63,38 @@ from = ["rst_core_n", "rst_apb_n"]
 modes = ["func"]
 reason = "both reset pins are asynchronous and reach only their two-flop reset synchronizers"
 
-# reserved bits of the fused record
+# configuration link between the APB and core clocks
+[[crossing]]
+scheme = "synchroniser"
+from = ["request", "acknowledge"]
+modes = ["func"]
+reason = "the link's request and acknowledge toggles, each into a two-flop synchronizer of the other clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_reset_n", "link_run"]
+modes = ["func"]
+reason = "the core's reset state and the APB end's run state are levels that only a two-flop synchronizer of the other clock reads"
+
+[[crossing]]
+scheme = "qualified"
+from = ["request_write", "request_address", "request_data"]
+modes = ["func"]
+reason = "held by the APB end from the request toggle until the acknowledge returns; the core end takes them when its synchronized request differs from its acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["response_data", "response_error"]
+modes = ["func"]
+reason = "held by the core end from the acknowledge toggle until the next request; the APB end takes them when its synchronized acknowledge equals its request"
+
+# inputs that the interface leaves unused
 [[allow]]
-what = "constant_output"
-names = ["fused_tdata[120]", "fused_tdata[121]", "fused_tdata[122]", "fused_tdata[123]", "fused_tdata[124]", "fused_tdata[125]", "fused_tdata[126]", "fused_tdata[127]"]
-reason = "bits 127 to 120 of the fused record are 0 by the interface's record format"
+what = "unread_input"
+names = ["apb_penable", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "configuration registers are 24 bits wide at most, and PENABLE follows PSEL by the APB3 protocol, so the slave answers in the access phase without reading it"
+
+[[allow]]
+what = "unread_input"
+names = ["ref_tdata[60]", "ref_tdata[61]", "ref_tdata[62]", "ref_tdata[63]", "fill_tlast"]
+reason = "the interface ignores bits 63 to 60 of a reference pixel, and a fill tile's beats are counted from its first-beat flag in fill_tuser, so fill_tlast is not read"
