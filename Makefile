@@ -126,6 +126,10 @@ build/$(1)/closure/6_final.odb: build/$(1)/.7_grid.hash | build/$(1)/closure/6_1
 $(call closure_final,$(1),build/$(1)/closure/6_1_grid.odb)
 endef
 
+closure_script = $(if $(wildcard flow/$(1)/closure.tcl),flow/$(1)/closure.tcl,flow/closure.tcl)
+# The top's closure reroutes about 22,000 nets, so it runs on eight threads.
+dfu_closure_threads = 8
+
 define routed_stages
 build/$(1)/3_place.sdc: build/$(1)/3_place.odb
 	cp constraints/$(1)_flow.sdc $$@
@@ -137,13 +141,14 @@ $(call orfs_stage,$(1),6_final,5_route,5_route,do-6_1_fill do-6_1_fill.sdc do-6_
 
 # closure: the last hold and slew misses are repaired on the routed database by a scripted stage, and
 # ORFS writes the final report, netlist, parasitics and GDS from its result. A level with a grid script
-# of its own (fusion's register-file straps) runs it on the closed database before ORFS's last steps.
-build/$(1)/.7_closure.hash: build/$(1)/.6_final.hash flow/closure.tcl FORCE
-	$$(call update_hash,$$@,build/$(1)/.6_final.hash flow/closure.tcl,closure)
+# of its own (fusion's register-file straps) runs it on the closed database before ORFS's last steps. A
+# level with a closure script of its own (the top's, flow/dfu/closure.tcl) runs that in place of the shared one.
+build/$(1)/.7_closure.hash: build/$(1)/.6_final.hash $(call closure_script,$(1)) FORCE
+	$$(call update_hash,$$@,build/$(1)/.6_final.hash $(call closure_script,$(1)),closure)
 
 build/$(1)/closure/6_1_fill.odb: build/$(1)/.7_closure.hash | build/$(1)/6_final.odb
 	mkdir -p build/$(1)/closure
-	LEVEL=$(1) openroad -exit -no_init -threads $(NUM_CORES) -log build/$(1)/closure/closure.log flow/closure.tcl > /dev/null || (tail -20 build/$(1)/closure/closure.log; false)
+	LEVEL=$(1) openroad -exit -no_init -threads $(or $($(1)_closure_threads),$(NUM_CORES)) -log build/$(1)/closure/closure.log $(call closure_script,$(1)) > /dev/null || (tail -20 build/$(1)/closure/closure.log; false)
 
 $(if $(wildcard flow/$(1)/grid.tcl),$(call closure_grid,$(1)),$(call closure_plain,$(1)))
 build/$(1)/closure/6_final.gds build/$(1)/closure/6_final.v build/$(1)/closure/6_final.spef: build/$(1)/closure/6_final.odb
@@ -216,7 +221,8 @@ build/signoff/dfu.status: build/signoff/lane.status build/signoff/fusion.status
 
 # own checks
 # The targets that sign-off does not measure. Each script is also run once on a deliberately bad input
-# in CI (flow/ci.mk). Flat timing reads the netlists and parasitics that the sign-off runs wrote.
+# in CI (flow/ci.mk). Flat timing reads the netlists and parasitics that the sign-off runs wrote, whose
+# extractions are named by corner (SS for the slow one, FF for the fast).
 .PHONY: checks scan-flush reset-sim flat-timing slvt-share ir-split noc-stages floorplan-check
 checks: scan-flush reset-sim flat-timing slvt-share ir-split noc-stages floorplan-check
 
@@ -233,10 +239,11 @@ reset-sim:
 	python3 tests/reset/run_reset.py --out build/reset
 
 flat_inputs = TOP_NETLIST=build/signoff/dfu/layout/final.v LANE_NETLIST=build/signoff/lane/layout/final.v \
-  FUSION_NETLIST=build/signoff/fusion/layout/final.v TOP_SPEF=build/signoff/dfu/parasitics/$$corner.spef \
-  LANE_SPEF=build/signoff/lane/parasitics/$$corner.spef FUSION_SPEF=build/signoff/fusion/parasitics/$$corner.spef
+  FUSION_NETLIST=build/signoff/fusion/layout/final.v TOP_SPEF=build/signoff/dfu/parasitics/$$extraction.spef \
+  LANE_SPEF=build/signoff/lane/parasitics/$$extraction.spef FUSION_SPEF=build/signoff/fusion/parasitics/$$extraction.spef
 flat-timing: build/signoff/dfu.status
-	for run in func:slow func:fast shift:slow shift:fast; do mode=$${run%:*}; corner=$${run#*:}; \
+	for run in func:slow shift:slow func:fast shift:fast; do mode=$${run%:*}; corner=$${run#*:}; \
+	  extraction=$$(case $$corner in slow) echo SS;; fast) echo FF;; esac); \
 	  $(flat_inputs) MODE=$$mode CORNER=$$corner sta -no_init -no_splash -threads $(NUM_CORES) -exit \
 	  scripts/flat_timing.tcl > build/signoff/flat_$${mode}_$$corner.log 2>&1 || exit 1; \
 	  tail -3 build/signoff/flat_$${mode}_$$corner.log; done
@@ -251,7 +258,7 @@ noc-stages: build/dfu/closure/6_final.v
 	NETLIST=build/dfu/closure/6_final.v sta -no_init -no_splash -exit scripts/noc_stages.tcl
 
 floorplan-check: build/lane/closure/6_final.odb build/fusion/closure/6_final.odb build/dfu/closure/6_final.odb
-	for level in $(LEVELS); do LEVEL=$$level CHECK_DB=build/$$level/6_final.odb openroad -exit -no_init \
+	for level in $(LEVELS); do LEVEL=$$level CHECK_DB=build/$$level/closure/6_final.odb openroad -exit -no_init \
 	  scripts/check_floorplan.tcl || exit 1; done
 
 FORCE:

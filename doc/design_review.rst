@@ -8,8 +8,9 @@ and so the specification, carries every fix. The last column names the testbench
 check or sign-off run at the level concerned, that shows the fix. Every testbench run named here
 passes (run bench-1 in the run records). The floorplan check named for DR-9 and DR-11 passes on the
 placed lane (run lane-2); for DR-10 it has run on the first placed fusion partition only. The sign-off
-runs named for DR-12 pass at the lane (lane-7) and fusion (fusion-5); the top's, and the top's IR run
-for DR-16, need its routed database and have not been made.
+runs named for DR-12 pass at the lane (lane-7) and fusion (fusion-5). The top's sign-off run (dfu-4)
+loads each partition with its own run's power as DR-16 requires, and its drop (VDD 6.64%) misses the
+top's 1.5% share.
 
 .. list-table::
    :header-rows: 1
@@ -141,4 +142,4 @@ for DR-16, need its routed database and have not been made.
      - high
      - The top's IR run loads each lane and fusion instance at its supply pins with that partition's
        total power from its own power run, cells and macros together.
-     - the top's sign-off IR run, not built yet
+     - the top's sign-off IR run (dfu-4): the partitions are loaded, and the drop misses its share

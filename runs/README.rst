@@ -134,6 +134,16 @@ the one whose RTL the run used; the flow is that of the commit that added the ro
      - n/a
      - 27,980
      - 128,434 (die, cells and blocks)
+   * - dfu-4
+     - 868d9af
+     - closed, sign-off
+     - -49.6
+     - -170
+     - -29.1
+     - 0 (router)
+     - 5,950 grid markers
+     - 27,975
+     - 6,042 (cells of its own)
    * - bench-1
      - b00049d
      - RTL bench

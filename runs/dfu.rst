@@ -105,3 +105,142 @@ ORFS wrote ``5_2_route.odb`` and then stopped on moving its own log, so the stag
 GDS, the closure stage and the top's sign-off run were not made. The cause of the missing log was not
 found; the earlier attempt of this stage had been stopped by hand while ORFS raced two of its steps
 under ``make -j``, which may have left its log folder in that state.
+
+dfu-4 (fill, GDS and closure)
+-----------------------------
+
+The route stage was completed from dfu-3's routed database: ORFS's fill-cell step and copies ran on
+``5_2_route.odb`` as written, and the final stage (fill, report, GDS) followed. A sign-off run on that
+database, before closure, with a scratch configuration that pointed at it (not committed; the run was
+stopped after 17 minutes to keep memory for the closure's routing) gave::
+
+    FAIL  structure    14 unread inputs not listed; 8 [[allow]] names that match no finding
+    FAIL  crossings    80 crossings with no [[crossing]] entry (the APB link, fused_tdata[127:120])
+    FAIL  constrained  8 endpoints are unconstrained: u_fused_slice.spare_data[120..127]/D
+    FAIL  electrical   slew: 42 pins over at SS, worst 0.665 ns (at most 0.32)
+    FAIL  slack        setup -41.1 ps (cfg_addr[4] to u_lane0), hold -23.6 ps (66 endpoints)
+    FAIL  clocks       port skew 92 ps (32 of 1,032 port registers), clock slew 153 ps at TT (2 pins)
+    FAIL  ir           VDD 6.64% at u_lane3, VSS 3.55% at u_fusion (at most 1.5)
+    PASS  size, design, equiv, placement, grid, parasitics, bench, power, corners, coverage,
+          macros, exceptions, sdc
+
+The first three were configuration. The APB link's crossings are now listed by scheme (the request and
+acknowledge toggles as synchronizers, the two run levels as resets, the held request and response
+fields as qualified data), the 14 inputs that the interface leaves unread are allowed with their
+reasons, and the sign-off SDCs hold the fused record's tied bits 127 to 120 by case analysis, since
+the fusion partition's view gives those pins no arc. A partial run of structure, crossings,
+constrained, exceptions and sdc with this configuration passes all five.
+
+The timing misses have three causes. The top's tree left a branch of 25 port registers (the
+reference input's slice, alone at the left edge) 175 um from its level-5 buffer and 100 ps behind the
+mean, which is both the port skew and most of the hold misses at the reference and fill inputs. The
+partitions' clock pins are reached well ahead of the top's registers, so the configuration and scan
+paths into lane 0 missed setup by up to 41 ps. And the flow's repair after global route did not see
+the slew of a few long nets. A closure stage of the top's own (``flow/dfu/closure.tcl``) now reads
+the partitions' routed views, which ``vars.tcl`` does not name (with the placed views the lane's
+clock pin carried every register of the lane, and the flow's timer showed -10 ns), and then:
+
+- moves late port-register branches up the tree, one level a round, with a repeater where the new
+  wire exceeds 60 um, until no port register is more than 20 ps behind its clock's mean;
+- puts buffers in front of a partition's clock pin while setup into it misses and hold into it keeps
+  25 ps (three at lane 0, three at lane 3);
+- repeats a register's clock pin that is more than 60 um from its buffer when its slew exceeds 70 ps;
+- repairs slew, setup and hold (8 ps margin) on the extracted parasitics, and routes again the nets
+  of every changed cell and their neighbors.
+
+Its first run placed the new cells with every earlier cell held in place, resized ones included, so
+19 cells overlapped after routing and the stage stopped on its final placement check; resized cells
+may now move, and the placement is checked before routing.
+
+With that, the closure stage ran through (about 35 minutes of detailed routing on eight threads for
+22,061 nets, 0 violations) and ORFS wrote the final report, netlist, parasitics and GDS. The stage's
+own figures before routing::
+
+    closure: round 0, 1619 port registers, 139 more than 20 ps behind their clock's mean
+    closure: round 2, 1619 port registers, 0 more than 20 ps behind their clock's mean
+    closure: repeater ahead of u_noc_link.noc_stage1_data[3]$_DFF_P_/CLK
+    wns max -9.73
+    closure: 706 cells added, 1482 nets changed, 22061 routed again
+
+The whole sign-off run on the closed database (dfu-4, ``signoff run signoff/dfu.toml --record``) then
+gave SIGNOFF FAIL: 7 checks passed outright, 16 more failed only because a pending row written before
+the run no longer found a miss under it (those rows are removed), and 8 are open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - before closure
+     - dfu-4
+   * - setup, func, SS
+     - -41.1 ps, 29 endpoints
+     - -49.6 ps, 9 endpoints (``ref_tuser[2]`` into ``admit_u[2]``)
+   * - hold, worst corner
+     - -23.6 ps, 66 endpoints
+     - -29.1 ps at FF, 72 endpoints (38 scan inputs)
+   * - port skew, clk_core, SS
+     - 92 ps, 32 registers
+     - 107 ps, 31 registers (the reference input's slice)
+   * - clock-pin slew at TT
+     - 153 ps, 2 pins
+     - 65.8 ps, 2 pins
+   * - data slew at SS
+     - 42 pins, worst 0.665 ns
+     - 21 pins, worst 0.483 ns
+   * - static IR drop
+     - VDD 6.64%, VSS 3.55%
+     - unchanged
+   * - rtl
+     - not reached
+     - 11 registers and 622 partition inputs differ; 664 RTL registers unpaired
+   * - lvs
+     - not reached
+     - 2 shorts into lanes 0 and 1
+   * - drc (427 of 2,132 windows)
+     - not reached
+     - V8 spacing 5,042, M6 width 740, M7 width 30, V7 enclosure 138, all in the supply grid
+   * - levels
+     - not reached
+     - the lane's run is OPEN
+   * - structure, crossings, constrained, equiv, gatesim, routing, placement, grid, power, corners, parasitics, macros, exceptions, sdc, record, antenna
+     - partly reached
+     - pass, apart from the stale pending rows
+   * - lock, size, design, bench, coverage, mutants, goals
+     - partly reached
+     - pass
+
+The closure halved the slew misses and brought the clock-pin slew near its limit, but its clock moves
+did not survive routing: each moved branch was timed on wires that had lost their parasitics until
+they were routed again, so the reference input's slice came out 107 ps behind the mean instead of
+within 20 ps, and two admission registers whose branches moved earlier now miss setup from the
+reference input. The next closure round has to time moved clock wires by an estimate (or move them
+by whole buffers of known delay) before it repairs hold and setup.
+
+The IR drop did not change, since the closure did not touch the grid. The run's current map
+(``ir/VDD.current.csv``) shows the cause: the check draws each partition pin's share of the
+partition's power at the pin's centre, which for the lanes' vertical M5 pins is the lane's centre
+line. The top's nearest VDD M8 strap crosses the pins 3.2 um above it (its VSS strap starts at the
+centre line), so each pin carries about 3.2 mA over 3.2 um of 0.12 um M5 before the first via, and
+the M5 to M6 vias of that one row carry up to 1.2 mA each, against a median of 1.6 uA over the
+lane. Fusion's horizontal M6 pins meet the same with its nearest M9 straps 4 to 8 um from
+its centre. A grid stage of the top's own that puts a supply band over each partition's centre, and
+widens the M8 and M9 straps above it (which carry no signals), is the planned fix; it has not been
+built.
+
+The rtl check pairs the top's registers by name. The 664 RTL registers without a partner are the four
+lane ports' copies of the pixel and configuration registers, which synthesis merged into one (noted
+since dfu-2), so the partitions' inputs that they feed are not matched; equiv against the
+synthesized netlist passes. The two LVS shorts are on nets of cells placed in the 1.4 um strip under a
+lane's lower edge (``hold20879``, ``wire16782``). The DRC markers are all in the top's supply grid as
+built at the floorplan: its M8 to M9 via arrays break V8 spacing, and the M6 and M7 pads of its M5 to
+M8 via stacks break those layers' maximum width and V7 enclosure. They need wider cut pitches in
+``flow/dfu/pdn.tcl``, which means a new top from its floorplan on.
+
+The project's own checks on the closed levels: scan flush passes on all three (27 chains at the top,
+741 s), the reset simulation and the SLVT share pass (top 3.64% of cells), the NoC stage count passes
+on the final netlist (516 paths, once a chain's ``scan_out`` port no longer counts as an end of the
+link), and the floorplan check passes at the top but fails utilization on both partitions' final
+databases (56.3% and 55.7% against 54% and 52% within two points). Flat timing did not get to timing:
+with the sign-off extractions of the three levels read, 5,430 drivers were left without parasitics.
+The IR split fails on the top's share: VDD 7.39% and VSS 4.23% along the worst path against 2.5%,
+with both partitions within their 1.0%.

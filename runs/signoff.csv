@@ -1,4 +1,21 @@
 name,figure,value
+dfu,bench_cycles,12542
+dfu,bench_cycles_per_pixel,2
+dfu,bench_workload_end_ns,23982.5
+dfu,bench_workload_start_ns,11099.5
+dfu,cell_area_um2,6041.86
+dfu,core_area_um2,201741
+dfu,die_area_um2,205669
+dfu,excepted_endpoints,264
+dfu,exceptions,18
+dfu,hold_slack_ns,-0.029064
+dfu,max_delays_ns,11
+dfu,period_ns,1
+dfu,power_mw,373.43
+dfu,setup_slack_ns,-0.049594
+dfu,synth_cells,27975
+dfu,timed_endpoints,32236
+dfu,wire_length_um,783303
 fusion,bench_cycles,12542
 fusion,bench_cycles_per_pixel,2
 fusion,bench_workload_end_ns,23982.5

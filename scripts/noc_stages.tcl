@@ -110,7 +110,8 @@ proc clock_of {cell} {
 }
 
 # Each walk gives {end stages} pairs, where an end is a port or the reason why the path left the link.
-# A register counts only when entered or left through its data pin D, since SI and SE serve scan shift.
+# A register counts only when entered or left through its data pin D, since SI and SE serve scan shift,
+# and a chain's scan_out port is no end for the same reason.
 proc forward {net count} {
   global registers seen
   if {$count > 4} {
@@ -122,7 +123,7 @@ proc forward {net count} {
   dict set seen forward,[get_full_name $net],$count 1
   set ends {}
   foreach port [get_ports -quiet -of_objects $net] {
-    if {[get_property $port direction] eq "output"} {
+    if {[get_property $port direction] eq "output" && ![string match scan_out* [get_full_name $port]]} {
       lappend ends [get_full_name $port] $count
     }
   }

@@ -12,22 +12,28 @@ levels: the view lane `dfu_lane` (placed four times, eight 256x34 SRAMs each), t
 
 ![closed fusion partition](runs/images/fusion_final.png)
 
+![closed top](runs/images/dfu_final.png)
+
 The routed lane (run lane-4): four face-to-face SRAM pairs, one per bank, on the west side, away from
 the pin edge (east). The closed fusion partition (run fusion-4): eight register files in two rows at
-the north and south edges, with its M5 straps over them, and pins on the east and west edges.
+the north and south edges, with its M5 straps over them, and pins on the east and west edges. The
+closed top (run dfu-4): lanes in the four corners, fusion between the two west lanes, and the top's
+own logic in the spine between the columns.
 
-**Status: not signed off.** The fusion partition is signed off (SIGNOFF PASS, run fusion-5). The lane and the fusion partition are built from RTL to GDS with scan,
-clock trees, routing, fill and a scripted closure stage. The lane's whole sign-off run on its closed
-database (lane-7) passes 26 checks, hold included, and leaves only the RTL-to-netlist register proof
-(`rtl`) open. Fusion's closed database, with M5 strap pairs over its register files (fusion-4),
-passes every check that was open before: setup +54.7 ps, hold +6.6 ps, port skew 28 ps, IR drop
-0.75%. Its first run failed only on the pending rows that no longer failed; without them the
-same database gives SIGNOFF PASS (fusion-5, figures in `runs/signoff.csv`). The top's clock
-tree is built and it is detailed-routed to 0 violations (dfu-3), but the route stage stopped on
-ORFS's log move before fill, so its GDS and sign-off, and with them flat timing and the IR split,
-are open. `signoff/pending` lists each open check with its
-figure. RTL freeze is declared at commit 868d9af: later RTL changes need a reason from a report, a
-review or a failing test.
+**Status: not signed off.** The fusion partition is signed off (SIGNOFF PASS, run fusion-5). The lane
+and the fusion partition are built from RTL to GDS with scan, clock trees, routing, fill and a
+scripted closure stage. The lane's whole sign-off run on its closed database (lane-7) passes 26
+checks, hold included, and leaves only the RTL-to-netlist register proof (`rtl`) open. The top is
+now built to GDS as well, through a closure stage of its own (`flow/dfu/closure.tcl`), and its whole
+sign-off run (dfu-4) passes 23 checks, among them equivalence, gate-level simulation, crossings,
+routing and mutants, and misses setup by 49.6 ps, hold by 29.1 ps, port skew (107 ps against 50),
+data and clock-pin slew, static IR drop (VDD 6.64% against 1.5%), the RTL register proof, LVS (2
+shorts into lanes), DRC in the supply grid's via stacks, and the levels check (the lane is open);
+`runs/dfu.rst` gives each cause. Its verdict was FAIL, since 16 of the passing checks still had
+pending rows from before the run; those rows are now removed. `signoff/pending` lists each open check with its
+figure, the project's own checks included (flat timing stops on unannotated nets, the IR split fails
+on the top's drop, the floorplan check fails the partitions' routed utilization). RTL freeze is declared at commit 868d9af: later RTL
+changes need a reason from a report, a review or a failing test.
 
 ## Targets and measured figures
 
@@ -62,7 +68,14 @@ review or a failing test.
 | fusion sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | fusion-5 (`runs/signoff.csv`) |
 | top clk_core after the tree and at global route | 0 ps | -32.8 ps and -17.7 ps (3 endpoints into lane configuration ports) before detailed routing | dfu-3 |
 | top detailed routing | 0 violations | 0 violations, 0 antenna violations; the stage stopped after routing | dfu-3 |
-| top sign-off | SIGNOFF PASS | not run: no GDS yet | dfu-3 |
+| top setup and hold, extracted | 0 ps | setup -49.6 ps (9 endpoints), hold -29.1 ps at FF (72 endpoints) | dfu-4 sign-off |
+| top port skew, clock-pin slew | 50 ps, 60 ps at TT | 106.6 ps (31 of 1,032 port registers), 65.8 ps (2 pins) | dfu-4 sign-off |
+| top static IR drop | 1.5% per rail | VDD 6.64% (at lane 3), VSS 3.55% (at fusion) | dfu-4 sign-off |
+| top detailed routing after closure | 0 violations | 0 (22,061 nets routed again) | dfu-4 |
+| top DRC, LVS | clean | DRC: V8 spacing (5,042), M6/M7 width (770), V7 enclosure (138), all in the supply grid; LVS: 2 shorts into lanes 0 and 1 | dfu-4 sign-off |
+| top SLVT share | at most 25% of cells | 3.64% | dfu-4, `scripts/slvt_share.tcl` |
+| top scan flush | every chain shifts | 27 chains pass | dfu-4, `scripts/scan_flush.py` |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass, 8 open (rtl, ir, drc, lvs, slack, clocks, electrical, levels), 16 failed only on stale pending rows | dfu-4 (`runs/signoff.csv`) |
 
 The SRAM and register-file views are typical only, so every timing figure that involves them is an
 estimate with a 10% derate, and so is power. `runs/` holds the run table, a record of each run and
@@ -74,13 +87,16 @@ Closed: the specification, interface and design review documents (`doc/`), a bit
 model (`model/`), the RTL at full size (`rtl/`), the self-checking testbench with its vector generator
 (`tb/`, `tests/cases/`), constraints by level and mode (`constraints/`), synthesis, scan insertion and
 stitching, placement, clock trees, routing, fill, closure and GDS of both partitions (`flow/`), the
-top's placement and clock tree, the project's own checks (`scripts/`, `tests/`): scan flush, four-state reset simulation,
+top's placement, clock tree, routing, closure and GDS (not signed off), the project's own checks (`scripts/`, `tests/`): scan flush, four-state reset simulation,
 flat timing, SLVT share, IR split, NoC stage count and the floorplan check, each shown to fail on a
 bad input in CI.
 
 Open, each with its figure in `signoff/pending`: the lane's `rtl` check, which cannot pair 2,829
-renamed RTL registers; the top's fill, GDS, closure and sign-off, and with them flat timing and
-the IR split; and the late change (revision `eco`), which is not started.
+renamed RTL registers; the top's timing, skew, slew, IR drop, register proof and LVS misses (dfu-4);
+flat timing, which has not produced figures on the full design, and the IR split, which fails on
+the top's share; the partitions'
+routed utilization in the floorplan check; and the late change (revision `eco`), which is not
+started.
 
 ## Use
 
