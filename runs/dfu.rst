@@ -244,3 +244,13 @@ databases (56.3% and 55.7% against 54% and 52% within two points). Flat timing d
 with the sign-off extractions of the three levels read, 5,430 drivers were left without parasitics.
 The IR split fails on the top's share: VDD 7.39% and VSS 4.23% along the worst path against 2.5%,
 with both partitions within their 1.0%.
+
+dfu-5 (the same database, pending list corrected)
+-------------------------------------------------
+
+A second whole run on dfu-4's closed database, with the 16 stale pending rows removed, gives::
+
+    SIGNOFF OPEN dfu (not signed off): 21 passed; open: rtl, ir, drc, lvs, slack, clocks,
+    electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every open item reads as in dfu-4.

@@ -25,12 +25,13 @@ and the fusion partition are built from RTL to GDS with scan, clock trees, routi
 scripted closure stage. The lane's whole sign-off run on its closed database (lane-7) passes 26
 checks, hold included, and leaves only the RTL-to-netlist register proof (`rtl`) open. The top is
 now built to GDS as well, through a closure stage of its own (`flow/dfu/closure.tcl`), and its whole
-sign-off run (dfu-4) passes 23 checks, among them equivalence, gate-level simulation, crossings,
+sign-off run (dfu-4) passes 21 checks, among them equivalence, gate-level simulation, crossings,
 routing and mutants, and misses setup by 49.6 ps, hold by 29.1 ps, port skew (107 ps against 50),
 data and clock-pin slew, static IR drop (VDD 6.64% against 1.5%), the RTL register proof, LVS (2
 shorts into lanes), DRC in the supply grid's via stacks, and the levels check (the lane is open);
 `runs/dfu.rst` gives each cause. Its verdict was FAIL, since 16 of the passing checks still had
-pending rows from before the run; those rows are now removed. `signoff/pending` lists each open check with its
+pending rows from before the run; with those rows removed, a second run on the same database
+(dfu-5) gives SIGNOFF OPEN with the same figures: 21 pass, 8 open. `signoff/pending` lists each open check with its
 figure, the project's own checks included (flat timing stops on unannotated nets, the IR split fails
 on the top's drop, the floorplan check fails the partitions' routed utilization). RTL freeze is declared at commit 868d9af: later RTL
 changes need a reason from a report, a review or a failing test.
@@ -75,7 +76,7 @@ changes need a reason from a report, a review or a failing test.
 | top DRC, LVS | clean | DRC: V8 spacing (5,042), M6/M7 width (770), V7 enclosure (138), all in the supply grid; LVS: 2 shorts into lanes 0 and 1 | dfu-4 sign-off |
 | top SLVT share | at most 25% of cells | 3.64% | dfu-4, `scripts/slvt_share.tcl` |
 | top scan flush | every chain shifts | 27 chains pass | dfu-4, `scripts/scan_flush.py` |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass, 8 open (rtl, ir, drc, lvs, slack, clocks, electrical, levels), 16 failed only on stale pending rows | dfu-4 (`runs/signoff.csv`) |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 21 pass, 8 open (rtl, ir, drc, lvs, slack, clocks, electrical, levels) | dfu-5 (dfu-4's database, `runs/signoff.csv`) |
 
 The SRAM and register-file views are typical only, so every timing figure that involves them is an
 estimate with a 10% derate, and so is power. `runs/` holds the run table, a record of each run and
