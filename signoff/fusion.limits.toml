@@ -23,3 +23,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.300]
+
+# outline fixed at RTL freeze: the core sized at 52% utilization, near square
+[[goal]]
+figure = "die_area_um2"
+min = 20120
+max = 20160
