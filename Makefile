@@ -1,8 +1,13 @@
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-# each run takes four threads
+# threads by stage
+# A run repeats exactly only at a fixed thread count, so every stage pins its own and its hash holds it.
+# Detailed routing takes about 20 GB a level, so the stages that route (route, closure) run one at a time
+# under a lock, on eight threads, while the other levels' stages go on beside them on four.
 NUM_CORES = 4
+ROUTE_THREADS = 8
+route_lock = flock build/.detailed_route.lock
 
 PARTITIONS = lane fusion
 LEVELS = $(PARTITIONS) dfu
@@ -20,8 +25,9 @@ FILL_CELLS = $(foreach vt,L SL R,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt
 # ORFS runs the steps of a stage one after another, whatever the job count given here, since some
 # of its targets depend on others only by their files.
 orfs = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1).mk \
-  WORK_HOME=$(CURDIR)/build/$(1)/orfs NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+  WORK_HOME=$(CURDIR)/build/$(1)/orfs NUM_CORES=$(or $(3),$(NUM_CORES)) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
   FILL_CELLS='$(strip $(FILL_CELLS))' $(2)
+orfs_hash_settings = DONT_USE_CELLS=$(DONT_USE_CELLS) FILL_CELLS=$(strip $(FILL_CELLS))
 orfs_results = build/$(1)/orfs/results/asap7/$(1)/base
 orfs_objects = build/$(1)/orfs/objects/asap7/$(1)/base
 
@@ -58,7 +64,7 @@ $(foreach level,$(LEVELS),$(eval $(call synthesis,$(level))))
 # OpenROAD stages: level, stage, script, input stage, input file, further inputs
 define stage
 build/$(1)/.$(2).hash: build/$(1)/.$(4).hash $(6) FORCE
-	$(call update_hash,$$@,build/$(1)/.$(4).hash $(3) flow/open.tcl constraints/$(1)_flow.sdc flow/common.mk flow/$(1).mk $(6))
+	$(call update_hash,$$@,build/$(1)/.$(4).hash $(3) flow/open.tcl constraints/$(1)_flow.sdc flow/common.mk flow/$(1).mk $(6),threads=$(NUM_CORES))
 
 build/$(1)/$(2).odb: build/$(1)/.$(2).hash | $(5)
 	LEVEL=$(1) openroad -exit -no_init -threads $(NUM_CORES) -log build/$(1)/$(2).log $(3) > /dev/null || (tail -20 build/$(1)/$(2).log; false)
@@ -81,16 +87,16 @@ $(foreach level,$(PARTITIONS),$(eval $(call openroad_stages,$(level),flow/floorp
 # ORFS stages from the clock tree on
 # Each takes its input database and constraints from build/LEVEL, under ORFS's names, so that a stage is
 # redone exactly when its input's content changes: level, stage, input stage, ORFS input name, ORFS
-# targets, results kept, further inputs.
+# targets, results kept, further inputs, threads, lock.
 define orfs_stage
 build/$(1)/.$(2).hash: build/$(1)/.$(3).hash $(7) FORCE
-	$$(call update_hash,$$@,build/$(1)/.$(3).hash flow/common.mk flow/$(1).mk constraints/$(1)_flow.sdc $(7),$(subst $(CURDIR)/,,$(strip $(5) $($(1)_orfs_settings))))
+	$$(call update_hash,$$@,build/$(1)/.$(3).hash flow/common.mk flow/$(1).mk constraints/$(1)_flow.sdc $(7),$(subst $(CURDIR)/,,$(strip $(5) $($(1)_orfs_settings) $(orfs_hash_settings) threads=$(or $(8),$(NUM_CORES)))))
 
 build/$(1)/$(2).odb: build/$(1)/.$(2).hash | build/$(1)/$(3).odb build/$(1)/$(3).sdc
 	mkdir -p $(call orfs_results,$(1)) $(call orfs_objects,$(1))
 	cp build/$(1)/$(3).odb $(call orfs_results,$(1))/$(4).odb
 	cp build/$(1)/$(3).sdc $(call orfs_results,$(1))/$(4).sdc
-	$(call orfs,$(1),$($(1)_orfs_settings)) $(5) > build/$(1)/$(2).log 2>&1 || (tail -30 build/$(1)/$(2).log; false)
+	$(9) $(call orfs,$(1),$($(1)_orfs_settings),$(8)) $(5) > build/$(1)/$(2).log 2>&1 || (tail -30 build/$(1)/$(2).log; false)
 	$(foreach result,$(6),cp $(call orfs_results,$(1))/$(result) build/$(1)/$(result);)
 endef
 
@@ -117,18 +123,8 @@ define closure_plain
 build/$(1)/closure/6_final.odb: build/$(1)/closure/6_1_fill.odb
 $(call closure_final,$(1),build/$(1)/closure/6_1_fill.odb)
 endef
-define closure_grid
-build/$(1)/.7_grid.hash: build/$(1)/.7_closure.hash flow/$(1)/grid.tcl FORCE
-	$$(call update_hash,$$@,build/$(1)/.7_closure.hash flow/$(1)/grid.tcl,grid)
-
-build/$(1)/closure/6_final.odb: build/$(1)/.7_grid.hash | build/$(1)/closure/6_1_fill.odb
-	LEVEL=$(1) openroad -exit -no_init -threads $(NUM_CORES) -log build/$(1)/closure/grid.log flow/$(1)/grid.tcl > /dev/null || (tail -20 build/$(1)/closure/grid.log; false)
-$(call closure_final,$(1),build/$(1)/closure/6_1_grid.odb)
-endef
 
 closure_script = $(if $(wildcard flow/$(1)/closure.tcl),flow/$(1)/closure.tcl,flow/closure.tcl)
-# The top's closure reroutes about 22,000 nets, so it runs on eight threads.
-dfu_closure_threads = 8
 
 define routed_stages
 build/$(1)/3_place.sdc: build/$(1)/3_place.odb
@@ -136,21 +132,20 @@ build/$(1)/3_place.sdc: build/$(1)/3_place.odb
 
 $(call orfs_stage,$(1),4_cts,3_place,3_place,do-4_1_cts do-4_cts,4_cts.odb 4_cts.sdc,$(stage_hooks) $($(1)_cts_inputs))
 $(call orfs_stage,$(1),5_1_grt,4_cts,4_cts,do-5_1_grt,5_1_grt.odb 5_1_grt.sdc,$(stage_hooks))
-$(call orfs_stage,$(1),5_route,5_1_grt,5_1_grt,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb 5_route.sdc,$(stage_hooks))
+$(call orfs_stage,$(1),5_route,5_1_grt,5_1_grt,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb 5_route.sdc,$(stage_hooks),$(ROUTE_THREADS),$(route_lock))
 $(call orfs_stage,$(1),6_final,5_route,5_route,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,6_final.odb 6_final.sdc 6_final.v 6_final.spef 6_final.def 6_final.gds,$(stage_hooks))
 
 # closure: the last hold and slew misses are repaired on the routed database by a scripted stage, and
-# ORFS writes the final report, netlist, parasitics and GDS from its result. A level with a grid script
-# of its own (fusion's register-file straps) runs it on the closed database before ORFS's last steps. A
-# level with a closure script of its own (the top's, flow/dfu/closure.tcl) runs that in place of the shared one.
+# ORFS writes the final report, netlist, parasitics and GDS from its result. A level with a closure script
+# of its own (the top's, flow/dfu/closure.tcl) runs that in place of the shared one.
 build/$(1)/.7_closure.hash: build/$(1)/.6_final.hash $(call closure_script,$(1)) FORCE
-	$$(call update_hash,$$@,build/$(1)/.6_final.hash $(call closure_script,$(1)),closure)
+	$$(call update_hash,$$@,build/$(1)/.6_final.hash $(call closure_script,$(1)),closure threads=$(ROUTE_THREADS))
 
 build/$(1)/closure/6_1_fill.odb: build/$(1)/.7_closure.hash | build/$(1)/6_final.odb
 	mkdir -p build/$(1)/closure
-	LEVEL=$(1) openroad -exit -no_init -threads $(or $($(1)_closure_threads),$(NUM_CORES)) -log build/$(1)/closure/closure.log $(call closure_script,$(1)) > /dev/null || (tail -20 build/$(1)/closure/closure.log; false)
+	$(route_lock) env LEVEL=$(1) openroad -exit -no_init -threads $(ROUTE_THREADS) -log build/$(1)/closure/closure.log $(call closure_script,$(1)) > /dev/null || (tail -20 build/$(1)/closure/closure.log; false)
 
-$(if $(wildcard flow/$(1)/grid.tcl),$(call closure_grid,$(1)),$(call closure_plain,$(1)))
+$(call closure_plain,$(1))
 build/$(1)/closure/6_final.gds build/$(1)/closure/6_final.v build/$(1)/closure/6_final.spef: build/$(1)/closure/6_final.odb
 $(1)-closure: build/$(1)/closure/6_final.odb
 

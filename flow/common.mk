@@ -32,7 +32,6 @@ export VERILOG_FILES = $(PROJECT_DIR)/rtl/dfu_pkg.sv \
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(RVT_SLOW_LIBS) $(MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(RVT_FAST_LIBS) $(MACRO_LIBS)
-export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 
 # scan

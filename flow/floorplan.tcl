@@ -17,24 +17,24 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-# square core at the target utilization
-# Taps stand 25 um apart in every row, with one at each row end, and are counted like cells.
+# core at the outline fixed at RTL freeze
+# The core was sized square at the target utilization from the measured cells, taps and macros, and the
+# outline is now held, so a later netlist only moves the utilization, which is reported here.
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite $::env(PLACE_SITE)]
   if {$site ne "NULL"} break
 }
 set site_width [ord::dbu_to_microns [$site getWidth]]
 set row_height [ord::dbu_to_microns [$site getHeight]]
+lassign $::env(CORE_SIZE) core_width core_height
+set core_width [expr {round($core_width / $site_width) * $site_width}]
+set core_height [expr {round($core_height / $row_height) * $row_height}]
 set tap [[ord::get_db] findMaster $::env(TAP_CELL_NAME)]
 set tap_area [expr {[ord::dbu_to_microns [$tap getWidth]] * $row_height}]
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set side [expr {sqrt(($cell_area + $macro_area) / $utilization)}]
-set taps [expr {($side / $row_height) * (ceil($side / 25.0) + 2)}]
-set side [expr {sqrt(($cell_area + $macro_area + $taps * $tap_area) / $utilization)}]
-set core_width [expr {ceil($side / $site_width) * $site_width}]
-set core_height [expr {ceil($side / $row_height) * $row_height}]
-puts [format "core sizing: cells %.0f um2, macros %.0f um2, taps %.0f um2, core %.3f x %.3f um" \
-  $cell_area $macro_area [expr {$taps * $tap_area}] $core_width $core_height]
+set taps [expr {($core_height / $row_height) * (ceil($core_width / 25.0) + 2)}]
+puts [format "core: cells %.0f um2, macros %.0f um2, taps %.0f um2, core %.3f x %.3f um, utilization %.2f%% (target %s%%)" \
+  $cell_area $macro_area [expr {$taps * $tap_area}] $core_width $core_height \
+  [expr {100.0 * ($cell_area + $macro_area + $taps * $tap_area) / ($core_width * $core_height)}] $::env(CORE_UTILIZATION)]
 
 # outline
 set margin $::env(CORE_MARGIN)

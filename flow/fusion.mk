@@ -15,6 +15,7 @@ export SCAN_CHAINS = clk_core:0,1,2,3
 
 # floorplan
 export CORE_UTILIZATION = 52
+export CORE_SIZE = 137.484 137.7
 export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.60
 

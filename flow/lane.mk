@@ -15,6 +15,7 @@ export SCAN_CHAINS = clk_core:0,1,2,3
 
 # floorplan
 export CORE_UTILIZATION = 54
+export CORE_SIZE = 155.952 156.06
 export MAX_ROUTING_LAYER = M5
 export PLACE_DENSITY = 0.60
 

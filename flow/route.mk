@@ -7,6 +7,15 @@ export PRE_CTS_TCL = $(PROJECT_DIR)/flow/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
 export CTS_BUF_LIST = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 
+# leaf clusters
+# Left to itself, the tree builder clusters leaves by the buffer's derated load limit and balances with
+# dummy loads: in the lane that gave 1,064 leaf buffers and 656 dummy loads, 1.4 points of utilization.
+# Clusters of 30 sinks within 80 um gave 308 leaves, the same skew and a lower clock pin slew. A level
+# that sets CTS_BUF_DISTANCE keeps it, since CTS_ARGS replaces the stock arguments.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} \
+  -sink_clustering_size 30 -sink_clustering_max_diameter 80 -dont_use_dummy_load \
+  $(if $(CTS_BUF_DISTANCE),-distance_between_buffers $(CTS_BUF_DISTANCE))
+
 # hold margin
 # The constraints carry 10 ps of hold uncertainty already. A margin of 20 ps on top put a hold buffer on
 # almost every shift path of the lane (10,874 buffers), while 5 ps leaves about a tenth of them.

@@ -2,6 +2,13 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# arrays of registers
+# An unpacked array of registers (a delay line's stages) is read as a memory. Mapped to flops here, one
+# register a word, before the coarse pass could widen it: widened, eight stages became one word, whose
+# flops took the first stage's name and left the others' RTL registers without a partner.
+yosys proc
+yosys memory -nowiden
+
 # coarse synthesis with the hierarchy still whole
 synth -run :fine
 
