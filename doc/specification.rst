@@ -826,23 +826,59 @@ Late change
 -----------
 
 The ``eco`` revision changes the edge guard, step 4 of the lane, and is delivered beside the ``base``
-revision of the lane and of the top::
+revision of the lane and of the top. With min and spread taken over the four depths of step 4::
 
-    if spread > (min of the four depths) >> 3:
+    if spread > min >> 3:
         no vote
     else:
-        d_n = bilinear interpolation as in the base revision
+        d_n = (top*(64 - fy) + bottom*fy + 2048) >> 12        as in the base revision
 
-So the spread threshold becomes one eighth of the smallest sample, and a view whose neighborhood
-straddles an edge casts no vote instead of taking the nearest sample. ``SPREAD`` keeps its address and
-value but has no effect in this revision. The index of the nearest sample is still formed, and is used
-only by agreeing views.
+So the spread threshold becomes one eighth of the smallest sample, rounded down, and a spread equal to
+it still interpolates. A view whose neighborhood straddles an edge casts no vote instead of taking the
+nearest sample. Step 3 has already refused a neighborhood with a depth of 0, so min is at least 1. Below
+a min of 8 the threshold is 0 and only a flat neighborhood votes, and a min of 65535 leaves four equal
+samples. The index and normal of the nearest sample are formed as before and are used only by agreeing
+views. The lane's latency and every other step are those of the base revision.
+
+``SPREAD`` keeps its address, reset value and read-back, and a write to it is taken as in the base
+revision, but no result depends on it.
 
 The logic lies between the SRAM read data and the vote, in ``dfu_edge_guard`` alone. It is applied to
 the routed lane as a scripted ECO, proved equivalent to the changed RTL, with macros, pins, outline and
 clock tree frozen, at most 300 cells added or moved per lane, and every new flop on an existing clock
-leaf and scan chain. The base revision's RTL and scripts stay as they are, and the change is a patch
-that the build applies to a copy.
+leaf and scan chain. The base revision's RTL and scripts stay as they are. The change is the patch
+``eco/dfu_edge_guard.patch``, which ``make eco-rtl`` applies to a copy of ``rtl/`` in ``build/eco/rtl``
+whenever the patch or the RTL changes. ``designs/lane_eco.json`` and ``designs/eco.json`` describe the
+eco lane and top from that copy, and ``signoff/lane_eco.toml`` and ``signoff/dfu_eco.toml`` hold them to
+the base revision's limits.
+
+The reference model takes the revision as a parameter, ``base`` by default. The eco revision's
+testbench runs are those listed under Verification, on data whose expected outputs come from the
+model's eco revision (``tests/cases/generate_eco.py``). The ``corner`` run reads ``corner_eco``, and
+every other data run reads ``scene_eco``, which holds the scene's inputs unchanged. ``corner_eco`` holds
+the corner data set with ``SPREAD`` at 0, 65535, 1 and 32767 in lanes 0 to 3, values at which a guard
+that read it would change some votes. Four tiles of 81 pixels follow. Their neighborhoods are set in
+every lane so that the guard's decision shows in the vote wherever the reprojection holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - tile
+     - neighborhoods
+   * - 12
+     - spread at min >> 3, one below and one above it, each interpolating to within the relative depth
+       bound of d
+   * - 13
+     - four samples at 65535, the largest at 65535 with the spread at, one below and one above the
+       threshold (min 58,253 to 58,255), one to four samples at 0, then the cases of tile 12
+   * - 14
+     - every view straddles an edge, with its nearest sample at d and another sample past the threshold
+   * - 15
+     - the cases of tiles 12 and 14 mixed at random
+
+The generator stops unless every lane meets each of these cases and each data set's outputs differ
+between the revisions, so the runs of each revision fail on the other revision's RTL.
 
 Verification
 ------------

@@ -2,6 +2,15 @@ set level $::env(LEVEL)
 
 source build/$level/vars.tcl
 
+# partitions' views
+# vars.tcl, written at synthesis, names the placed partitions' views, whose clock pin carries every
+# register of the partition. From the clock tree on the top reads the routed ones (PARTITION_VIEWS).
+if {[info exists ::env(PARTITION_VIEWS)] && $::env(PARTITION_VIEWS) eq "routed"} {
+  foreach var {SLOW_LIB_FILES FAST_LIB_FILES} {
+    set ::env($var) [string map {/views/placed/ /views/routed/} $::env($var)]
+  }
+}
+
 # technology, cells and macros
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
