@@ -106,10 +106,14 @@ placed_views = build/$(1)/views/$(2).lef $(foreach corner,$(VIEW_CORNERS),build/
 routed_views = $(foreach corner,$(VIEW_CORNERS),build/$(1)/views/routed/$(2)_$(corner).lib)
 
 # from the clock tree on, the top reads the partitions' routed views
-# The top's tree spans the die, so its buffers stand at most 60 um apart, and its clock wires keep to
-# M4 and above (flow/dfu/pre_cts.tcl).
-dfu_orfs_settings = PARTITION_VIEWS=routed CTS_BUF_DISTANCE=60 PRE_CTS_TCL=$(CURDIR)/flow/dfu/pre_cts.tcl
-dfu_cts_inputs = $(call routed_views,lane,dfu_lane) $(call routed_views,fusion,dfu_fusion) flow/dfu/pre_cts.tcl
+# The top builds its own clock trunk and branches before the tree builder and sets their latencies after it
+# (flow/dfu/pre_cts.tcl, post_cts.tcl). The group trees span the spine, so their buffers stand at most
+# 60 um apart.
+dfu_orfs_settings = PARTITION_VIEWS=routed CTS_BUF_DISTANCE=60 PRE_CTS_TCL=$(CURDIR)/flow/dfu/pre_cts.tcl \
+  POST_CTS_TCL=$(CURDIR)/flow/dfu/post_cts.tcl
+dfu_closure_env = PARTITION_VIEWS=routed
+dfu_cts_inputs = $(call routed_views,lane,dfu_lane) $(call routed_views,fusion,dfu_fusion) flow/dfu/pre_cts.tcl \
+  flow/dfu/post_cts.tcl
 stage_hooks = flow/route.mk flow/pre_cts.tcl flow/post_cts.tcl flow/pre_global_route.tcl flow/final_report.tcl
 
 # ORFS's final report, netlist, parasitics and GDS from a closed database: level, database
@@ -124,8 +128,6 @@ build/$(1)/closure/6_final.odb: build/$(1)/closure/6_1_fill.odb
 $(call closure_final,$(1),build/$(1)/closure/6_1_fill.odb)
 endef
 
-closure_script = $(if $(wildcard flow/$(1)/closure.tcl),flow/$(1)/closure.tcl,flow/closure.tcl)
-
 define routed_stages
 build/$(1)/3_place.sdc: build/$(1)/3_place.odb
 	cp constraints/$(1)_flow.sdc $$@
@@ -136,14 +138,13 @@ $(call orfs_stage,$(1),5_route,5_1_grt,5_1_grt,do-5_2_route do-5_3_fillcell do-5
 $(call orfs_stage,$(1),6_final,5_route,5_route,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,6_final.odb 6_final.sdc 6_final.v 6_final.spef 6_final.def 6_final.gds,$(stage_hooks))
 
 # closure: the last hold and slew misses are repaired on the routed database by a scripted stage, and
-# ORFS writes the final report, netlist, parasitics and GDS from its result. A level with a closure script
-# of its own (the top's, flow/dfu/closure.tcl) runs that in place of the shared one.
-build/$(1)/.7_closure.hash: build/$(1)/.6_final.hash $(call closure_script,$(1)) FORCE
-	$$(call update_hash,$$@,build/$(1)/.6_final.hash $(call closure_script,$(1)),closure threads=$(ROUTE_THREADS))
+# ORFS writes the final report, netlist, parasitics and GDS from its result.
+build/$(1)/.7_closure.hash: build/$(1)/.6_final.hash flow/closure.tcl FORCE
+	$$(call update_hash,$$@,build/$(1)/.6_final.hash flow/closure.tcl flow/open.tcl,closure threads=$(ROUTE_THREADS) $($(1)_closure_env))
 
 build/$(1)/closure/6_1_fill.odb: build/$(1)/.7_closure.hash | build/$(1)/6_final.odb
 	mkdir -p build/$(1)/closure
-	$(route_lock) env LEVEL=$(1) openroad -exit -no_init -threads $(ROUTE_THREADS) -log build/$(1)/closure/closure.log $(call closure_script,$(1)) > /dev/null || (tail -20 build/$(1)/closure/closure.log; false)
+	$(route_lock) env LEVEL=$(1) $($(1)_closure_env) openroad -exit -no_init -threads $(ROUTE_THREADS) -log build/$(1)/closure/closure.log flow/closure.tcl > /dev/null || (tail -20 build/$(1)/closure/closure.log; false)
 
 $(call closure_plain,$(1))
 build/$(1)/closure/6_final.gds build/$(1)/closure/6_final.v build/$(1)/closure/6_final.spef: build/$(1)/closure/6_final.odb
@@ -237,11 +238,11 @@ flat_inputs = TOP_NETLIST=build/signoff/dfu/layout/final.v LANE_NETLIST=build/si
   FUSION_NETLIST=build/signoff/fusion/layout/final.v TOP_SPEF=build/signoff/dfu/parasitics/$$extraction.spef \
   LANE_SPEF=build/signoff/lane/parasitics/$$extraction.spef FUSION_SPEF=build/signoff/fusion/parasitics/$$extraction.spef
 flat-timing: build/signoff/dfu.status
-	for run in func:slow shift:slow func:fast shift:fast; do mode=$${run%:*}; corner=$${run#*:}; \
+	status=0; for run in func:slow shift:slow func:fast shift:fast; do mode=$${run%:*}; corner=$${run#*:}; \
 	  extraction=$$(case $$corner in slow) echo SS;; fast) echo FF;; esac); \
-	  $(flat_inputs) MODE=$$mode CORNER=$$corner sta -no_init -no_splash -threads $(NUM_CORES) -exit \
-	  scripts/flat_timing.tcl > build/signoff/flat_$${mode}_$$corner.log 2>&1 || exit 1; \
-	  tail -3 build/signoff/flat_$${mode}_$$corner.log; done
+	  $(flat_inputs) OUT=build/signoff/flat MODE=$$mode CORNER=$$corner sta -no_init -no_splash -threads $(NUM_CORES) \
+	  -exit scripts/flat_timing.tcl > build/signoff/flat_$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(FIGURE|FLAT)' build/signoff/flat_$${mode}_$$corner.log; done; exit $$status
 
 slvt-share: build/lane/closure/6_final.odb build/fusion/closure/6_final.odb build/dfu/closure/6_final.odb
 	for level in $(LEVELS); do LEVEL=$$level openroad -exit -no_init scripts/slvt_share.tcl || exit 1; done
@@ -258,3 +259,4 @@ floorplan-check: build/lane/closure/6_final.odb build/fusion/closure/6_final.odb
 
 FORCE:
 include flow/ci.mk
+include flow/eco.mk

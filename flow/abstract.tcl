@@ -19,9 +19,44 @@ if {$view eq "abstract" || $source eq "placed"} {
 }
 
 # abstract
-# Every layer the partition uses is blocked whole, so the top routes over it only on the layers above.
+# Every layer the partition uses is blocked over the whole outline, so the top routes over it only on the
+# layers above. The abstract is written from the placed database, whose occupied area stops at the core,
+# while the routed layout also holds wires in the margin (two top nets shorted into lanes there in dfu-4),
+# so each blockage is widened to the outline. The pins keep their access, since the blockage covered the
+# pin edge already.
 if {$view eq "abstract"} {
-  write_abstract_lef -bloat_occupied_layers build/$level/views/$module.lef
+  set lef build/$level/views/$module.lef
+  write_abstract_lef -bloat_occupied_layers $lef
+  set block [ord::get_db_block]
+  set outline [format "RECT  0 0 %s %s ;" [ord::dbu_to_microns [[$block getDieArea] xMax]] \
+    [ord::dbu_to_microns [[$block getDieArea] yMax]]]
+  set file [open $lef]
+  set text [read $file]
+  close $file
+  set layer ""
+  set inside_obs 0
+  set lines {}
+  set widened 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+    } elseif {[regexp {^\s*RECT\s} $line] && [regexp {^M[0-9]$} $layer] && $inside_obs} {
+      set line "     $outline"
+      incr widened
+    }
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set inside_obs 1
+    } elseif {[regexp {^\s*END\s*$} $line]} {
+      set inside_obs 0
+    }
+    lappend lines $line
+  }
+  if {$widened == 0} {
+    error "abstract: no routing layer blockage to widen in $lef"
+  }
+  set file [open $lef w]
+  puts -nonewline $file [join $lines "\n"]
+  close $file
+  puts "abstract: $widened blockages widened to the outline"
   exit
 }
 

@@ -57,5 +57,10 @@ ci-checks: build/lane/3_place.odb build/dfu/1_synth.v build/fusion/1_synth.v
 	! python3 scripts/ir_split.py --report dfu=build/ci/ir_faults/dfu --report lane=build/ci/ir_faults/lane --report fusion=build/ci/ir_faults/fusion
 	python3 tests/faults/break_flat_timing.py build/ci/flat_faults build/lane/1_synth.v
 	for fault in LANE_NETLIST=build/ci/flat_faults/unlinked.v LANE_NETLIST=build/ci/flat_faults/cut.v SDC=build/ci/flat_faults/unmatched.sdc; do \
-	  ! env PARASITICS=none TOP_NETLIST=build/dfu/1_synth.v LANE_NETLIST=build/lane/1_synth.v FUSION_NETLIST=build/fusion/1_synth.v $$fault \
-	    sta -no_init -no_splash -exit scripts/flat_timing.tcl > /dev/null 2>&1 || exit 1; done
+	  ! env PARASITICS=none OUT=build/ci/flat_faults TOP_NETLIST=build/dfu/1_synth.v LANE_NETLIST=build/lane/1_synth.v \
+	    FUSION_NETLIST=build/fusion/1_synth.v $$fault sta -no_init -no_splash -exit scripts/flat_timing.tcl \
+	    > build/ci/flat_faults/run.log 2>&1 || exit 1; grep '^FLAT FAIL' build/ci/flat_faults/run.log || exit 1; done
+	! env OUT=build/ci/flat_faults TOP_NETLIST=build/dfu/1_synth.v LANE_NETLIST=build/lane/1_synth.v FUSION_NETLIST=build/fusion/1_synth.v \
+	  TOP_SPEF=build/ci/flat_faults/one_net.spef LANE_SPEF=build/ci/flat_faults/one_net.spef FUSION_SPEF=build/ci/flat_faults/one_net.spef \
+	  sta -no_init -no_splash -exit scripts/flat_timing.tcl > build/ci/flat_faults/one_net.log 2>&1
+	grep '^FLAT FAIL: [1-9][0-9]* drivers of loaded nets without parasitics' build/ci/flat_faults/one_net.log

@@ -20,10 +20,13 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list $master [$inst getLocation]]
 }
 
+report_wns
+report_tns
+
 # repair on extracted parasitics
-# The routed database misses sign-off by a few picoseconds of hold and slew at most, so repair runs with
-# small margins, and only the cells it adds or resizes may move. The hold margin of 8 ps covers the
-# difference between the flow's extraction, missing on the rerouted nets, and sign-off's.
+# The routed database misses sign-off by a few picoseconds at most, so repair runs with small margins, and
+# only the cells it adds or resizes may move. The hold margin of 8 ps covers the difference between the
+# flow's extraction, missing on the rerouted nets, and sign-off's.
 remove_fillers
 global_route -start_incremental
 
@@ -32,6 +35,7 @@ global_route -start_incremental
 # registers more than 100 ps ahead of the rest, against a 50 ps limit on port registers. A branch more
 # than 40 ps ahead gets buffers before its clock gate until its registers are within 30 ps of the mean.
 # Branches nearer the mean stay as built, since a later branch takes hold margin from its input ports.
+# Each buffer stands at its gate, so its short new wire changes no other net's parasitics.
 proc clock_gate_of {pin} {
   set net [get_nets -of_objects $pin]
   for {set level 0} {$level < 16} {incr level} {
@@ -89,9 +93,16 @@ dict for {gate arrivals} $branches {
 }
 
 repair_design -slew_margin 5 -cap_margin 5
+repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 8
+report_wns
+report_tns
+
+# Only cells that kept their size stay where they are; resized ones may need a new place.
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && ![$inst isFixed]} {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [$inst isFixed]} continue
+  if {[lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
   }
 }
@@ -101,6 +112,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
+check_placement -verbose
 
 # nets of the new, resized and moved cells are routed again
 set changed {}
@@ -109,7 +121,7 @@ foreach inst [$block getInsts] {
   if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
       dict set changed [$net getName] $net
     }
   }
@@ -133,6 +145,7 @@ dict for {name net} $changed {
 }
 set around $changed
 dict for {name inst} $touched {
+  if {[[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
   set column [expr {[$box xMin] / $bucket}]
   set row [expr {[$box yMin] / $bucket}]
@@ -141,12 +154,13 @@ dict for {name inst} $touched {
       set key "[expr {$column + $dx}],[expr {$row + $dy}]"
       if {![dict exists $grid $key]} continue
       foreach other [dict get $grid $key] {
+        if {[[$other getMaster] isBlock]} continue
         set near [$other getBBox]
         if {[$near xMax] < [$box xMin] - $margin || [$near xMin] > [$box xMax] + $margin} continue
         if {[$near yMax] < [$box yMin] - $margin || [$near yMin] > [$box yMax] + $margin} continue
         foreach iterm [$other getITerms] {
           set net [$iterm getNet]
-          if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
             dict set around [$net getName] $net
           }
         }
@@ -161,6 +175,9 @@ dict for {name net} $around {
   }
 }
 puts "closure: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $changed] nets changed, [dict size $around] routed again"
+if {[info exists ::env(CLOSURE_DRY_RUN)]} {
+  exit
+}
 global_route -end_incremental
 
 detailed_route -droute_end_iter 64 -verbose 0 -output_drc build/$level/closure/drc.rpt

@@ -43,11 +43,15 @@ module dfu_lane_port
 );
 
   // core reset, registered beside the lane
+  // Every lane keeps its own copy of the registers toward it, placed beside its pins, so synthesis
+  // must not merge the four lanes' equal registers into one that crosses the die.
+  (* keep *)
   always_ff @(posedge clk) begin
     lane_rst_n <= rst_n;
   end
 
   // toward the lane
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pix_valid <= 1'b0;
@@ -60,6 +64,7 @@ module dfu_lane_port
     end
   end
 
+  (* keep *)
   always_ff @(posedge clk) begin
     pix_point <= pixel_point;
     pix_u <= pixel_u;

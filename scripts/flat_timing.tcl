@@ -30,8 +30,8 @@ set mode [setting MODE func]
 set corner [setting CORNER slow]
 set out [setting OUT build/flat_timing]
 set top_module dfu_top
-set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
-set partitions [concat $lanes u_fusion]
+set levels [dict create u_lane0 lane u_lane1 lane u_lane2 lane u_lane3 lane u_fusion fusion]
+set partitions [dict keys $levels]
 
 # inputs
 set netlists [dict create \
@@ -53,6 +53,15 @@ if {$mode ni {func shift}} {
 }
 if {$corner ni {slow fast}} {
   fail "CORNER is $corner, not slow or fast"
+}
+set process [dict get {slow SS fast FF} $corner]
+
+# each level's own sign-off slacks at this mode and corner, to tell the misses that only the flat run finds
+set own_files {}
+if {$with_parasitics} {
+  foreach {level name} {dfu TOP_TIMING lane LANE_TIMING fusion FUSION_TIMING} {
+    dict set own_files $level [file join [setting $name build/signoff/$level/timing] $mode $process sta.tsv]
+  }
 }
 foreach file [concat [dict values $netlists] [dict values $spefs] [list $sdc]] {
   if {![file isfile $file]} {
@@ -85,7 +94,6 @@ foreach {level module} {dfu dfu_top lane dfu_lane fusion dfu_fusion} {
 # cells of one corner
 # LVT and SLVT for the logic, the RVT clock gate and port driver, and the two macros' only views.
 set library [file join $::env(FLOW_HOME) platforms/asap7/lib/NLDM]
-set process [dict get {slow SS fast FF} $corner]
 set liberty_files {}
 foreach threshold {LVT SLVT} {
   foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz \
@@ -132,7 +140,7 @@ foreach line [regexp -all -inline -line {^Warning.*$} $log] {
 }
 foreach name $partitions {
   set cell [get_cells -quiet $name]
-  set expected [expr {$name eq "u_fusion" ? "dfu_fusion" : "dfu_lane"}]
+  set expected dfu_[dict get $levels $name]
   if {[llength $cell] != 1 || [get_property $cell ref_name] ne $expected} {
     fail "no instance $name of $expected"
   }
@@ -153,13 +161,95 @@ if {$unlinked} {
   fail "$unlinked leaf instances have no Liberty cell"
 }
 
-# parasitics, one file for each copy of a partition
+# parasitics
+# A net on a partition pin lies half in the top's extraction and half in the partition's, and OpenSTA
+# does not join the halves, so the top's is read from a copy in which scripts/stitch_spef.py has joined
+# each such net to the partition's port net. Each copy of a partition reads its own extraction.
 if {$with_parasitics} {
-  foreach name $partitions {
-    set file [dict get $spefs [expr {$name eq "u_fusion" ? "fusion" : "lane"}]]
+  set stitched $out/${mode}_${corner}_top.spef
+  set port_nets $out/${mode}_${corner}_ports.spef
+  set command [list python3 [file join [file dirname [info script]] stitch_spef.py] \
+    --top [dict get $spefs dfu] --out $stitched --ports-out $port_nets]
+  dict for {name level} $levels {
+    lappend command --partition $name=[dict get $spefs $level]
+  }
+  if {[catch {exec {*}$command} message]} {
+    fail "stitch_spef.py: $message"
+  }
+  puts $message
+  dict for {name level} $levels {
+    set file [dict get $spefs $level]
     quietly "read_spef -path $name $file" {read_spef -path $name $file}
   }
-  quietly "read_spef [dict get $spefs dfu]" {read_spef [dict get $spefs dfu]}
+  quietly "read_spef $stitched" {read_spef $stitched}
+}
+
+# every loaded net annotated
+# The clock tree's load cells leave their outputs open and unused inputs drive nothing, so a driver
+# without loads is only counted.
+proc wire_loads {pin} {
+  set count 0
+  foreach vertex [$pin vertices] {
+    set edges [$vertex out_edge_iterator]
+    while {[$edges has_next]} {
+      if {[[$edges next] role] eq "wire"} {
+        incr count
+      }
+    }
+    $edges finish
+  }
+  return $count
+}
+set annotated "not checked"
+if {$with_parasitics} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set lines [split [string trim [sta::redirect_string_end] \n] \n]
+  set listed {unannotated {} partially {}}
+  set found {}
+  set section ""
+  foreach line $lines {
+    if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count kind]} {
+      set section [lindex $kind 0]
+      dict set found $section $count
+    } elseif {$section ne "" && [regexp {^ (\S+)$} $line -> name]} {
+      dict lappend listed $section $name
+    } elseif {$section ne "partially" || ![regexp {^  \S+$} $line]} {
+      fail "report_parasitic_annotation line not understood: $line"
+    }
+  }
+  foreach section {unannotated partially} {
+    if {![dict exists $found $section] || [dict get $found $section] != [llength [dict get $listed $section]]} {
+      fail "report_parasitic_annotation did not list every $section driver"
+    }
+  }
+  set loaded {}
+  set unloaded 0
+  foreach name [dict get $listed unannotated] {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+      fail "report_parasitic_annotation names $name, which is no pin"
+    }
+    if {[wire_loads $pin]} {
+      lappend loaded $name
+    } else {
+      incr unloaded
+    }
+  }
+  set partial [dict get $listed partially]
+  set annotated "[llength $loaded] drivers of loaded nets without parasitics, [llength $partial] partly without,\
+    $unloaded drivers without loads"
+  puts "parasitics: $annotated"
+  if {[llength $loaded] || [llength $partial]} {
+    fail "$annotated, the first: [lindex [concat $loaded $partial] 0]"
+  }
+}
+
+# The macros have a typical view only, so their delays carry twice the variation, as in each partition's
+# own constraints. They are set before the SDC, whose port budgets time the whole design once.
+foreach macro {fakeram7_256x34 fakeregfile_64x64} {
+  set_timing_derate -cell_delay -early 0.90 [get_lib_cells */$macro]
+  set_timing_derate -cell_delay -late 1.10 [get_lib_cells */$macro]
 }
 
 # constraints of the mode
@@ -169,109 +259,191 @@ if {$with_parasitics} {
 set ::clock_tree_built $with_parasitics
 quietly "read_sdc $sdc" {read_sdc $sdc}
 if {$with_parasitics} {
-  quietly "read_spef [dict get $spefs dfu]" {read_spef [dict get $spefs dfu]}
-}
-
-# The macros have a typical view only, so their delays carry twice the variation, as in each partition's
-# own constraints.
-foreach macro {fakeram7_256x34 fakeregfile_64x64} {
-  set_timing_derate -cell_delay -early 0.90 [get_lib_cells */$macro]
-  set_timing_derate -cell_delay -late 1.10 [get_lib_cells */$macro]
+  quietly "read_spef $port_nets" {read_spef $port_nets}
 }
 
 # unconstrained endpoints, listed only, since the sign-off run of each level judges them
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
 set unconstrained [string trim [sta::redirect_string_end]]
-if {$with_parasitics} {
+
+# the level that holds a pin, and the pin's name there
+proc place {name} {
+  set name [string map {\\ {}} $name]
+  foreach partition $::partitions {
+    if {[string match $partition/* $name]} {
+      return [list $partition [string range $name [string length $partition/] end]]
+    }
+  }
+  return [list top $name]
+}
+
+# worst own slack in ps at each endpoint, from the level's sign-off run (rows: slack, min or max, check,
+# output flag, slack in ns, endpoint, startpoint), and the register that each port budget counted from
+# (rows: reference, clock, pin, latency in ns)
+set own_references {}
+proc own_slacks {file} {
+  if {![file isfile $file]} {
+    fail "no file $file"
+  }
+  set channel [open $file]
+  set slacks {}
+  while {[gets $channel line] >= 0} {
+    set fields [split $line \t]
+    if {[lindex $fields 0] eq "reference" && [llength $fields] == 4} {
+      dict set ::own_references $file [lindex $fields 1] [lrange $fields 2 3]
+    }
+    if {[lindex $fields 0] ne "slack"} continue
+    lassign $fields - delay - - slack endpoint
+    if {[llength $fields] != 7 || $delay ni {min max} || ![string is double -strict $slack]} {
+      close $channel
+      fail "$file: slack row not understood: $line"
+    }
+    set key [list $delay $endpoint]
+    set slack [expr {$slack * 1000}]
+    if {![dict exists $slacks $key] || $slack < [dict get $slacks $key]} {
+      dict set slacks $key $slack
+    }
+  }
+  close $channel
+  if {![dict size $slacks]} {
+    fail "$file holds no slack"
+  }
+  return $slacks
+}
+set own {}
+dict for {level file} $own_files {
+  dict set own $level [own_slacks $file]
+}
+
+proc describe {path} {
+  set start [get_full_name [get_property $path startpoint]]
+  set end [get_full_name [get_property $path endpoint]]
+  return [format "%9.1f ps  %s to %s" [get_property $path slack] $start $end]
+}
+
+proc full_path {path} {
   sta::redirect_string_begin
-  report_parasitic_annotation
-  set annotation [sta::redirect_string_end]
-  puts -nonewline $annotation
-  if {![regexp {Found 0 unannotated drivers} $annotation]} {
-    fail "nets without parasitics: [string trim $annotation]"
+  sta::report_path_end $path
+  return [sta::redirect_string_end]
+}
+
+set label [expr {$with_parasitics ? "with parasitics" : "WITHOUT PARASITICS, ideal clocks: an estimate, not a sign-off figure"}]
+set report [open $report_file w]
+proc say {line} {
+  puts $::report $line
+  puts $line
+}
+say "# $mode mode, $process corner, $label"
+say "# netlists: [dict values $netlists]"
+say "# parasitics: [expr {$with_parasitics ? [dict values $spefs] : "none"}], $annotated"
+
+# port budgets
+# The SDC counts each budget from its clock's mean arrival at the registers, and flat those are the
+# registers of every level, where the top's own run saw only its own.
+if {[array exists ::clock_arrival::chosen]} {
+  foreach name [lsort [array names ::clock_arrival::chosen]] {
+    lassign [split $name ,] clock pin
+    set line [format "budget %-10s mean arrival %6.1f ps, reference %s" $clock [mean_clock_arrival $clock] $pin]
+    set top_file [dict get $own_files dfu]
+    if {[dict exists $own_references $top_file $clock]} {
+      lassign [dict get $own_references $top_file $clock] own_pin own_latency
+      append line [format ", own run %s at %.1f ps" $own_pin [expr {$own_latency * 1000}]]
+    }
+    say $line
   }
 }
 
-# slack by capture clock
-proc by_clock {delay} {
-  set worst {}
-  set total {}
-  foreach path [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+set boundary [get_pins -of_objects [get_cells $partitions]]
+set figures [list FIGURE flat $mode $process]
+set flat_only {}
+set flat_paths {}
+set missed {}
+foreach {check delay} {setup max hold min} {
+  # worst path, and slack by capture clock
+  set worst_paths [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+  if {![llength $worst_paths]} {
+    fail "no $check path"
+  }
+  set worst [lindex $worst_paths 0]
+  set worst_slack [get_property $worst slack]
+  say "$check worst     [describe $worst]"
+  lappend figures ${check}_ps [format %.1f $worst_slack]
+  set clocks {}
+  foreach path $worst_paths {
     set clock [get_property $path endpoint_clock]
     if {$clock eq ""} continue
     set name [get_name $clock]
     set slack [get_property $path slack]
-    if {![dict exists $worst $name] || $slack < [dict get $worst $name]} {
-      dict set worst $name $slack
+    if {![dict exists $clocks $name] || $slack < [lindex [dict get $clocks $name] 0]} {
+      dict set clocks $name [list $slack 0.0]
     }
-    dict set total $name 0.0
   }
-  foreach path [find_timing_paths -path_delay $delay -group_path_count 10000000 -endpoint_path_count 1 -slack_max 0] {
+
+  # paths through a partition pin
+  set crossing [find_timing_paths -path_delay $delay -through $boundary -group_path_count 3 -endpoint_path_count 1 \
+    -sort_by_slack]
+  foreach path [lrange $crossing 0 2] {
+    say "$check crossing  [describe $path]"
+  }
+  if {[llength $crossing]} {
+    lappend figures ${check}_crossing_ps [format %.1f [get_property [lindex $crossing 0] slack]]
+  }
+
+  # misses, each against its endpoint's slack in the level's own run
+  set misses 0
+  set known 0
+  set failing {}
+  if {$worst_slack < 0} {
+    set failing [find_timing_paths -path_delay $delay -group_path_count 100000000 -endpoint_path_count 1 -slack_max 0 \
+      -sort_by_slack]
+  }
+  foreach path $failing {
+    set slack [get_property $path slack]
+    if {$slack >= 0} continue
+    incr misses
     set clock [get_property $path endpoint_clock]
-    if {$clock eq ""} continue
-    set name [get_name $clock]
-    dict set total $name [expr {[dict get $total $name] + [get_property $path slack]}]
-  }
-  set rows {}
-  foreach name [lsort [dict keys $worst]] {
-    lappend rows $name [dict get $worst $name] [dict get $total $name]
-  }
-  return $rows
-}
-
-set checks [expr {$corner eq "slow" ? {setup max hold min} : {hold min}}]
-set label [expr {$with_parasitics ? "with parasitics" : "WITHOUT PARASITICS, ideal clocks: an estimate, not a sign-off figure"}]
-set report [open $report_file w]
-puts $report "# written by scripts/flat_timing.tcl: $mode mode, $corner corner, $label"
-puts $report "# netlists: [dict values $netlists]"
-puts $report "# parasitics: [expr {$with_parasitics ? [dict values $spefs] : "none"}]"
-set negative 0
-foreach {check delay} $checks {
-  foreach {clock worst total} [by_clock $delay] {
-    set line [format "%-6s %-10s wns %9.1f ps  tns %12.1f ps" $check $clock $worst $total]
-    puts $report $line
-    puts $line
-    if {$worst < 0} {
-      incr negative
+    if {$clock ne ""} {
+      lassign [dict get $clocks [get_name $clock]] worst total
+      dict set clocks [get_name $clock] [list $worst [expr {$total + $slack}]]
     }
-  }
-}
-
-# hold at endpoints inside each partition, against the partition's own run
-# A standalone figure is the hold slack in ns of the partition's own sign-off at this mode and corner
-# (figure hold_slack_MODE_CORNER_ns of its report), given as LANE_HOLD_NS or FUSION_HOLD_NS.
-set endpoints [sta::endpoints]
-foreach name $partitions {
-  set worst ""
-  foreach pin $endpoints {
-    if {![string match $name/* [get_full_name $pin]]} continue
-    set slack [get_property $pin slack_min]
-    if {$slack ne "" && $slack < 1e29 && ($worst eq "" || $slack < $worst)} {
-      set worst $slack
+    if {!$with_parasitics} continue
+    lassign [place [get_full_name [get_property $path endpoint]]] instance endpoint
+    set level [expr {$instance eq "top" ? "dfu" : [dict get $levels $instance]}]
+    set key [list $delay $endpoint]
+    if {[dict exists $own $level $key] && [dict get $own $level $key] < 0} {
+      incr known
+      continue
     }
+    set own_slack [expr {[dict exists $own $level $key] ? [format "%.1f ps" [dict get $own $level $key]] : "not timed"}]
+    lappend flat_only "$check only flat [describe $path] (own run $own_slack)"
+    lappend flat_paths [full_path $path]
   }
-  if {$worst eq ""} {
-    fail "no timed endpoint inside $name"
+  dict for {name values} $clocks {
+    say [format "%-6s %-10s wns %9.1f ps  tns %12.1f ps" $check $name {*}$values]
   }
-  set own [setting [expr {$name eq "u_fusion" ? "FUSION_HOLD_NS" : "LANE_HOLD_NS"}] ""]
-  if {$own eq ""} {
-    set line [format "hold   %-10s worst %9.1f ps inside the partition, no standalone figure given" $name $worst]
-  } else {
-    set line [format "hold   %-10s worst %9.1f ps inside the partition, standalone %9.1f ps, difference %9.1f ps" \
-      $name $worst [expr {$own * 1000}] [expr {$worst - $own * 1000}]]
-  }
-  puts $report $line
-  puts $line
+  say "$check misses    $misses endpoints, $known of them missed in their level's own run too"
+  lappend figures ${check}_misses $misses
+  dict set missed $check $misses
 }
+lappend figures only_flat [llength $flat_only]
 
+# misses that only the flat run finds, each with its path
+foreach line $flat_only {
+  say $line
+}
+foreach text $flat_paths {
+  puts $report $text
+}
 if {$unconstrained ne ""} {
   puts $report "check_setup:\n$unconstrained"
 }
+say [join $figures]
 close $report
 
-if {$negative} {
-  puts "FLAT FAIL: $negative clocks with negative slack, $label ($report_file)"
+if {[dict get $missed setup] || [dict get $missed hold]} {
+  puts "FLAT FAIL: [dict get $missed setup] setup and [dict get $missed hold] hold endpoints miss,\
+    [llength $flat_only] of them only flat, $label ($report_file)"
   exit 1
 }
 if {!$with_parasitics} {

@@ -32,6 +32,49 @@ foreach {end bottom top patterns} $ends {
   puts "noc_$end: $members registers"
 }
 
+# lane port copies beside their lanes
+# Each lane's copy of the registers toward it stands in the spine's half next to that lane's pin edge,
+# level with the lane, so the four copies don't share one place in the middle of the die.
+set spine_middle [expr {($spine_left + $spine_right) / 2}]
+foreach lane {0 1 2 3} {
+  set box [[$block findInst u_lane$lane] getBBox]
+  if {$lane < 2} {
+    set left $spine_left
+    set right $spine_middle
+  } else {
+    set left $spine_middle
+    set right $spine_right
+  }
+  set region [odb::dbRegion_create $block lane_port$lane]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $left [$box yMin] $right [$box yMax]
+  set group [odb::dbGroup_create $region lane_port$lane]
+  set members 0
+  set prefix "g_lane_port\\\[$lane\\\].u_lane_port."
+  foreach inst [$block getInsts] {
+    if {[string first $prefix [$inst getName]] == 0} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  if {$members == 0} {
+    error "no registers of lane $lane's port"
+  }
+  puts "lane_port$lane: $members registers"
+}
+
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven
+
+# The detailed placer keeps a region's rows for its members alone, and the lane port regions span the
+# spine's halves, where 1,915 other cells then found no place. Once placed, the copies stay near their
+# lanes without them.
+foreach region [$block getRegions] {
+  if {[string match lane_port* [$region getName]]} {
+    foreach group [$region getGroups] {
+      odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+  }
+}
 
 write_db build/$level/3_1_global_place.odb

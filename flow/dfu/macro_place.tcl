@@ -58,8 +58,10 @@ puts [format "channels: %.2f um above lane 1, %.2f um below lane 0, spine %.2f u
   [expr {$east_x - $west_x - $lane_width}]]
 
 # keep-outs
-# A 1 um halo keeps cells off each partition's edge, where its pins and boundary buffers stand.
-set halo [ord::microns_to_dbu 1.0]
+# The halo keeps cells off each partition's edge, where its pins and boundary buffers stand. In dfu-4 two
+# top cells placed in the 1.4 um under a lane's lower edge were wired into the lane's own routing there,
+# so the halo takes six rows (1.62 um).
+set halo [ord::microns_to_dbu 1.62]
 foreach inst [concat $lanes [list $fusion]] {
   odb::dbBox_create $inst $halo $halo $halo $halo
 }
