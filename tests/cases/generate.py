@@ -618,8 +618,8 @@ def main():
     write_case(CORNER_DIRECTORY, *build_corner())
 
 
-def write_case(directory, config, reference_tiles, neighbor_tiles):
-    fused, visibility = dfu_model.run_tiles(config, reference_tiles, neighbor_tiles)
+def write_case(directory, config, reference_tiles, neighbor_tiles, revision="base"):
+    fused, visibility = dfu_model.run_tiles(config, reference_tiles, neighbor_tiles, revision)
     os.makedirs(directory, exist_ok=True)
     writes = register_writes(config)
     write_hex("config.hex", 44, [(address << 32) | data for address, data in writes], directory)
@@ -647,6 +647,7 @@ def write_case(directory, config, reference_tiles, neighbor_tiles):
     write_hex("fused.hex", 128, [record for record, _ in fused], directory)
     write_hex("vis.hex", 64, [data for data, _, _ in visibility], directory)
     print(f"{len(reference_tiles)} tiles, {start} pixels, {len(writes)} register writes, written to {directory}")
+    return fused
 
 if __name__ == "__main__":
     main()

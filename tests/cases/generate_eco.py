@@ -35,35 +35,10 @@ FULL_SCALE_MIDDLE = 61900
 
 
 def write_case(directory, config, reference_tiles, neighbor_tiles, revision):
-    """Like generate.write_case, with the outputs of the given revision."""
-    fused, visibility = dfu_model.run_tiles(config, reference_tiles, neighbor_tiles, revision)
-    os.makedirs(directory, exist_ok=True)
-    writes = generate.register_writes(config)
-    generate.write_hex("config.hex", 44, [(address << 32) | data for address, data in writes], directory)
-    table = []
-    start = 0
-    for tile in reference_tiles:
-        entry = start | (len(tile["pixels"]) << 16)
-        for lane in range(4):
-            neighbor = neighbor_tiles[(lane, tile["tag"])]
-            entry |= (neighbor["origin_x"] | (neighbor["origin_y"] << 12)) << (32 + 24 * lane)
-        table.append(entry)
-        start += len(tile["pixels"])
-    generate.write_hex("tiles.hex", 128, table, directory)
-    generate.write_hex("meta.hex", 32, [len(writes), len(reference_tiles), start, config["min_views"]], directory)
-    generate.write_hex("ref.hex", 88, [generate.reference_beat(pixel) for tile in reference_tiles
-                                       for pixel in tile["pixels"]], directory)
-    fill = []
-    for tile in reference_tiles:
-        for lane in range(4):
-            fill.extend(generate.fill_beats(neighbor_tiles[(lane, tile["tag"])]))
-    generate.write_hex("fill.hex", 272, fill, directory)
-    generate.write_hex("fused.hex", 128, [record for record, _ in fused], directory)
-    generate.write_hex("vis.hex", 64, [data for data, _, _ in visibility], directory)
+    fused = generate.write_case(directory, config, reference_tiles, neighbor_tiles, revision)
     base_fused, _ = dfu_model.run_tiles(config, reference_tiles, neighbor_tiles)
     differ = sum(1 for (eco, _), (base, _) in zip(fused, base_fused) if eco != base)
-    print(f"{len(reference_tiles)} tiles, {start} pixels, {differ} records differ from the base revision's, "
-          f"written to {directory}")
+    print(f"{differ} records differ from the base revision's")
     if differ == 0:
         raise SystemExit(f"{directory} does not tell the revisions apart")
 
