@@ -254,8 +254,9 @@ noc-stages: build/dfu/closure/6_final.v
 	NETLIST=build/dfu/closure/6_final.v sta -no_init -no_splash -exit scripts/noc_stages.tcl
 
 floorplan-check: build/lane/closure/6_final.odb build/fusion/closure/6_final.odb build/dfu/closure/6_final.odb
-	for level in $(LEVELS); do LEVEL=$$level CHECK_DB=build/$$level/closure/6_final.odb openroad -exit -no_init \
-	  scripts/check_floorplan.tcl || exit 1; done
+	status=0; for level in $(LEVELS); do for database in 3_place.odb closure/6_final.odb; do \
+	  echo "$$level $$database:"; LEVEL=$$level CHECK_DB=build/$$level/$$database openroad -exit -no_init \
+	  scripts/check_floorplan.tcl || status=1; done; done; exit $$status
 
 FORCE:
 include flow/ci.mk

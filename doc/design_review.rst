@@ -3,7 +3,8 @@ Bundaberg-DFU design review
 
 The plan was reviewed before design work by reviewers who had no part in it and had only the
 requirements and the plan. Each entry below is a fault that they showed with a concrete case, checked
-against the plan and the kit's files. DR-13 to DR-16 come from a second review of the plan. The plan,
+against the plan and the kit's files. DR-13 to DR-16 come from a second review of the plan, and DR-17
+to DR-22 from a reading of the closure plan against the first full pass (lane-7, fusion-5, dfu-4). The plan,
 and so the specification, carries every fix. The last column names the testbench run, or the layout
 check or sign-off run at the level concerned, that shows the fix. Every testbench run named here
 passes (run bench-1 in the run records). The floorplan check named for DR-9 and DR-11 passes on the
@@ -143,3 +144,58 @@ top's 1.5% share.
      - The top's IR run loads each lane and fusion instance at its supply pins with that partition's
        total power from its own power run, cells and macros together.
      - the top's sign-off IR run (dfu-4): the partitions are loaded, and the drop misses its share
+   * - DR-17
+     - Synthesis already splits nets and names flops before mapping, yet 2,829 of the lane's RTL
+       registers reach the netlist with no partner, so a rebuild for kept names would fail ``rtl``
+       again. At the top the renaming runs after the passes that merge the four lanes' copies of each
+       lane-port register.
+     - high
+     - The proof's unpaired points showed the cause: delay lines written as unpacked arrays were read
+       as memories and widened eight stages to a word, so the flops took the first stage's name.
+       Synthesis now maps such arrays to one flop a word before the coarse pass. The lane-port
+       registers carry a keep attribute.
+     - ``rtl`` on the synthesized, scan-swapped lane (6 of 6 items pass, commit a6c8f52); the
+       whole runs of lane and top
+   * - DR-18
+     - If the top's branches reach the partition pins and the spine's roots at equal delay, the
+       spine's registers are clocked about 200 ps before the partition registers they feed, and the
+       short spine-to-partition paths miss hold at FF.
+     - high
+     - Every register of every level is budgeted to one latency, each partition's pin earlier by its
+       own insertion delay, and each branch and gated slice is set by whole delay buffers (Top clock
+       in the specification).
+     - the top's tree stage (21 branches within -6 to +12 ps of the target at SS on the placed top);
+       the top's whole sign-off run and flat timing
+   * - DR-19
+     - The check draws each partition pin's share of current at the pin's centre, so 3.2 mA runs
+       3.2 um along a 0.12 um M5 pin before its first via, and the top reads 6.64% against 1.5%.
+     - high
+     - The top's grid stage puts bands over the partitions' supply pins with via arrays at legal
+       pitch, and loads each instance with its own run's power.
+     - the top's ``ir`` and ``drc`` and the IR split
+   * - DR-20
+     - Keeping top wires out of a routing halo blocks M1 to M4 at a lane's edge, so no M4 pin would
+       have an access point.
+     - high
+     - Each abstract blocks the whole outline on the partition's layers, as the layout may use it to
+       the edge, and the placement halo (six rows) covers the strip under a lane's lower edge where
+       two top cells were wired into the lane in dfu-4. Routing stays free beside the pin edges.
+     - the top's ``lvs`` and ``routing``
+   * - DR-21
+     - Copying the eco edge guard's changed registers' whole fan-in cones duplicates the unchanged
+       interpolation sum and spread subtraction, a few hundred cells against 300 a lane, and removing
+       the dead nearest-sample flops breaks the frozen tree and the scan chains.
+     - high
+     - The patch cuts the new cones at nets the base netlist already has, proved equal. Dead flops
+       stay, or are listed with their reason under the frozen check's exceptions with their chains
+       bridged.
+     - the eco lane's ``frozen``, ``equiv``, ``rtl`` and cell-count goal, and the scan flush
+   * - DR-22
+     - Rerouting only the changed nets stopped the router in lane-5 on a scan input beside a new hold
+       buffer (DRT-1231), and a plain detailed route costs about the same however small the change.
+     - medium
+     - The closure keeps routing again the nets of every cell within 1 um of a changed one, and the
+       build time is won by pinned thread counts chosen with the memory (routing stages on eight
+       threads, one at a time), partitions built side by side, and fusion's strap pairs laid at the
+       floorplan.
+     - a clean ``make signoff``, timed

@@ -663,6 +663,46 @@ give up to 1.5 times as many.
      - 12 mW of macros plus cells
      - 70.0 mW, an estimate since the SRAM view gives no power (lane-3)
 
+The utilization target is held at placement, where the core was sized, because the outline was then
+fixed and every later cell (the clock tree, hold buffers and the closure's repairs) must fit into the
+room that the target leaves. The routed database must still lie within two points of the target, so
+the growth after placement is held to what the placed figure leaves of that band. The floorplan check
+measures both. The growth is counted by source with ``scripts/utilization_growth.tcl``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - points of the core
+     - lane, lane-7
+     - lane, tree of 30-sink clusters
+     - fusion, fusion-5
+     - fusion, tree of 30-sink clusters
+   * - placed
+     - 54.04
+     - 53.61
+     - 52.14
+     - 51.25
+   * - clock tree
+     - 1.43
+     - 0.39
+     - 2.16
+     - 1.18
+   * - hold buffers
+     - 0.72
+     - 0.63 (global route)
+     - 1.26
+     - 0.85 (tree stage)
+   * - routed and closed
+     - 56.26
+     - 54.72 at global route
+     - 55.68
+     - 53.39 at the tree stage
+
+The tree builder's own clustering by its buffers' derated load limit gave the lane 1,064 leaf buffers
+and 656 dummy loads. Leaf clusters of 30 sinks within 80 um and no dummy loads give 308 leaves at the
+same skew.
+
 The partition outlines above are fixed at RTL freeze, and the top's die follows from them, the 10.8 um
 channels and the 54 um spine. The die is about 50% larger than the estimate, because the partitions
 came out about 2.2 times the estimated cell counts.
@@ -788,7 +828,7 @@ Clock trees
 ~~~~~~~~~~~
 
 Each partition has its own ``clk_core`` tree, built when it is hardened. The top's tree serves the
-spine and balances its registers to the partitions' clock pins. Signals between the spine and a
+spine and balances its registers to the partitions' clock pins, as set out under Top clock below. Signals between the spine and a
 partition are registered in the spine next to the partition's pins, and each partition keeps only a
 few gates between its pins and its own registers, so every crossing is a short path within one cycle.
 The ``clk_noc`` tree reaches only the link's stages at the south and north ends of the spine. The
@@ -800,6 +840,48 @@ from 267 to 406 ps at SS, and in fusion from 324 to 473 ps. The closure stage th
 ahead of any clock gate whose registers are more than 40 ps ahead of the mean, since registers that
 meet ports must be within 50 ps of it. Measured in the lane's sign-off run (lane-3), the mean
 insertion delay is 357.5 ps at SS and the skew 173.6 ps.
+
+Top clock
+~~~~~~~~~
+
+Every register of every level is clocked at about the same latency. The top's ``clk_core`` enters at
+the south edge under the spine, and a trunk of BUFx12f buffers, at most 60 um apart, runs up the
+spine's middle to a tap at the die's centre. From the tap, branches of the same buffers run to 21
+ends, each with its first buffer at the tap:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - branch
+     - sinks
+     - latency budget at SS
+   * - lane 0 to 3
+     - the lane's clock pin
+     - target less 359 ps
+   * - fusion
+     - the partition's clock pin
+     - target less 394 ps
+   * - gated port slices
+     - one clock gate of 64 registers or more each: the fill distribution's four lane slices and its
+       port slice's head and spare, the fused point slice's head and spare, the visibility slice's head
+       and spare, and the point unit's ray registers
+     - target, at the mean of the gate's registers
+   * - north, middle, south
+     - the spine's other registers and clock gates, north of, within 64 um of, and south of the tap
+     - target, at the mean of the group's registers
+   * - west, east
+     - the other registers and clock gates west and east of the spine
+     - target, at the mean of the group's registers
+
+The target is the latest branch's latency. The partitions' own insertion delays (359 ps in the lane and
+394 ps in fusion, from runs lane-7 and fusion-5) are settings of the top's flow (``LANE_INSERTION``,
+``FUSION_INSERTION``), so a partition's pin is reached that much ahead of the top's registers. The tree
+builder works only below the group roots and the clock gates. After it, each branch gets BUFx2 delay
+buffers at the tap, one at a time on the placed wire estimate, until it is within half a buffer's
+delay of the target, and each clock gate inside a group gets them ahead of its clock pin in the same
+way. The 24 gated nets of ``clk_core`` at the top are the twelve ``u_point_config`` column gates, its
+shift gate, and the eleven gates named above.
 
 Known risks
 ~~~~~~~~~~~
