@@ -254,3 +254,56 @@ A second whole run on dfu-4's closed database, with the 16 stale pending rows re
     electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
 
 Every open item reads as in dfu-4.
+
+dfu-6 (trial of the planned clock, tree stage and global route)
+---------------------------------------------------------------
+
+A trial in a build folder of its own, through synthesis, placement, the tree and global route, with
+the flow of commit c9e8239 on the earlier partitions' views (lane-7 and fusion-5, abstracts written
+again to block the whole outline). It judges the keep attribute, the lane-port placement and the
+planned ``clk_core`` structure before the rebuilt partitions' views exist. It is not the top that
+``make`` builds from those views, which has not been run.
+
+Synthesis keeps the four copies of each lane-port register (29,237 cells against 30,000 allowed), and
+global placement holds each copy (215 registers) to the half of the spine beside its lane. Left in the
+database, those regions stopped the detailed placer: it keeps a region's rows for its members alone,
+and 1,915 other cells in the spine found no place (DPL-0036). The regions are removed once global
+placement is done, and the copies stay beside their lanes.
+
+The trunk and 21 branches came out as planned. After the tree builder and the delay buffers, at SS on
+the placed wire estimate, against the latest branch at 735.3 ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20
+
+   * - branches
+     - latency (ps)
+     - delay buffers
+   * - lanes 0 to 3 (pin plus 359 ps)
+     - 732.7 to 746.9
+     - 0 to 2
+   * - fusion (pin plus 394 ps)
+     - 728.9
+     - 4
+   * - 11 gated port slices
+     - 729.6 to 744.2
+     - 6 to 18
+   * - groups north, middle, south, west, east
+     - 728.9 to 742.6
+     - 9 to 17
+   * - 13 configuration and shift gates in the groups
+     - 730.1 to 748.5
+     - 1 or 2
+
+In this trial the second pass, meant for the gates inside the groups, also gave each gated port slice
+one more buffer after its branch had been set (up to 751.7 ps), so the flow now leaves the slices with
+branches of their own out of it. The tree has 710 cells (110.7 um2), against 1,598 (239.8 um2) in
+dfu-3, and hold repair after it 4,030 buffers against 3,436. Setup after the tree's repair is +1.3 ps
+on the flow's constraints.
+
+Global route reached 0 overflow after 13 extra iterations (10.9% of the resources used), as in dfu-3.
+Its repair took 24 of the stage's 33 minutes: setup from -100.5 ps to -0.02 ps, while hold stopped at
+-20.9 ps on 1,033 endpoints, the worst at ``u_fused_slice.spare_data[33]``, fed from fusion's output
+pins. These figures are on fusion-5's views and its 394 ps; the rebuilt fusion's insertion delay goes
+into the budget before the top is built again.
