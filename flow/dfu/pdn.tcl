@@ -7,6 +7,81 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -power VDD -ground VSS
 
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_x [ord::dbu_to_microns [$core xMin]]
+set core_y [ord::dbu_to_microns [$core yMin]]
+set core_top [ord::dbu_to_microns [$core yMax]]
+
+# supply pin shapes of an instance on the die, in microns
+proc supply_pins {inst name} {
+  set box [$inst getBBox]
+  set x0 [ord::dbu_to_microns [$box xMin]]
+  set x1 [ord::dbu_to_microns [$box xMax]]
+  set y0 [ord::dbu_to_microns [$box yMin]]
+  set orient [$inst getOrient]
+  if {$orient ni {R0 MY}} {
+    error "pdn: [$inst getName] has orientation $orient, which this stage does not handle"
+  }
+  set pins {}
+  foreach mpin [[[$inst getMaster] findMTerm $name] getMPins] {
+    foreach shape [$mpin getGeometry] {
+      set left [ord::dbu_to_microns [$shape xMin]]
+      set right [ord::dbu_to_microns [$shape xMax]]
+      if {$orient eq "MY"} {
+        lassign [list [expr {$x1 - $right}] [expr {$x1 - $left}]] left right
+      } else {
+        lassign [list [expr {$x0 + $left}] [expr {$x0 + $right}]] left right
+      }
+      lappend pins [list $left [expr {$y0 + [ord::dbu_to_microns [$shape yMin]]}] \
+        $right [expr {$y0 + [ord::dbu_to_microns [$shape yMax]]}]]
+    }
+  }
+  return $pins
+}
+
+# partition rows
+# The sign-off drop check draws each partition pin's share of current at the pin's centre. A lane's
+# vertical M5 pins all have their centre on the lane's centre line, and fusion's horizontal M6 pins on
+# its vertical centre line, so the grid is laid out around those lines.
+set lane_lines {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  switch [[$inst getMaster] getName] {
+    dfu_lane {
+      lassign [lindex [supply_pins $inst VDD] 0] left bottom right top
+      lappend lane_lines [list [expr {($bottom + $top) / 2}] \
+        [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
+    }
+    dfu_fusion {
+      set fusion $inst
+      set fusion_bottom [ord::dbu_to_microns [$box yMin]]
+      set fusion_top [ord::dbu_to_microns [$box yMax]]
+    }
+  }
+}
+set lane_centre [expr {[lindex $lane_lines 0 0] - [lindex $lane_lines 0 1]}]
+set lane_height [expr {[lindex $lane_lines 0 2] - [lindex $lane_lines 0 1]}]
+set south [lindex [lsort -real -index 0 $lane_lines] 0 0]
+set north [lindex [lsort -real -index 0 $lane_lines] end 0]
+
+# fusion's pin rows and centre line
+set fusion_vdd [lsort -real -index 1 [supply_pins $fusion VDD]]
+set fusion_vss [lsort -real -index 1 [supply_pins $fusion VSS]]
+lassign [lindex $fusion_vdd 0] pin_left pin_bottom pin_right pin_top
+foreach pin $fusion_vss {
+  if {[lindex $pin 3] < $pin_bottom} {
+    set gap [expr {([lindex $pin 3] + $pin_bottom) / 2}]
+  }
+}
+set fusion_centre [expr {($pin_left + $pin_right) / 2}]
+
+# M7 tracks
+set m7 [[ord::get_db_tech] findLayer M7]
+lassign [[$block findTrackGrid $m7] getGridPatternX 0] track_origin tracks track_step
+set track_origin [ord::dbu_to_microns $track_origin]
+set track_step [ord::dbu_to_microns $track_step]
+
 # top grid
 # Rails on M1 and M2 follow the top's rows, and vertical M5 straps tie them together in the spine, the
 # channels and the APB region; the partitions block M5 under themselves. The M8 and M9 mesh spans the
@@ -15,29 +90,68 @@ define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
+
+# M8 straps by row
+# Each VSS and VDD pair leaves a 1.0 um gap, the least the kit allows between wide M8 straps, centred on
+# a lane row's centre line or between fusion's VSS and VDD pins. The pairs repeat at the pins' 5.4 um
+# pitch, and each row keeps its straps 1.0 um clear of fusion's outline.
+set width 1.6
+set spacing 1.0
+set pitch 5.4
+foreach row [list \
+  [list $south $core_y [expr {$fusion_bottom - 1.0}]] \
+  [list $gap $fusion_bottom $fusion_top] \
+  [list $north [expr {$fusion_top + 1.0}] $core_top]] {
+  lassign $row line low high
+  set first [expr {$line - ($width + $spacing) / 2}]
+  set first [expr {$first - floor(($first - $width / 2 - $low) / $pitch) * $pitch}]
+  set count [expr {int(floor(($high - $first - 1.5 * $width - $spacing) / $pitch)) + 1}]
+  add_pdn_stripe -grid core -layer M8 -width $width -spacing $spacing -pitch $pitch \
+    -offset [expr {$first - $core_y}] -number_of_straps $count -starts_with GROUND
+}
+
+# M9 straps, a VDD strap and a VSS strap either side of fusion's centre line
+set offset [expr {fmod($fusion_centre - 1.35 - $core_x, $pitch)}]
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch $pitch -offset $offset -starts_with POWER
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
-# The stock via arrays break the kit's cut spacing on V6 and V8, so the stacks from M5 and M6 upwards
-# and the M8 to M9 vias get a wider cut pitch.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# A stack from M5 to M8 keeps to four rows, below the kit's maximum M6 width (0.64 um) and short
+# enough to leave most M6 tracks open, and V8 spacing needs a cut pitch above pdngen's default.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# partition supply
-# A lane's supply pins are its vertical M5 straps, which the horizontal M8 straps cross. The fusion
-# partition's are horizontal M6 straps, which run beside M8, so the vertical M9 straps reach them.
-set lanes {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getName] eq "dfu_lane"} {
-    lappend lanes [$inst getName]
-  }
-}
-define_pdn_grid -name lane -macro -instances $lanes -halo {1.0 1.0 1.0 1.0}
-add_pdn_connect -grid lane -layers {M5 M8} -cut_pitch 0.078
+# lane supply
+# A VSS band and a VDD band on M6 straddle the lane's centre line and cross every supply pin there.
+# Their outer edges reach under the M8 straps, which take them up through single V6 and V7 cuts on every
+# fourth M7 track, so three tracks in four stay open for the link over the lanes. Away from the centre
+# line the M8 straps cross the pins every 5.4 um.
+define_pdn_grid -name lane -macro -cells dfu_lane -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid lane -layer M6 -width 0.544 -spacing 0.072 -pitch $lane_height \
+  -offset [expr {$lane_centre - (0.544 + 0.072) / 2}] -number_of_straps 1 -starts_with GROUND
+add_pdn_connect -grid lane -layers {M5 M6} -cut_pitch {0.058 0.066}
+add_pdn_connect -grid lane -layers {M6 M8} -split_cuts [list M7 [expr {4 * $track_step}]] -ongrid M7
+add_pdn_connect -grid lane -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
+
+# fusion supply
+# Groups of VDD and VSS M7 straps, one track wide so that each V6 cut fills its strap's width, cross the
+# M6 pins and the M8 straps. Thirteen pairs sit on the centre line and five every 21.6 um along the pins.
 define_pdn_grid -name fusion -macro -cells dfu_fusion -halo {1.0 1.0 1.0 1.0}
-add_pdn_connect -grid fusion -layers {M6 M9} -cut_pitch 0.078
+set fusion_left [ord::dbu_to_microns [[$fusion getBBox] xMin]]
+set reach [expr {int(($pin_right - $pin_left) / 2 / 21.6)}]
+for {set step -$reach} {$step <= $reach} {incr step} {
+  set pairs [expr {$step == 0 ? 13 : 5}]
+  set first [expr {$fusion_centre + 21.6 * $step - $pairs * $track_step + $track_step / 2}]
+  set first [expr {round(($first - $track_origin) / $track_step) * $track_step + $track_origin}]
+  add_pdn_stripe -grid fusion -layer M7 -width 0.032 -spacing [expr {$track_step - 0.032}] \
+    -pitch [expr {2 * $track_step}] -offset [expr {$first - $fusion_left}] -number_of_straps $pairs \
+    -starts_with POWER
+}
+add_pdn_connect -grid fusion -layers {M6 M7} -cut_pitch 0.078
+# pdngen ends a strap flush with the last M8 strap it crosses, so the arrays there keep clear of the
+# M8 edges to leave V7 its M7 enclosure.
+add_pdn_connect -grid fusion -layers {M7 M8} -cut_pitch 0.078 -max_rows 19
 
 pdngen
 
