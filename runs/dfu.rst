@@ -307,3 +307,16 @@ Its repair took 24 of the stage's 33 minutes: setup from -100.5 ps to -0.02 ps, 
 -20.9 ps on 1,033 endpoints, the worst at ``u_fused_slice.spare_data[33]``, fed from fusion's output
 pins. These figures are on fusion-5's views and its 394 ps; the rebuilt fusion's insertion delay goes
 into the budget before the top is built again.
+
+Slew on the flow's and sign-off's extractions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 13 worst pins of dfu-4's slew report were timed again in OpenROAD on the closed database, once with
+the flow's extraction and once with sign-off's SS extraction: every slew came out the same (483.0 ps at
+``_11620_/A2`` in both, as sign-off reported), so the ratio is 1.00 and the flow did not read these nets
+faster. Before the closure they were already over the limit (362 to 665 ps on the routed database).
+Each is driven by a BUFx2 that placement's repair left in a channel, with its net running over a lane
+(``wire20838`` at 64.6, 11.6 um, its loads at 179.6, 87.1 um). No repeater can stand over a partition,
+and the repair did not size the driver up. The top's hook after the tree now makes every smaller buffer
+that drives a signal net longer than 100 um a BUFx12f: on dfu-6's tree-stage database that is 1,257
+drivers.

@@ -145,3 +145,25 @@ foreach gate $gates {
 }
 
 source [file join [file dirname [info script]] .. post_cts.tcl]
+
+# drivers of nets across the partitions
+# No repeater can stand over a partition, so a net that crosses one keeps its whole length behind its
+# driver. Placement's repair gave some of them a BUFx2 (0.48 ns at SS against 0.32 in dfu-4, where the
+# flow's extraction and sign-off's read the same slew), so every smaller buffer driving a signal net
+# more than 100 um long becomes a BUFx12f.
+set strong [get_lib_cells */BUFx12f_ASAP7_75t_L]
+set sized 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^BUFx([0-9]+)} $master -> drive] || $drive >= 12} continue
+  set output [$inst findITerm Y]
+  set net [$output getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set box [$net getTermBBox]
+  if {[ord::dbu_to_microns [expr {[$box dx] + [$box dy]}]] <= 100} continue
+  replace_cell [get_cells [string map {[ \\[ ] \\]} [$inst getName]]] [lindex $strong 0]
+  incr sized
+}
+puts "slew: $sized drivers of long nets made BUFx12f"
+detailed_placement
+check_placement -verbose
