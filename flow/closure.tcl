@@ -92,7 +92,9 @@ dict for {gate arrivals} $branches {
   }
 }
 
-repair_design -slew_margin 5 -cap_margin 5
+# Sign-off read 5.7% more slew at FF than this session on the lane's worst net (327.3 against 309.8 ps,
+# lane-8), so slew is repaired with a 10% margin.
+repair_design -slew_margin 10 -cap_margin 5
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 8
 report_wns
