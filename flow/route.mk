@@ -10,10 +10,11 @@ export CTS_BUF_LIST = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 # leaf clusters
 # Left to itself, the tree builder clusters leaves by the buffer's derated load limit and balances with
 # dummy loads: in the lane that gave 1,064 leaf buffers and 656 dummy loads, 1.4 points of utilization.
-# Clusters of 30 sinks within 80 um gave 308 leaves, the same skew and a lower clock pin slew. A level
-# that sets CTS_BUF_DISTANCE keeps it, since CTS_ARGS replaces the stock arguments.
+# Clusters of 30 sinks (lane-8) reached 76 ps of clock pin slew at TT against 60 once routed. Clusters of
+# 20 within 50 um read 70 ps at SS on the global route's wires, where lane-8's tree read 102. A level that
+# sets CTS_BUF_DISTANCE keeps it, since CTS_ARGS replaces the stock arguments.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} \
-  -sink_clustering_size 30 -sink_clustering_max_diameter 80 -dont_use_dummy_load \
+  -sink_clustering_size 20 -sink_clustering_max_diameter 50 -dont_use_dummy_load \
   $(if $(CTS_BUF_DISTANCE),-distance_between_buffers $(CTS_BUF_DISTANCE))
 
 # hold margin
