@@ -261,3 +261,4 @@ floorplan-check: build/lane/closure/6_final.odb build/fusion/closure/6_final.odb
 FORCE:
 include flow/ci.mk
 include flow/eco.mk
+include flow/handoff.mk
