@@ -237,3 +237,59 @@ lane-7 (the same database, bench of commit 44373fa)
 With the bench's added checks (mutants-4 in the function records) the whole sign-off run was made
 again on the same database. It gave the same verdict and figures (26 checks pass, ``rtl`` open), and
 the draw caught 28 of 30 and 17 of 20 control mutants.
+
+lane-8 (rebuilt lane, whole sign-off run)
+-----------------------------------------
+
+The lane was built again from synthesis with the flow of commit c9e8239: register arrays mapped to one
+flop a word before the coarse pass, the outline held at its RTL-freeze size (core 155.95 x 156.06 um),
+leaf clusters of 30 sinks within 80 um without dummy loads, routing on eight threads, and the closure
+script that every level now shares. From synthesis to the closed database it took about two hours
+(global placement 7 minutes, global route 7, detailed routing 36 at a peak of 25 GB, closure 44, of
+which most is routing again 31,051 nets around 1,184 new cells). The whole sign-off run gave::
+
+    SIGNOFF FAIL lane (not signed off): 25 passed; failed: rtl, clocks, electrical
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - lane-7
+     - lane-8
+   * - setup / hold, worst over modes and corners
+     - +44.8 / +5.2 ps
+     - +77.1 / +0.7 ps
+   * - port skew / clock skew / insertion at SS
+     - 38.4 / 97.1 / 359 ps
+     - 37.1 / 81.5 / 341.9 ps
+   * - clock pin slew at TT
+     - within 60 ps
+     - 76.4 ps, 13 of 10,333 pins over 60
+   * - slew
+     - pass
+     - 6 pins at FF, worst 0.327 ns against 0.32
+   * - static IR drop
+     - 0.46%
+     - 0.44%
+   * - routed utilization
+     - 56.3%
+     - 55.1%
+   * - power, workload (estimate)
+     - 70.1 mW
+     - 64.5 mW
+   * - mutants caught
+     - 28 of 30, 17 of 20
+     - 93.3%, 85.0% control
+
+The register proof passes: the only item that failed under ``rtl`` is the pending row, which is now
+removed. Twenty-four RTL registers are still listed as only in the RTL (the low sum-row bits of five
+small multipliers), and the proof covers what they feed.
+
+The clock pin slew comes from the larger leaf clusters: 30 sinks over up to 62 um of leaf net on M2
+and M3. On the global route's wires at SS, lane-8's tree reads 102 ps at worst (109 pins over 60), a
+tree of 20-sink clusters within 50 um 70 ps (7 pins), and one of 30 within 50 um 98 ps, so the flow
+now uses 20 and 50. The six slew misses at FF are on one net (``u_engine/place2915`` to six B2 pins),
+which sign-off reads at 327.3 ps and OpenROAD, with the same extraction, at 309.8 ps: a ratio of
+1.057 that the closure's repair now covers with a 10% slew margin. The next lane (lane-9) is built
+from the tree stage on with both changes.
