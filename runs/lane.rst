@@ -284,7 +284,7 @@ which most is routing again 31,051 nets around 1,184 new cells). The whole sign-
 
 The register proof passes: the only item that failed under ``rtl`` is the pending row, which is now
 removed. Twenty-four RTL registers are still listed as only in the RTL (the low sum-row bits of five
-small multipliers), and the proof covers what they feed.
+small multipliers), and every item of the check passes with them unpaired.
 
 The clock pin slew comes from the larger leaf clusters: 30 sinks over up to 62 um of leaf net on M2
 and M3. On the global route's wires at SS, lane-8's tree reads 102 ps at worst (109 pins over 60), a
