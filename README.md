@@ -20,21 +20,22 @@ the north and south edges, with its M5 straps over them, and pins on the east an
 closed top (run dfu-4): lanes in the four corners, fusion between the two west lanes, and the top's
 own logic in the spine between the columns.
 
-**Status: not signed off.** The fusion partition is signed off (SIGNOFF PASS, run fusion-5). The lane
-and the fusion partition are built from RTL to GDS with scan, clock trees, routing, fill and a
-scripted closure stage. The lane's whole sign-off run on its closed database (lane-7) passes 26
-checks, hold included, and leaves only the RTL-to-netlist register proof (`rtl`) open. The top is
-now built to GDS as well, through a closure stage of its own (`flow/dfu/closure.tcl`), and its whole
-sign-off run (dfu-4) passes 21 checks, among them equivalence, gate-level simulation, crossings,
-routing and mutants, and misses setup by 49.6 ps, hold by 29.1 ps, port skew (107 ps against 50),
-data and clock-pin slew, static IR drop (VDD 6.64% against 1.5%), the RTL register proof, LVS (2
-shorts into lanes), DRC in the supply grid's via stacks, and the levels check (the lane is open);
-`runs/dfu.rst` gives each cause. Its verdict was FAIL, since 16 of the passing checks still had
-pending rows from before the run; with those rows removed, a second run on the same database
-(dfu-5) gives SIGNOFF OPEN with the same figures: 21 pass, 8 open. `signoff/pending` lists each open check with its
-figure, the project's own checks included (flat timing stops on unannotated nets, the IR split fails
-on the top's drop, the floorplan check fails the partitions' routed utilization). RTL freeze is declared at commit 868d9af: later RTL
-changes need a reason from a report, a review or a failing test.
+**Status: not signed off.** The closure round is under way, and no level has a SIGNOFF PASS on the
+current flow. Fusion passed on the earlier flow (fusion-5), and its rebuild with the current flow has
+not reached routing yet. The lane was rebuilt from synthesis (lane-8): its register proof now passes,
+since synthesis keeps a delay line's stages as one flop a word, and its whole run misses only clock
+pin slew at TT (76.4 ps on 13 pins against 60, from larger leaf clusters) and slew at FF (6 pins,
+7 ps over). The flow now uses smaller clusters and a wider slew margin, and the lane is being built
+again from its clock tree (lane-9, no figures yet). The top still stands as built in dfu-4 (SIGNOFF
+OPEN, 21 pass, 8 open). Its flow has been changed at each cause: a planned `clk_core` trunk with 21
+budgeted branches (tried through global route in dfu-6), each lane's own copy of its port registers,
+a new supply grid (an estimate gives VDD 1.01% and VSS 0.97% against 1.5%, with 0 markers of the
+rules dfu-4 broke on the grid alone), abstracts that block the whole outline and a wider halo, and
+strong drivers on nets that cross a partition. The top has not been built again with them, since it
+needs the rebuilt partitions' views. The late change (revision `eco`) is done at RTL and bench level;
+its layout ECO stage is being written. `runs/` gives each run, and `signoff/pending` each open check
+with its figure. RTL freeze is declared at commit 868d9af: later RTL changes need a reason from a
+report, a review or a failing test (the lane-port keep attribute has the top's register proof as its).
 
 ## Targets and measured figures
 
@@ -47,14 +48,17 @@ changes need a reason from a report, a review or a failing test.
 | lane cells | 50,000 planned (75,000 allowed) | 67,505 | lane-3 sign-off |
 | fusion cells | 38,000 planned (57,000 allowed) | 52,323 | fusion-3 |
 | top cells of its own | 20,000 planned (30,000 allowed) | 27,980 | dfu-2 |
-| lane utilization | 54% | 54.0% placed, 56.0% routed; core 155.95 x 156.06 um | lane-3 |
-| fusion utilization | 52% | 52.1% placed, 55.7% routed; core 137.48 x 137.70 um | fusion-3, fusion-4 |
-| lane setup, func, SS, extracted | 0 ps | +44.8 ps | lane-7 sign-off |
-| lane hold, extracted, every corner | 0 ps | +5.2 ps (lane-4: -2.8 ps on 52 endpoints) | lane-7 sign-off |
-| lane port skew and clock skew | 50 ps at port registers | 38.4 ps; clock skew 97 ps, insertion 359 ps | lane-7 sign-off |
-| lane static IR drop | 1.0% | 0.46% | lane-7 sign-off |
-| lane DRC and LVS | clean | 0 judged markers; LVS pass | lane-7 sign-off |
-| lane sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 pass, rtl open | lane-7 (`runs/signoff.csv`) |
+| lane utilization | 54%, within two points at placement and when closed | 53.6% placed, 55.1% closed (lane-7: 56.3%); core 155.95 x 156.06 um | lane-8 |
+| fusion utilization | 52%, within two points at placement and when closed | 55.7% closed in fusion-5; rebuilt: 51.3% placed, 53.4% after the tree (not yet routed) | fusion-5, rebuild of commit a6c8f52 |
+| lane setup, extracted, worst mode and corner | 0 ps | +77.1 ps | lane-8 sign-off |
+| lane hold, extracted, every corner | 0 ps | +0.7 ps | lane-8 sign-off |
+| lane port skew and clock skew | 50 ps at port registers | 37.1 ps; clock skew 81.5 ps, insertion 341.9 ps | lane-8 sign-off |
+| lane clock pin slew | 60 ps at TT | 76.4 ps, 13 pins over (leaf clusters of 30; the flow now uses 20) | lane-8 sign-off |
+| lane slew | 0.32 ns | 0.327 ns at FF on 6 pins of one net (closure margin now 10%) | lane-8 sign-off |
+| lane register proof (`rtl`) | pass | pass (lane-7: 2,829 RTL registers unpaired) | lane-8 sign-off |
+| lane static IR drop | 1.0% | 0.44% | lane-8 sign-off |
+| lane DRC and LVS | clean | 0 judged markers; LVS pass | lane-8 sign-off |
+| lane sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 pass; clocks and electrical miss, rtl failed only on its stale pending row (now removed) | lane-8 (`runs/signoff.csv`) |
 | lane detailed routing | 0 violations | 0 | lane-3 |
 | fusion detailed routing | 0 violations | 0 | fusion-3 |
 | top clk_core setup at placement | within 5% before repair | -15.6 ps (1.6%) | dfu-2 |
@@ -77,6 +81,11 @@ changes need a reason from a report, a review or a failing test.
 | top SLVT share | at most 25% of cells | 3.64% | dfu-4, `scripts/slvt_share.tcl` |
 | top scan flush | every chain shifts | 27 chains pass | dfu-4, `scripts/scan_flush.py` |
 | top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 21 pass, 8 open (rtl, ir, drc, lvs, slack, clocks, electrical, levels) | dfu-5 (dfu-4's database, `runs/signoff.csv`) |
+| top planned clock, tree stage | branches within the port window | 21 branches within -6 to +12 ps of 735 ps at SS (placed wire estimate, earlier partitions' views) | dfu-6 trial |
+| top grid, estimate | 1.5% per rail, 0 grid DRC markers | VDD 1.01%, VSS 0.97% (sign-off's drop analysis on dfu-4's cells); 0 markers of the four rules on the grid alone | commit f0efd06 (grid stage run alone) |
+| flat timing | 0 ps, every loaded net annotated | FAIL on the earlier databases: setup -53.7 ps, hold -48.7 ps at SS, 413 flat-only misses | lane-7, fusion-5, dfu-4 extractions |
+| eco revision bench | passes on eco RTL, fails on base RTL and the reverse | lane 14/14 and 15/15, top 17/17; 11 of 12 runs fail across | RTL and bench of commit b6617d8 |
+| build time, clean `make signoff` | under 6 hours | not measured; lane alone about 2 hours to its closed database | lane-8 |
 
 The SRAM and register-file views are typical only, so every timing figure that involves them is an
 estimate with a 10% derate, and so is power. `runs/` holds the run table, a record of each run and
@@ -84,20 +93,21 @@ the layout pictures.
 
 ## Closed and open
 
-Closed: the specification, interface and design review documents (`doc/`), a bit-exact reference
-model (`model/`), the RTL at full size (`rtl/`), the self-checking testbench with its vector generator
-(`tb/`, `tests/cases/`), constraints by level and mode (`constraints/`), synthesis, scan insertion and
-stitching, placement, clock trees, routing, fill, closure and GDS of both partitions (`flow/`), the
-top's placement, clock tree, routing, closure and GDS (not signed off), the project's own checks (`scripts/`, `tests/`): scan flush, four-state reset simulation,
-flat timing, SLVT share, IR split, NoC stage count and the floorplan check, each shown to fail on a
-bad input in CI.
+Closed: the specification, interface, design review and hand-off documents (`doc/`), a bit-exact
+reference model with both revisions (`model/`), the RTL at full size (`rtl/`) and the eco revision as a
+patch (`eco/`), the self-checking testbench with its vector generators (`tb/`, `tests/cases/`),
+constraints by level and mode (`constraints/`), synthesis, scan, placement, clock trees, routing, fill,
+closure and GDS of every level (`flow/`), and the project's own checks (`scripts/`, `tests/`): scan
+flush, four-state reset simulation, flat timing, SLVT share, IR split, NoC stage count, floorplan check
+and the utilization growth count, each shown to fail on a bad input in CI. The lane's register proof
+passes (lane-8).
 
-Open, each with its figure in `signoff/pending`: the lane's `rtl` check, which cannot pair 2,829
-renamed RTL registers; the top's timing, skew, slew, IR drop, register proof and LVS misses (dfu-4);
-flat timing, which has not produced figures on the full design, and the IR split, which fails on
-the top's share; the partitions'
-routed utilization in the floorplan check; and the late change (revision `eco`), which is not
-started.
+Open, each with its figure in `signoff/pending`: the lane's clock pin slew and slew (lane-8; lane-9 is
+being built); fusion's rebuild with the current flow; the top's rebuild with its planned clock, grid,
+keep-outs and per-lane port registers, and so all its dfu-4 misses (timing, skew, slew, IR drop,
+register proof, LVS, DRC, levels); flat timing and the IR split on the rebuilt levels; the utilization
+of fusion when closed; the eco revision's layout ECO, sign-off and hand-off folders; the measured
+clean-build time; and release 1.0.
 
 ## Use
 
@@ -113,7 +123,9 @@ through placement and holds it to the placement, floorplan and scan-chain checks
 the reset simulation and the SLVT, NoC-stage, IR-split and flat-timing scripts (each of which is also
 shown to fail on a broken copy), and runs `signoff run --early` on every level. `make` builds every
 level to its final GDS; `make signoff` runs `signoff run --record` on each level and then the
-project's own checks (`make checks`). Other targets: `make synth`, `make place`, `make views`
-(partition abstracts and timing views), `make images`. `build/` holds every
+project's own checks (`make checks`). `make views` builds each level's hand-off folder under
+`build/handoff` (GDS, netlist, DEF, abstract, Liberty and extraction at SS, TT and FF, constraints and
+sign-off report), and `make eco-rtl` the eco revision's RTL. Other targets: `make synth`, `make place`,
+`make images`. `build/` holds every
 result and is rebuilt from the committed files; a stage is redone when the content of its inputs
 changes. `python3 tests/cases/generate.py` rewrites the bench vectors from the model.
