@@ -3,10 +3,10 @@ export FLOW_HOME
 
 # threads by stage
 # A run repeats exactly only at a fixed thread count, so every stage pins its own and its hash holds it.
-# Detailed routing takes about 20 GB a level, so the stages that route (route, closure) run one at a time
-# under a lock, on eight threads, while the other levels' stages go on beside them on four.
+# Detailed routing takes about 25 GB a level, so the stages that route (route, closure) run one at a time
+# under a lock, on twelve threads, while the other levels' stages go on beside them on four.
 NUM_CORES = 4
-ROUTE_THREADS = 8
+ROUTE_THREADS = 12
 route_lock = flock build/.detailed_route.lock
 
 PARTITIONS = lane fusion
