@@ -766,6 +766,10 @@ reference fields), their buffer status and release (50), configuration (80) and 
 At half the tracks of M3 and M5 (24 wires per um) that needs 34 um, so the spine is 36 um wide. The
 NoC link's 258 wires take 16.5 um of M7 tracks within it.
 
+Each partition has a placement halo of six rows (1.62 um), and its abstract blocks every layer that
+it uses over its whole outline, since its routing reaches the margin outside its core. Top wires cross
+a partition only on the layers above its own, and reach its pins from the pin edge.
+
 A band of 5 um inside each die edge holds the port buffers and pin access. The columns are
 108 + 10 + 92 + 10 + 108 = 328 um tall, so the die is about 5 + 108 + 36 + 108 + 5 = 262 um wide and
 338 um tall, an estimate that follows the partition outlines.
@@ -812,7 +816,9 @@ Layers and power
        pins on M6
    * - top
      - M1 to M7
-     - M8 and M9 mesh, with stacked vias down to the partitions' supply pins and to the spine's rails
+     - M8 and M9 mesh, 1.6 um straps in supply pairs every 5.4 um; M6 bands along each lane's centre
+       line that take every supply pin there; groups of one-track M7 straps over fusion's supply pins;
+       stacked vias down to the spine's rails
 
 Static IR drop may reach 2.5% of the supply on each rail in all. The drops of the levels add, so the
 budget is shared out as 1.5% for the top's mesh and 1.0% within each partition (10.5 mV and
@@ -821,6 +827,15 @@ top's run feeds the mesh at its sources and loads each lane and fusion instance 
 that partition's total power (cells and macros) from the partition's own power run, so the mesh
 carries the whole block's current. The macros count 1.5 mW per 256x34 and 1.0 mW per 64x64, 56 mW in
 all.
+
+The sign-off drop analysis draws each partition pin's share of the partition's power at the pin's
+centre. A lane's supply pins are vertical M5 straps whose centres all lie on the lane's centre line,
+and fusion's are horizontal M6 straps centred on its vertical centre line, so the top's grid takes the
+current there: the M8 pairs are centred on each lane's centre line and between fusion's pin rows, the
+M6 bands cross every lane pin on that line, and the M7 groups cross fusion's pins at its centre. The
+M5 to M8 stacks keep to four rows of cuts, within M6's maximum width, and the M8 to M9 arrays use a
+cut pitch of 0.114 um for V8 spacing. Over a lane, the bands' cuts to M8 sit on every fourth M7 track,
+so about 68% of the M7 tracks stay open there.
 
 LVT is the primary threshold, and SLVT is allowed on at most 25% of the cells of each level.
 
