@@ -109,8 +109,11 @@ routed_views = $(foreach corner,$(VIEW_CORNERS),build/$(1)/views/routed/$(2)_$(c
 # The top builds its own clock trunk and branches before the tree builder and sets their latencies after it
 # (flow/dfu/pre_cts.tcl, post_cts.tcl). The group trees span the spine, so their buffers stand at most
 # 60 um apart.
+# Each partition's own clock insertion delay at the slow corner, in ps, from its routed run, sets how far
+# ahead of the top's registers the top's branch reaches its clock pin; only the stages from the tree on
+# depend on them.
 dfu_orfs_settings = PARTITION_VIEWS=routed CTS_BUF_DISTANCE=60 PRE_CTS_TCL=$(CURDIR)/flow/dfu/pre_cts.tcl \
-  POST_CTS_TCL=$(CURDIR)/flow/dfu/post_cts.tcl
+  POST_CTS_TCL=$(CURDIR)/flow/dfu/post_cts.tcl LANE_INSERTION=359 FUSION_INSERTION=394
 dfu_closure_env = PARTITION_VIEWS=routed
 dfu_cts_inputs = $(call routed_views,lane,dfu_lane) $(call routed_views,fusion,dfu_fusion) flow/dfu/pre_cts.tcl \
   flow/dfu/post_cts.tcl

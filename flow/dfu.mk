@@ -37,12 +37,6 @@ export SPINE_WIDTH = 54
 export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.55
 
-# clock budget
-# Each partition's own clock insertion delay at the slow corner, in ps, from its routed run. The top's
-# branch to a partition's clock pin arrives that much ahead of the top's registers.
-export LANE_INSERTION = 359
-export FUSION_INSERTION = 394
-
 include $(dir $(lastword $(MAKEFILE_LIST)))common.mk
 
 export SLOW_LIB_FILES += $(PARTITION_SLOW_LIBS)
