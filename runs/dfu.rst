@@ -320,3 +320,14 @@ Each is driven by a BUFx2 that placement's repair left in a channel, with its ne
 and the repair did not size the driver up. The top's hook after the tree now makes every smaller buffer
 that drives a signal net longer than 100 um a BUFx12f: on dfu-6's tree-stage database that is 1,257
 drivers.
+
+dfu-7 (the top placed on the rebuilt partitions' abstracts)
+-----------------------------------------------------------
+
+The top was synthesized and placed by ``make`` with the flow of commit 0b7d333 on the rebuilt lane's
+and fusion's abstracts and placed views: the new grid stage, the six-row halo, each lane's port
+copy (215 registers, 214 for lane 3) beside its lane during global placement, and 7,175 scan flops.
+Setup at placement, on ideal clocks at SS, is 0 ps worst and 0 ps total. The tree stage needs the
+partitions' routed views, which were not ready in this session: the lane's closure (lane-9) and
+fusion's routing were still running, so ``LANE_INSERTION`` and ``FUSION_INSERTION`` still hold the
+lane-7 and fusion-5 figures.
