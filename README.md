@@ -26,8 +26,10 @@ not reached routing yet. The lane was rebuilt from synthesis (lane-8): its regis
 since synthesis keeps a delay line's stages as one flop a word, and its whole run misses only clock
 pin slew at TT (76.4 ps on 13 pins against 60, from larger leaf clusters) and slew at FF (6 pins,
 7 ps over). The flow now uses smaller clusters and a wider slew margin, and the lane is being built
-again from its clock tree (lane-9, no figures yet). The top still stands as built in dfu-4 (SIGNOFF
-OPEN, 21 pass, 8 open). Its flow has been changed at each cause: a planned `clk_core` trunk with 21
+again from its clock tree (lane-9): it had reached its closure stage when this was written, with no
+sign-off figures yet, and fusion's rebuild waits to be routed after it. The top was synthesized and
+placed again on the rebuilt partitions' abstracts (dfu-7); its signed-off database is still dfu-4's
+(SIGNOFF OPEN, 21 pass, 8 open). Its flow has been changed at each cause: a planned `clk_core` trunk with 21
 budgeted branches (tried through global route in dfu-6), each lane's own copy of its port registers,
 a new supply grid (an estimate gives VDD 1.01% and VSS 0.97% against 1.5%, with 0 markers of the
 rules dfu-4 broke on the grid alone), abstracts that block the whole outline and a wider halo, and
