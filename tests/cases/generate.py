@@ -589,7 +589,7 @@ def write_hex(name, width_bits, values, directory=CASE_DIRECTORY):
             handle.write(f"{value:0{digits}x}\n")
 
 
-def main():
+def scene_case(show_statistics=False):
     generator = random.Random(20240611)
     reference, neighbors, scene = build_scene()
     config = configuration(reference, neighbors)
@@ -599,7 +599,8 @@ def main():
         for lane, camera in enumerate(neighbors):
             neighbor_tiles[(lane, tile["tag"])] = render_neighbor(camera, scene, tile["points"], generator)
 
-    statistics(config, reference_tiles, neighbor_tiles)
+    if show_statistics:
+        statistics(config, reference_tiles, neighbor_tiles)
 
     # tile 0 again with every neighbor word inverted, so that one buffer holds complementary patterns in turn
     complement = len(reference_tiles)
@@ -613,8 +614,11 @@ def main():
 
     # then pixels of tile 0 repeated, so that counts stop between 8 and 15
     reference_tiles.append(repeat_tile(config, reference_tiles[0], neighbor_tiles, len(reference_tiles)))
+    return config, reference_tiles, neighbor_tiles
 
-    write_case(CASE_DIRECTORY, config, reference_tiles, neighbor_tiles)
+
+def main():
+    write_case(CASE_DIRECTORY, *scene_case(show_statistics=True))
     write_case(CORNER_DIRECTORY, *build_corner())
 
 

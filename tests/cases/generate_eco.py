@@ -43,28 +43,6 @@ def write_case(directory, config, reference_tiles, neighbor_tiles, revision):
         raise SystemExit(f"{directory} does not tell the revisions apart")
 
 
-def scene_case():
-    """The scene exactly as generate.main builds it."""
-    generator = random.Random(20240611)
-    reference, neighbors, scene = generate.build_scene()
-    config = generate.configuration(reference, neighbors)
-    reference_tiles = generate.render_reference(reference, scene, generator)
-    neighbor_tiles = {}
-    for tile in reference_tiles:
-        for lane, camera in enumerate(neighbors):
-            neighbor_tiles[(lane, tile["tag"])] = generate.render_neighbor(camera, scene, tile["points"], generator)
-    complement = len(reference_tiles)
-    reference_tiles.append({"tag": complement, "pixels": [dict(pixel, tag=complement)
-                                                          for pixel in reference_tiles[0]["pixels"]]})
-    for lane in range(4):
-        original = neighbor_tiles[(lane, 0)]
-        neighbor_tiles[(lane, complement)] = {
-            "origin_x": original["origin_x"], "origin_y": original["origin_y"],
-            "words": [[word ^ ((1 << 34) - 1) for word in row] for row in original["words"]]}
-    reference_tiles.append(generate.repeat_tile(config, reference_tiles[0], neighbor_tiles, len(reference_tiles)))
-    return config, reference_tiles, neighbor_tiles
-
-
 # crafted neighborhoods
 
 def weights(fraction_x, fraction_y):
@@ -288,7 +266,7 @@ def corner_case():
 
 def main():
     scene_directory = os.path.join(CASES, "scene_eco")
-    write_case(scene_directory, *scene_case(), "eco")
+    write_case(scene_directory, *generate.scene_case(), "eco")
     for name in INPUT_FILES:
         with open(os.path.join(scene_directory, name)) as eco, open(os.path.join(CASES, "scene", name)) as base:
             if eco.readlines()[1:] != base.readlines()[1:]:
