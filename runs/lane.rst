@@ -293,3 +293,22 @@ now uses 20 and 50. The six slew misses at FF are on one net (``u_engine/place29
 which sign-off reads at 327.3 ps and OpenROAD, with the same extraction, at 309.8 ps: a ratio of
 1.057 that the closure's repair now covers with a 10% slew margin. The next lane (lane-9) is built
 from the tree stage on with both changes.
+
+lane-9 (from the tree stage with clusters of 20 and a 10% slew margin; stopped in the closure)
+-----------------------------------------------------------------------------------------------
+
+The lane was built again from its clock tree with leaf clusters of 20 sinks within 50 um and the
+closure's 10% slew margin, routing on twelve threads. Its tree has 716 cells (0.53 points of the core)
+and the global route stage left 54.85% of the core used. The closure's repair added 966 cells (957 hold
+buffers, 6 slew buffers, 3 delay buffers ahead of a configuration gate) and marked 29,314 nets to route
+again, the changed nets and those of every cell within 1 um of them. Its incremental global route then
+ran for about 80 minutes in FastRoute's maze routing, disabled the non-default rules of three clock
+nets to reduce congestion, and stopped::
+
+    [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (258, 73) usage=65535 limit=2500
+
+lane-8's closure had routed 31,051 nets the same way in 44 minutes in all. The cause was not found
+in this session, and lane-9 has no closed database or sign-off run. What to try next: route the
+changed nets globally from the placed guides of the rest instead of an incremental pass over 29,000
+nets, read the congestion around grid cell (258, 73) first, and keep the neighbour rule for the
+detailed router only.

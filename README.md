@@ -26,8 +26,9 @@ not reached routing yet. The lane was rebuilt from synthesis (lane-8): its regis
 since synthesis keeps a delay line's stages as one flop a word, and its whole run misses only clock
 pin slew at TT (76.4 ps on 13 pins against 60, from larger leaf clusters) and slew at FF (6 pins,
 7 ps over). The flow now uses smaller clusters and a wider slew margin, and the lane is being built
-again from its clock tree (lane-9): it had reached its closure stage when this was written, with no
-sign-off figures yet, and fusion's rebuild waits to be routed after it. The top was synthesized and
+again from its clock tree (lane-9), whose closure stopped in its incremental global route
+(GRT-0228 after about 80 minutes), so it has no closed database or sign-off run. Fusion's rebuild was
+being routed when this was written. The top was synthesized and
 placed again on the rebuilt partitions' abstracts (dfu-7); its signed-off database is still dfu-4's
 (SIGNOFF OPEN, 21 pass, 8 open). Its flow has been changed at each cause: a planned `clk_core` trunk with 21
 budgeted branches (tried through global route in dfu-6), each lane's own copy of its port registers,
@@ -105,8 +106,8 @@ flush, four-state reset simulation, flat timing, SLVT share, IR split, NoC stage
 and the utilization growth count, each shown to fail on a bad input in CI. The lane's register proof
 passes (lane-8).
 
-Open, each with its figure in `signoff/pending`: the lane's clock pin slew and slew (lane-8; lane-9 is
-being built); fusion's rebuild with the current flow; the top's rebuild with its planned clock, grid,
+Open, each with its figure in `signoff/pending`: the lane's clock pin slew and slew (lane-8), and
+lane-9's closure, which stopped in its incremental global route; fusion's rebuild with the current flow; the top's rebuild with its planned clock, grid,
 keep-outs and per-lane port registers, and so all its dfu-4 misses (timing, skew, slew, IR drop,
 register proof, LVS, DRC, levels); flat timing and the IR split on the rebuilt levels; the utilization
 of fusion when closed; the eco revision's layout ECO, sign-off and hand-off folders; the measured
