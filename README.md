@@ -107,11 +107,11 @@ and the utilization growth count, each shown to fail on a bad input in CI. The l
 passes (lane-8).
 
 Open, each with its figure in `signoff/pending`: the lane's clock pin slew and slew (lane-8), and
-lane-9's closure, which stopped in its incremental global route; fusion's rebuild with the current flow; the top's rebuild with its planned clock, grid,
-keep-outs and per-lane port registers, and so all its dfu-4 misses (timing, skew, slew, IR drop,
-register proof, LVS, DRC, levels); flat timing and the IR split on the rebuilt levels; the utilization
-of fusion when closed; the eco revision's layout ECO, sign-off and hand-off folders; the measured
-clean-build time; and release 1.0.
+lane-9's closure, which stopped in its incremental global route; fusion's rebuild with the current
+flow; the top's rebuild with its planned clock, grid, keep-outs and per-lane port registers, and so
+all its dfu-4 misses (timing, skew, slew, IR drop, register proof, LVS, DRC, levels); flat timing and
+the IR split on the rebuilt levels; the utilization of fusion when closed; the eco revision's layout
+ECO, sign-off and hand-off folders; the measured clean-build time; and release 1.0.
 
 ## Use
 
