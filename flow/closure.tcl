@@ -3,7 +3,11 @@ read_db build/$level/6_final.odb
 read_sdc build/$level/6_final.sdc
 set_propagated_clock [all_clocks]
 source $::env(SET_RC_TCL)
-read_spef build/$level/6_final.spef
+# one extraction, read for each corner: read once, it left the fast corner's hold a few picoseconds off
+# sign-off's
+foreach corner {slow fast} {
+  read_spef -corner $corner build/$level/6_final.spef
+}
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 file mkdir build/$level/closure
@@ -118,9 +122,11 @@ check_placement -verbose
 
 # nets of the new, resized and moved cells are routed again
 set changed {}
+set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  dict set moved $name $inst
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -130,8 +136,13 @@ foreach inst [$block getInsts] {
 }
 
 # The router stops on a pin whose access the surrounding routes block (DRT-1231), which happened at
-# scan inputs beside new hold buffers. So the nets of every cell within 1 um of a cell on a rerouted net
-# are routed again as well.
+# scan inputs beside new hold buffers: the router works out pin access again for every cell beside one
+# that is new, resized or moved. So the signal nets of every cell within 1 um of such a cell are routed
+# again as well. lane-9 took the neighbours of every cell on a changed net (29,314 nets for 966 new
+# cells); its incremental global route then ran 80 minutes, turned off the non-default rule of three
+# clock roots that the rule had swept in, and stopped with an edge usage of 65535 (GRT-0228). Nets
+# with a non-default rule, the clock tree's upper levels, stay as routed unless their own pins changed;
+# a changed one is routed without the rule, which is listed in the log.
 set bucket [ord::microns_to_dbu 5.0]
 set margin [ord::microns_to_dbu 1.0]
 set grid {}
@@ -139,14 +150,8 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   dict lappend grid "[expr {[$box xMin] / $bucket}],[expr {[$box yMin] / $bucket}]" $inst
 }
-set touched {}
-dict for {name net} $changed {
-  foreach iterm [$net getITerms] {
-    dict set touched [[$iterm getInst] getName] [$iterm getInst]
-  }
-}
 set around $changed
-dict for {name inst} $touched {
+dict for {name inst} $moved {
   if {[[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
   set column [expr {[$box xMin] / $bucket}]
@@ -162,15 +167,19 @@ dict for {name inst} $touched {
         if {[$near yMax] < [$box yMin] - $margin || [$near yMin] > [$box yMax] + $margin} continue
         foreach iterm [$other getITerms] {
           set net [$iterm getNet]
-          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set around [$net getName] $net
-          }
+          if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+          if {[$net getNonDefaultRule] ne "NULL"} continue
+          dict set around [$net getName] $net
         }
       }
     }
   }
 }
 dict for {name net} $around {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    puts "closure: $name routed again without its non-default rule"
+    $net setNonDefaultRule NULL
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
