@@ -112,7 +112,7 @@ routed_views = $(foreach corner,$(VIEW_CORNERS),build/$(1)/views/routed/$(2)_$(c
 # Each partition's own clock insertion delay at the slow corner, in ps, from its routed run, sets how far
 # ahead of the top's registers the top's branch reaches its clock pin; only the stages from the tree on
 # depend on them.
-dfu_orfs_settings = PARTITION_VIEWS=routed CTS_BUF_DISTANCE=60 PRE_CTS_TCL=$(CURDIR)/flow/dfu/pre_cts.tcl \
+dfu_orfs_settings = TOP_PARTITION_VIEWS=routed CTS_BUF_DISTANCE=60 PRE_CTS_TCL=$(CURDIR)/flow/dfu/pre_cts.tcl \
   POST_CTS_TCL=$(CURDIR)/flow/dfu/post_cts.tcl LANE_INSERTION=359 FUSION_INSERTION=394
 dfu_closure_env = PARTITION_VIEWS=routed
 dfu_cts_inputs = $(call routed_views,lane,dfu_lane) $(call routed_views,fusion,dfu_fusion) flow/dfu/pre_cts.tcl \

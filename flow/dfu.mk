@@ -13,10 +13,14 @@ export MACRO_LIBS =
 # after synthesis the partitions are read by the abstracts and timing views of their placed databases
 export MACRO_LEFS = $(PROJECT_DIR)/build/lane/views/dfu_lane.lef $(PROJECT_DIR)/build/fusion/views/dfu_fusion.lef
 # The top is placed against the views of the placed partitions, and from its clock tree on it reads those
-# of the routed partitions (PARTITION_VIEWS = routed on the command line).
-PARTITION_VIEWS ?= placed
-export PARTITION_SLOW_LIBS = $(foreach view,lane/views/$(PARTITION_VIEWS)/dfu_lane fusion/views/$(PARTITION_VIEWS)/dfu_fusion,$(PROJECT_DIR)/build/$(view)_slow.lib)
-export PARTITION_FAST_LIBS = $(foreach view,lane/views/$(PARTITION_VIEWS)/dfu_lane fusion/views/$(PARTITION_VIEWS)/dfu_fusion,$(PROJECT_DIR)/build/$(view)_fast.lib)
+# of the routed partitions (TOP_PARTITION_VIEWS = routed on the command line). The project's own scripts
+# take the choice from PARTITION_VIEWS in their environment (flow/open.tcl); the make variable has a name
+# of its own, since ORFS writes every make variable into vars.tcl, which those scripts source: under the
+# shared name, the closure's PARTITION_VIEWS = routed was overwritten with placed, and the top's closure
+# repaired against the placed partitions' views, whose clock pins carry every register's load (dfu-4).
+TOP_PARTITION_VIEWS ?= placed
+export PARTITION_SLOW_LIBS = $(foreach view,lane/views/$(TOP_PARTITION_VIEWS)/dfu_lane fusion/views/$(TOP_PARTITION_VIEWS)/dfu_fusion,$(PROJECT_DIR)/build/$(view)_slow.lib)
+export PARTITION_FAST_LIBS = $(foreach view,lane/views/$(TOP_PARTITION_VIEWS)/dfu_lane fusion/views/$(TOP_PARTITION_VIEWS)/dfu_fusion,$(PROJECT_DIR)/build/$(view)_fast.lib)
 
 # the top's GDS takes in the partitions' own
 export ADDITIONAL_GDS = $(PROJECT_DIR)/build/lane/closure/6_final.gds $(PROJECT_DIR)/build/fusion/closure/6_final.gds
