@@ -131,13 +131,70 @@ dict for {name iterm} $partition_pins {
   puts [format "clock: %s pin at %.1f %.1f um" $name $x $y]
 }
 
+# paths clear of the partitions
+# A branch leaves the spine at its sink's height, unless that run would cross a partition: then it turns
+# along the nearest channel or die margin whose run is clear, and reaches the sink from there. A buffer
+# set over a partition is legalized to its edge, which left one wire of about 150 um across fusion in
+# trial dfu-6 (126 ps at FF and 136 at SS): a wire's delay does not shrink at the fast corner as the
+# partitions' cell-built trees do, so that branch came about 60 ps late at FF against fusion's registers
+# and left hold misses of 120 ps on the fused slice.
+set ::partition_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend ::partition_boxes [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+  }
+}
+proc run_is_clear {x0 x1 y} {
+  set left [expr {min($x0, $x1)}]
+  set right [expr {max($x0, $x1)}]
+  foreach box $::partition_boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$y > $by0 - 1.0 && $y < $by1 + 1.0 && $right > $bx0 && $left < $bx1} {
+      return 0
+    }
+  }
+  return 1
+}
+proc rise_is_clear {x y0 y1} {
+  set low [expr {min($y0, $y1)}]
+  set high [expr {max($y0, $y1)}]
+  foreach box $::partition_boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$x > $bx0 - 1.0 && $x < $bx1 + 1.0 && $high > $by0 && $low < $by1} {
+      return 0
+    }
+  }
+  return 1
+}
+proc clear_path {spine_x tap_y x y} {
+  if {[run_is_clear $spine_x $x $y]} {
+    return [list $spine_x $tap_y $spine_x $y $x $y]
+  }
+  set best ""
+  foreach box $::partition_boxes {
+    foreach channel_y [list [expr {[lindex $box 1] - 3.0}] [expr {[lindex $box 3] + 3.0}]] {
+      if {![run_is_clear $spine_x $x $channel_y] || ![rise_is_clear $x $channel_y $y]} continue
+      if {$best eq "" || abs($channel_y - $y) < abs($best - $y)} {
+        set best $channel_y
+      }
+    }
+  }
+  if {$best eq ""} {
+    puts [format "clock: no clear path from the spine to %.1f %.1f um, the branch runs straight" $x $y]
+    return [list $spine_x $tap_y $spine_x $y $x $y]
+  }
+  puts [format "clock: path to %.1f %.1f um turns along %.1f um" $x $y $best]
+  return [list $spine_x $tap_y $spine_x $best $x $best $x $y]
+}
+
 # gated port slices
 set index 0
 dict for {name iterm} $gate_pins {
   lassign [$iterm getAvgXY] found x y
   set x [microns $x]
   set y [microns $y]
-  set net [branch clk_core_gate$index [list $spine_x $tap_y $spine_x $y $x $y] $tap_net]
+  set net [branch clk_core_gate$index [clear_path $spine_x $tap_y $x $y] $tap_net]
   $iterm connect $net
   puts [format "clock: gate%d is %s at %.1f %.1f um" $index $name $x $y]
   incr index
@@ -155,7 +212,7 @@ dict for {group members} $groups {
   }
   set x [expr {$sum_x / [llength $members]}]
   set y [expr {$sum_y / [llength $members]}]
-  set net [branch clk_core_$group [list $spine_x $tap_y $spine_x $y $x $y] $tap_net]
+  set net [branch clk_core_$group [clear_path $spine_x $tap_y $x $y] $tap_net]
   foreach member $members {
     [lindex $member 0] connect $net
   }
