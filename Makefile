@@ -119,16 +119,22 @@ dfu_cts_inputs = $(call routed_views,lane,dfu_lane) $(call routed_views,fusion,d
   flow/dfu/post_cts.tcl
 stage_hooks = flow/route.mk flow/pre_cts.tcl flow/post_cts.tcl flow/pre_global_route.tcl flow/final_report.tcl
 
-# ORFS's final report, netlist, parasitics and GDS from a closed database: level, database
+# ORFS's final report, netlist, parasitics and GDS from a closed database: level, database, its
+# constraints, folder for the results
 define closure_final
+	mkdir -p $(4)
 	cp $(2) $(call orfs_results,$(1))/6_1_fill.odb
-	cp build/$(1)/closure/6_1_fill.sdc $(call orfs_results,$(1))/6_1_fill.sdc
-	$(call orfs,$(1),$($(1)_orfs_settings)) do-6_final.sdc do-6_report do-gds > build/$(1)/closure/final.log 2>&1 || (tail -30 build/$(1)/closure/final.log; false)
-	$(foreach result,6_final.sdc 6_final.v 6_final.spef 6_final.def 6_final.gds 6_final.odb,cp $(call orfs_results,$(1))/$(result) build/$(1)/closure/$(result);)
+	cp $(3) $(call orfs_results,$(1))/6_1_fill.sdc
+	$(call orfs,$(1),$($(1)_orfs_settings)) do-6_final.sdc do-6_report do-gds > $(4)/final.log 2>&1 || (tail -30 $(4)/final.log; false)
+	$(foreach result,6_final.sdc 6_final.v 6_final.spef 6_final.def 6_final.gds 6_final.odb,cp $(call orfs_results,$(1))/$(result) $(4)/$(result);)
 endef
+# The closure's repair gives the first closed database (closure/round1); the residual fixes on its
+# extraction give the level's closed database (closure/6_final.*).
 define closure_plain
-build/$(1)/closure/6_final.odb: build/$(1)/closure/6_1_fill.odb
-$(call closure_final,$(1),build/$(1)/closure/6_1_fill.odb)
+build/$(1)/closure/round1/6_final.odb: build/$(1)/closure/6_1_fill.odb
+$(call closure_final,$(1),build/$(1)/closure/6_1_fill.odb,build/$(1)/closure/6_1_fill.sdc,build/$(1)/closure/round1)
+build/$(1)/closure/6_final.odb: build/$(1)/closure/6_2_fix.odb
+$(call closure_final,$(1),build/$(1)/closure/6_2_fix.odb,build/$(1)/closure/6_2_fix.sdc,build/$(1)/closure)
 endef
 
 define routed_stages
@@ -148,6 +154,13 @@ build/$(1)/.7_closure.hash: build/$(1)/.6_final.hash flow/closure.tcl FORCE
 build/$(1)/closure/6_1_fill.odb: build/$(1)/.7_closure.hash | build/$(1)/6_final.odb
 	mkdir -p build/$(1)/closure
 	$(route_lock) env LEVEL=$(1) $($(1)_closure_env) openroad -exit -no_init -threads $(ROUTE_THREADS) -log build/$(1)/closure/closure.log flow/closure.tcl > /dev/null || (tail -20 build/$(1)/closure/closure.log; false)
+
+# residual fixes: slew and hold on the first closed database's own extraction (flow/closure_fix.tcl)
+build/$(1)/.7_fix.hash: build/$(1)/.7_closure.hash flow/closure_fix.tcl flow/reroute.tcl FORCE
+	$$(call update_hash,$$@,build/$(1)/.7_closure.hash flow/closure_fix.tcl flow/reroute.tcl flow/open.tcl,closure fix threads=$(ROUTE_THREADS) $($(1)_closure_env))
+
+build/$(1)/closure/6_2_fix.odb: build/$(1)/.7_fix.hash | build/$(1)/closure/round1/6_final.odb
+	$(route_lock) env LEVEL=$(1) $($(1)_closure_env) openroad -exit -no_init -threads $(ROUTE_THREADS) -log build/$(1)/closure/fix.log flow/closure_fix.tcl > /dev/null || (tail -20 build/$(1)/closure/fix.log; false)
 
 $(call closure_plain,$(1))
 build/$(1)/closure/6_final.gds build/$(1)/closure/6_final.v build/$(1)/closure/6_final.spef: build/$(1)/closure/6_final.odb

@@ -1,0 +1,131 @@
+# Residual fixes on the closed database
+# The closure's repair (flow/closure.tcl) works before its cells are routed, and it reads slew on the
+# load pins only as far as the resizer's own wire model goes: on lane-10's closed database the placement
+# estimate gave 99 ps where the extraction gave 352 ps at FF, on a BUFx10 net of 46 loads whose route
+# adds up to 9.2 kOhm, and sign-off read the same 352 ps. Rerouting the neighbours of new cells also
+# shifts a few hold paths by a picosecond or two. This stage therefore reads the closed database with
+# its own extraction for each corner, and repairs what that extraction shows:
+# - slew: each net with a load pin over 95% of its limit at any corner gets a buffer that takes the half
+#   of its loads farthest from the driver, placed at their centre;
+# - setup, then hold with a 4 ps margin, on the extracted wires.
+# Only new and resized cells may move, and the nets around them are routed again (flow/reroute.tcl).
+source flow/open.tcl
+set dir build/$level/closure
+read_db $dir/round1/6_final.odb
+read_sdc $dir/round1/6_final.sdc
+set_propagated_clock [all_clocks]
+source $::env(SET_RC_TCL)
+foreach corner {slow fast} {
+  read_spef -corner $corner $dir/round1/6_final.spef
+}
+set_dont_use $::env(DONT_USE_CELLS)
+source flow/reroute.tcl
+set block [ord::get_db_block]
+
+set before {}
+set fillers {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match FILLER* $master] || [string match DECAP* $master]} {
+    dict set fillers $master 1
+    continue
+  }
+  dict set before [$inst getName] [list $master [$inst getLocation]]
+}
+report_wns
+report_worst_slack -min
+remove_fillers
+global_route -start_incremental
+
+# slew on the extracted wires
+# The limit is tightened to 95% for this search only; the constraints written with the result are the
+# closed database's own.
+set_max_transition 304 [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set text [sta::redirect_string_end]
+set slew_nets {}
+foreach line [split $text "\n"] {
+  if {[regexp {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> pin limit slew slack]} {
+    set net [get_nets -of_objects [get_pins $pin]]
+    dict set slew_nets [get_full_name $net] $net
+  } elseif {[string match *VIOLATED* $line]} {
+    error "closure fix: unparsed slew report line: $line"
+  }
+}
+puts "closure fix: [dict size $slew_nets] nets with load pins over 95% of the slew limit"
+set index 0
+dict for {name net} $slew_nets {
+  set drivers [get_pins -of_objects $net -filter "direction==output"]
+  if {[llength $drivers] != 1} {
+    puts "closure fix: $name has [llength $drivers] drivers, left as it is"
+    continue
+  }
+  set driver_term [sta::sta_to_db_pin [lindex $drivers 0]]
+  lassign [$driver_term getAvgXY] found dx dy
+  set loads {}
+  foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+    set term [sta::sta_to_db_pin $pin]
+    lassign [$term getAvgXY] found x y
+    lappend loads [list [expr {abs($x - $dx) + abs($y - $dy)}] $x $y $pin]
+  }
+  set loads [lsort -real -decreasing -index 0 $loads]
+  set count [expr {max(1, ([llength $loads] + 1) / 2)}]
+  set far [lrange $loads 0 [expr {$count - 1}]]
+  set sum_x 0.0
+  set sum_y 0.0
+  set pins {}
+  foreach load $far {
+    set sum_x [expr {$sum_x + [lindex $load 1]}]
+    set sum_y [expr {$sum_y + [lindex $load 2]}]
+    lappend pins [lindex $load 3]
+  }
+  set x [ord::dbu_to_microns [expr {round($sum_x / $count)}]]
+  set y [ord::dbu_to_microns [expr {round($sum_y / $count)}]]
+  if {$count == 1} {
+    set x [ord::dbu_to_microns [expr {round(($dx + [lindex $far 0 1]) / 2.0)}]]
+    set y [ord::dbu_to_microns [expr {round(($dy + [lindex $far 0 2]) / 2.0)}]]
+  }
+  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
+    -buffer_name closure_fix_slew_$index -net_name closure_fix_slew_net_$index
+  puts [format "closure fix: %s, %d of %d loads behind a buffer at %.1f %.1f um" $name $count [llength $loads] $x $y]
+  incr index
+}
+set_max_transition 320 [current_design]
+
+# setup and hold on the extracted wires
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 4
+report_wns
+report_worst_slack -min
+
+# Only cells that kept their size stay where they are.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [$inst isFixed]} continue
+  if {[lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+set rerouted [reroute_changed $block $before]
+if {[info exists ::env(CLOSURE_DRY_RUN)]} {
+  exit
+}
+global_route -end_incremental
+if {$rerouted > 0} {
+  detailed_route -droute_end_iter 64 -verbose 0 -output_drc $dir/fix_drc.rpt
+}
+
+filler_placement [dict keys $fillers]
+global_connect
+check_placement
+write_db $dir/6_2_fix.odb
+file copy -force $dir/round1/6_final.sdc $dir/6_2_fix.sdc
