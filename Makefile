@@ -48,8 +48,11 @@ views: $(foreach level,$(PARTITIONS),$(level)-views)
 define synthesis
 $(1)-synth: build/$(1)/1_synth.v
 
+# ORFS's vars target appends to vars.tcl, so a build folder kept between runs gathered every earlier
+# setting (the top's closure read a stale PARTITION_VIEWS from it); each run starts it anew.
 build/$(1)/.synth.hash: FORCE
 	mkdir -p build/$(1)
+	rm -f $(call orfs_objects,$(1))/vars.tcl $(call orfs_objects,$(1))/vars.gdb
 	$(call orfs,$(1)) do-yosys-canonicalize vars > build/$(1)/canonicalize.log 2>&1 || (tail -20 build/$(1)/canonicalize.log; false)
 	$(call update_hash,$$@,$(call orfs_results,$(1))/1_1_yosys_canonicalize.rtlil flow/synth.tcl flow/common.mk flow/$(1).mk constraints/$(1)_flow.sdc,$(DONT_USE_CELLS))
 
