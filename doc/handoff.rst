@@ -319,8 +319,7 @@ Top clock).
      - dfu-6 less 394 ps, as above
 
 The top's flow takes the partitions' insertion delays as settings (``LANE_INSERTION`` and
-``FUSION_INSERTION`` in ``flow/dfu.mk``, 359 and 394 ps). The rebuilt partitions have no recorded
-insertion delay yet, and the top built on their views has no measured latency.
+``FUSION_INSERTION`` in the Makefile, 336 and 419 ps, from the sign-off runs lane-10 and fusion-6).
 
 Known limits
 ------------

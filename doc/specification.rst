@@ -889,9 +889,12 @@ ends, each with its first buffer at the tap:
      - the other registers and clock gates west and east of the spine
      - target, at the mean of the group's registers
 
-The target is the latest branch's latency. The partitions' own insertion delays (359 ps in the lane and
-394 ps in fusion, from runs lane-7 and fusion-5) are settings of the top's flow (``LANE_INSERTION``,
-``FUSION_INSERTION``), so a partition's pin is reached that much ahead of the top's registers. The tree
+The target is the latest branch's latency. The partitions' own insertion delays at SS (336 ps in the
+lane and 419 ps in fusion, the sign-off figures of runs lane-10 and fusion-6) are settings of the top's
+flow (``LANE_INSERTION``, ``FUSION_INSERTION``), so a partition's pin is reached that much ahead of the
+top's registers. A branch leaves the spine at its sink's height, or along the nearest channel or die
+margin clear of the partitions, so that no branch holds a wire across a partition: a wire's delay does
+not shrink at FF as the buffers' do. The tree
 builder works only below the group roots and the clock gates. After it, each branch gets BUFx2 delay
 buffers at the tap, one at a time on the placed wire estimate, until it is within half a buffer's
 delay of the target, and each clock gate inside a group gets them ahead of its clock pin in the same
