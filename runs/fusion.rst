@@ -163,3 +163,25 @@ fusion-5 (the same database, without the pending rows)
 Its figures are those of fusion-4 and stand in ``signoff.csv``. The ``rtl`` check passed with one of
 30,608 compare points (``u_drain.pending_tag[0]``) resting on 20,000 random cycles rather than a
 proof, as its note says.
+
+fusion-6 (rebuilt from synthesis on the current flow, first closure rule)
+-------------------------------------------------------------------------
+
+Fusion was rebuilt from synthesis with register arrays kept one flop a word, the outline fixed at
+137.48 x 137.70 um, the register files' strap pairs laid at the floorplan, leaf clusters of 20 within
+50 um and routing on twelve threads. It placed at 51.25% and read 53.47% after global routing. The
+closure, with its first neighbour rule and the extraction read once, added 458 cells (418 hold
+buffers) and routed 26,845 nets again. Its whole sign-off run::
+
+    SIGNOFF FAIL fusion (not signed off): 27 passed; failed: electrical
+
+Setup +18.5 ps, hold +5.8 ps, port skew 26.7 ps, clock skew 58.7 ps, insertion 418.7 ps at SS, power
+66.4 mW. The only miss is slew at FF: 5 pins at up to 0.3206 ns against 0.32, all on one BUFx10 net
+of 64 loads (``u_world_point/net3073``), which OpenROAD reads at the same 320.6 ps on the closed
+database's extraction; the closure had read that extraction for the slow corner only, so its FF slew
+had no wire parasitics.
+
+The closure then ran again with its extraction read for each corner and the narrower neighbour rule
+(as for lane-10): 304 cells added (263 hold buffers, 28 slew buffers, 12 clock delay buffers ahead of
+five early clock gates), 10,025 nets routed again. Its result is the first closed database
+(``closure/round1``), on which the residual-fix stage runs.

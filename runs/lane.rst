@@ -312,3 +312,37 @@ in this session, and lane-9 has no closed database or sign-off run. What to try 
 changed nets globally from the placed guides of the rest instead of an incremental pass over 29,000
 nets, read the congestion around grid cell (258, 73) first, and keep the neighbour rule for the
 detailed router only.
+
+lane-10 (the closure's neighbour rule narrowed and its extraction read for each corner)
+---------------------------------------------------------------------------------------
+
+The closure ran again on lane-9's routed database with two changes. Its neighbour rule now takes the
+cells within 1 um of a cell that is new, resized or moved, in place of every cell on a changed net, and
+leaves nets with a non-default rule (the clock tree's upper levels) as routed unless their own pins
+changed: lane-9's wider sweep had swept in three clock roots, whose rules the incremental global route
+turned off before it stopped. And the extraction is read for each corner: read once, the fast corner
+had no wire parasitics in the closure's session, which is where sign-off's 5.7% more slew at FF in
+lane-8 came from. The repair then found 648 hold misses (lane-9: 925, TNS -24.6 ps against -75.5 ps)
+and added 647 cells (637 hold buffers, 7 slew buffers, 3 clock delay buffers); 13,634 nets were routed
+again, and the closure took 39 minutes on twelve threads.
+
+Its whole sign-off run (``signoff run signoff/lane.toml --record``)::
+
+    SIGNOFF FAIL lane (not signed off): 25 passed; failed: slack, clocks; open: electrical
+
+- ``clocks`` failed only on its pending row: clock pin slew at TT now passes with leaf clusters of 20
+  within 50 um, so the row is removed. Port skew 41.4 ps, clock skew 58.7 ps, insertion 335.6 ps.
+- ``slack``: setup +65.0 ps; hold -2.7 ps at FF on one endpoint, the scan input of
+  ``reproj_threshold[0]`` from ``p_matrix[85]``. Its capture clock runs through the three delay
+  buffers the closure set ahead of the configuration gate ``u_config.g_register[27]``, whose new wires
+  had no parasitics when the hold repair ran.
+- ``electrical``: 16 pins over 0.32 ns at every corner, worst 0.352 ns at FF, all on one net
+  (``u_engine/net2518``, a BUFx10 driving 46 loads). OpenROAD reads the same 351.8 ps on the closure's
+  extraction, so the flow and sign-off now agree; the resizer had not repaired it because its own wire
+  model gives the net 99 ps at placement estimate, where the route adds up to 9.2 kOhm.
+
+Both misses come from what the closure's repair cannot see before routing, so a stage of residual
+fixes now follows it (``flow/closure_fix.tcl``): on the first closed database's own extraction, a net
+with a load pin over 95% of the slew limit gets a buffer for the far half of its loads, and setup and
+hold (4 ps margin) are repaired, then the changed cells' nets and their neighbours are routed again.
+On lane-10's database it found the one slew net and the one hold endpoint (a dry run, before routing).
