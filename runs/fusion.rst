@@ -185,3 +185,47 @@ The closure then ran again with its extraction read for each corner and the narr
 (as for lane-10): 304 cells added (263 hold buffers, 28 slew buffers, 12 clock delay buffers ahead of
 five early clock gates), 10,025 nets routed again. Its result is the first closed database
 (``closure/round1``), on which the residual-fix stage runs.
+
+fusion-7 (the residual-fix stage on that database)
+--------------------------------------------------
+
+The residual-fix stage read the first closed database's extraction for each corner and found nothing
+to repair: no load pin over 95% of the slew limit, no setup miss, and no hold miss within 4 ps, so no
+net was routed again. ORFS's final report wrote the closed database. Its whole sign-off run
+(``make build/signoff/fusion.status``)::
+
+    SIGNOFF PASS fusion: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - fusion-6
+     - fusion-7
+   * - setup / hold, worst over modes and corners
+     - +18.5 / +5.8 ps
+     - +24.6 / +5.4 ps
+   * - slew
+     - 5 pins at FF, worst 0.3206 ns
+     - pass
+   * - port skew / clock skew / insertion at SS
+     - 26.7 / 58.7 / 418.7 ps
+     - 26.5 / 56.3 / 419.4 ps
+   * - static IR drop
+     - not read
+     - 0.51%
+   * - routed utilization (sign-off's figure)
+     - not read
+     - 53.6%
+   * - power, workload (estimate; 52.1 mW of it the register files' views)
+     - 66.4 mW
+     - 66.4 mW
+   * - mutants caught
+     - not read
+     - 96.7%, 100% control
+
+The ``rtl`` check passed with one of 30,587 compare points (``u_drain.pending_tag[0]``) resting on
+20,000 random cycles rather than a proof, as its note says. The one surviving mutant inverts a bit of
+the configuration matrix store's read-back. The utilization growth after placement (51.25%) is 2.35
+points: the tree and its repair, the hold buffers of the two closure passes, and 28 slew buffers.

@@ -20,31 +20,31 @@ fusion,bench_cycles,12542
 fusion,bench_cycles_per_pixel,2
 fusion,bench_workload_end_ns,23982.5
 fusion,bench_workload_start_ns,11099.5
-fusion,cell_area_um2,8556.56
+fusion,cell_area_um2,8162.57
 fusion,core_area_um2,18931.5
 fusion,die_area_um2,20139
 fusion,excepted_endpoints,0
 fusion,exceptions,4
-fusion,hold_slack_ns,0.006589
+fusion,hold_slack_ns,0.005431
 fusion,period_ns,1
-fusion,power_mw,69.1587
-fusion,setup_slack_ns,0.054717
-fusion,synth_cells,52315
-fusion,timed_endpoints,41704
-fusion,wire_length_um,366950
+fusion,power_mw,66.4189
+fusion,setup_slack_ns,0.024583
+fusion,synth_cells,52198
+fusion,timed_endpoints,41664
+fusion,wire_length_um,362289
 lane,bench_cycles,12542
 lane,bench_cycles_per_pixel,2
 lane,bench_workload_end_ns,23982.5
 lane,bench_workload_start_ns,11099.5
-lane,cell_area_um2,10295
+lane,cell_area_um2,10289.6
 lane,core_area_um2,24337.9
 lane,die_area_um2,25704.4
 lane,excepted_endpoints,0
 lane,exceptions,4
-lane,hold_slack_ns,0.000712
+lane,hold_slack_ns,-0.002694
 lane,period_ns,1
-lane,power_mw,64.4688
-lane,setup_slack_ns,0.077139
+lane,power_mw,65.1681
+lane,setup_slack_ns,0.065008
 lane,synth_cells,67575
 lane,timed_endpoints,42454
-lane,wire_length_um,417564
+lane,wire_length_um,416844
