@@ -1,6 +1,25 @@
 include = "signoff/lane.limits.toml"
 design = "designs/lane_eco.json"
 
+[files]
+synth = "build/eco/lane/1_synth.v"
+odb = "build/eco/lane/6_final.odb"
+gds = "build/eco/lane/6_final.gds"
+
+# The change is laid into the base lane's closed database, whose ports, pins, outline, placement and clock
+# tree it keeps. The nearest-sample flops that the change leaves unread stay in place and on their chains.
+[frozen]
+start = "build/lane/closure/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_gather/u_edge_guard.usable*", "u_gather/sample_valid*", "u_gather/output_valid*"]
+reason = "the usable flag is a new flop of the eco revision on an existing leaf of the ungated tree, and the valid flop takes its eco name (output_valid), since the valid output is no longer that flop alone"
+
+# the specification's limit for the late change
+[[goal]]
+figure = "eco_cells"
+value = "cells_added + cells_moved"
+max = 300
+
 [[mode]]
 name = "func"
 sdc = ["constraints/lane_func.sdc"]
