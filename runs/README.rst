@@ -144,6 +144,16 @@ the one whose RTL the run used; the flow is that of the commit that added the ro
      - 5,950 grid markers
      - 27,975
      - 6,042 (cells of its own)
+   * - lane-eco-1
+     - b6617d8
+     - ECO on the closed lane, sign-off checks
+     - +64.5
+     - 0
+     - -3.6
+     - 0 (router)
+     - 0 judged
+     - 7 added
+     - 10,290
    * - bench-1
      - b00049d
      - RTL bench
@@ -195,6 +205,7 @@ the one whose RTL the run used; the flow is that of the commit that added the ro
      -
      -
 
-Records: `lane <lane.rst>`_, `fusion <fusion.rst>`_, `top <dfu.rst>`_, `bench, mutants and own
-simulations <function.rst>`_. Layout pictures are in ``images/``. ``signoff.csv`` holds the figures
-of the last recorded sign-off run of each level, which the command's ``record`` check compares.
+Records: `lane <lane.rst>`_, `fusion <fusion.rst>`_, `top <dfu.rst>`_, `lane ECO <lane_eco.rst>`_,
+`bench, mutants and own simulations <function.rst>`_. Layout pictures are in ``images/``.
+``signoff.csv`` holds the figures of the last recorded sign-off run of each level, which the
+command's ``record`` check compares.
