@@ -1,8 +1,8 @@
 Lane ECO
 ========
 
-lane-eco-1 (eco RTL of commit b6617d8, base lane of the closure stage rebuilt after commit 0313e19)
-----------------------------------------------------------------------------------------------------
+lane-eco-1 (eco RTL of commit b6617d8, on the rebuilt base lane's closed database)
+-----------------------------------------------------------------------------------
 
 The ECO stage ran on a copy of the base lane's closed database (``make lane-eco``). The eco RTL was
 synthesized with the base lane's settings, and ``flow/eco/patch.py`` paired 10,283 of the base's 10,333
