@@ -346,3 +346,53 @@ fixes now follows it (``flow/closure_fix.tcl``): on the first closed database's 
 with a load pin over 95% of the slew limit gets a buffer for the far half of its loads, and setup and
 hold (4 ps margin) are repaired, then the changed cells' nets and their neighbours are routed again.
 On lane-10's database it found the one slew net and the one hold endpoint (a dry run, before routing).
+
+lane-11 (the residual-fix stage on lane-10's database)
+------------------------------------------------------
+
+The residual-fix stage (``flow/closure_fix.tcl``) read lane-10's closed database with its extraction
+for each corner. It put 23 of the 46 loads of ``u_engine/net2518`` behind a BUFx6f at their centre and
+added one hold buffer (the scan input of ``reproj_threshold[0]``, -2.7 ps before, +5.7 ps after on
+the repair's estimate); 2 cells changed, 4 nets, and 133 nets were routed again with an empty
+violation report. The stage and ORFS's final report took about 20 minutes, most of it waiting for the
+routing lock. Its whole sign-off run, with the pending rows for clock pin slew and slew removed::
+
+    SIGNOFF PASS lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - lane-10
+     - lane-11
+   * - setup / hold, worst over modes and corners
+     - +65.0 / -2.7 ps
+     - +66.0 / +6.3 ps
+   * - slew
+     - 16 pins, worst 0.352 ns at FF
+     - pass
+   * - clock pin slew at TT
+     - pass
+     - pass
+   * - port skew / clock skew / insertion at SS
+     - 41.4 / 58.7 / 335.6 ps
+     - 41.7 / 58.9 / 335.4 ps
+   * - static IR drop
+     - not read
+     - 0.49%
+   * - routed utilization (sign-off's figure)
+     - 55.05%
+     - 55.05%
+   * - power, workload (estimate; 34.6 mW of it the SRAMs' views)
+     - 65.2 mW
+     - 65.2 mW
+   * - mutants caught
+     - not read
+     - 93.3%, 85.0% control
+
+The surviving mutants are two of the 30 in the whole lane (a stuck-at-0 on bit 0 of the back-input
+coefficient's default, and a bank address reset stuck at 1 in the fill writer's ready) and three of
+the 20 control mutants, as in lane-8. The utilization growth after placement (53.6%) is 1.45 points:
+the tree of 20-sink clusters (0.53 points), the hold buffers of the closure (637) and of the fix (1),
+and the slew and clock delay buffers.
