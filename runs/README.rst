@@ -144,6 +144,46 @@ the one whose RTL the run used; the flow is that of the commit that added the ro
      - 5,950 grid markers
      - 27,975
      - 6,042 (cells of its own)
+   * - lane-10
+     - 868d9af
+     - closed, sign-off
+     - +65.0
+     - 0
+     - -2.7
+     - 0 (router)
+     - 0 judged
+     - 67,575
+     - 10,290
+   * - lane-11
+     - 868d9af
+     - residual fixes, sign-off (PASS)
+     - +66.0
+     - 0
+     - +6.3
+     - 0 (router)
+     - 0 judged
+     - 67,575
+     - 10,290
+   * - fusion-6
+     - 868d9af
+     - closed, sign-off
+     - +18.5
+     - 0
+     - +5.8
+     - 0 (router)
+     - 0 judged
+     - 52,198
+     - 8,173
+   * - fusion-7
+     - 868d9af
+     - closed again, residual fixes, sign-off (PASS)
+     - +24.6
+     - 0
+     - +5.4
+     - 0 (router)
+     - 0 judged
+     - 52,198
+     - 8,163
    * - lane-eco-1
      - b6617d8
      - ECO on the closed lane, sign-off checks
