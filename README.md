@@ -14,66 +14,64 @@ levels: the view lane `dfu_lane` (placed four times, eight 256x34 SRAMs each), t
 
 ![closed top](runs/images/dfu_final.png)
 
-The routed lane (run lane-4): four face-to-face SRAM pairs, one per bank, on the west side, away from
-the pin edge (east). The closed fusion partition (run fusion-4): eight register files in two rows at
+The closed lane (run lane-11): four face-to-face SRAM pairs, one per bank, on the west side, away from
+the pin edge (east). The closed fusion partition (run fusion-7): eight register files in two rows at
 the north and south edges, with its M5 straps over them, and pins on the east and west edges. The
-closed top (run dfu-4): lanes in the four corners, fusion between the two west lanes, and the top's
-own logic in the spine between the columns.
+closed top (run dfu-4, the earlier flow): lanes in the four corners, fusion between the two west
+lanes, and the top's own logic in the spine between the columns.
 
-**Status: not signed off.** The closure round is under way, and no level has a SIGNOFF PASS on the
-current flow. Fusion passed on the earlier flow (fusion-5), and its rebuild with the current flow has
-not reached routing yet. The lane was rebuilt from synthesis (lane-8): its register proof now passes,
-since synthesis keeps a delay line's stages as one flop a word, and its whole run misses only clock
-pin slew at TT (76.4 ps on 13 pins against 60, from larger leaf clusters) and slew at FF (6 pins,
-7 ps over). The flow now uses smaller clusters and a wider slew margin, and the lane is being built
-again from its clock tree (lane-9), whose closure stopped in its incremental global route
-(GRT-0228 after about 80 minutes), so it has no closed database or sign-off run. Fusion's rebuild was
-being routed when this was written. The top was synthesized and
-placed again on the rebuilt partitions' abstracts (dfu-7); its signed-off database is still dfu-4's
-(SIGNOFF OPEN, 21 pass, 8 open). Its flow has been changed at each cause: a planned `clk_core` trunk with 21
-budgeted branches (tried through global route in dfu-6), each lane's own copy of its port registers,
-a new supply grid (an estimate gives VDD 1.01% and VSS 0.97% against 1.5%, with 0 markers of the
-rules dfu-4 broke on the grid alone), abstracts that block the whole outline and a wider halo, and
-strong drivers on nets that cross a partition. The top has not been built again with them, since it
-needs the rebuilt partitions' views. The late change (revision `eco`) is done at RTL and bench level;
-its layout ECO stage is being written. `runs/` gives each run, and `signoff/pending` each open check
-with its figure. RTL freeze is declared at commit 868d9af: later RTL changes need a reason from a
-report, a review or a failing test (the lane-port keep attribute has the top's register proof as its).
+**Status: the lane and fusion are signed off; the top is not.** Both partitions were rebuilt from
+synthesis on the current flow and pass their whole sign-off runs: the lane with 28 checks (lane-11;
+setup +66.0 ps, hold +6.3 ps, port skew 41.7 ps, IR drop 0.49%), fusion with 28 (fusion-7; setup
++24.6 ps, hold +5.4 ps, IR drop 0.51%). The last misses of both came from what a repair before
+routing cannot see: the closure had read its extraction for one corner only, and the resizer's wire
+model reads some long nets at a third of their extracted slew. The closure now reads the extraction
+for each corner, and a stage of residual fixes repairs slew and hold on the closed database's own
+extraction. The top was rebuilt from synthesis on the signed-off partitions' views with its planned
+`clk_core` trunk and 21 budgeted branches, the new supply grid, wider keep-outs and per-lane port
+registers (dfu-8); at global route it missed hold by up to 165 ps at FF into the fill port's gated
+slices, whose registers spread over 280 um under one clock gate, and its detailed routing was under
+way when this was written. The top's closure had been repairing against the placed partitions'
+views (a stale setting in ORFS's vars.tcl), which is fixed. The late change (revision `eco`) is done
+at RTL and bench level, and its layout ECO stage is in the flow (lane-eco-1 on lane-10's database:
+7 cells, frozen checks pass). `runs/` gives each run, and `signoff/pending` each open check with its
+figure. RTL freeze is declared at commit 868d9af: later RTL changes need a reason from a report, a
+review or a failing test (the lane-port keep attribute has the top's register proof as its).
 
 ## Targets and measured figures
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | at most 2.0 cycles a pixel | 2.0000 (bench `workload`) | lane-7 sign-off, commit 44373fa |
-| bench runs | all pass | 12 of 12, on RTL and on the lane's final netlist | lane-7 sign-off |
-| line and branch coverage | 90% | 100% and 100% | lane-7 sign-off |
-| mutants caught | 26 of 30, 14 of 20 control | lane 28/30 and 17/20, fusion 29/30 and 20/20, top 29/30 and 19/20 | mutants-4, commit 44373fa |
-| lane cells | 50,000 planned (75,000 allowed) | 67,505 | lane-3 sign-off |
-| fusion cells | 38,000 planned (57,000 allowed) | 52,323 | fusion-3 |
+| throughput | at most 2.0 cycles a pixel | 2.0000 (bench `workload`) | lane-11 sign-off, recorded in commit 63ec1d8 |
+| bench runs | all pass | 15 of 15 items, on RTL and on the lane's final netlist | lane-11 sign-off |
+| line and branch coverage | 90% | 100% and 100% | lane-11 sign-off |
+| mutants caught | 26 of 30, 14 of 20 control | lane 28/30 and 17/20 (lane-11), fusion 29/30 and 20/20 (fusion-7), top 29/30 and 19/20 (mutants-4) | lane-11, fusion-7, mutants-4 |
+| lane cells | 50,000 planned (75,000 allowed) | 67,575 | lane-11 sign-off |
+| fusion cells | 38,000 planned (57,000 allowed) | 52,198 | fusion-7 sign-off |
 | top cells of its own | 20,000 planned (30,000 allowed) | 27,980 | dfu-2 |
-| lane utilization | 54%, within two points at placement and when closed | 53.6% placed, 55.1% closed (lane-7: 56.3%); core 155.95 x 156.06 um | lane-8 |
-| fusion utilization | 52%, within two points at placement and when closed | 55.7% closed in fusion-5; rebuilt: 51.3% placed, 53.4% after the tree (not yet routed) | fusion-5, rebuild of commit a6c8f52 |
-| lane setup, extracted, worst mode and corner | 0 ps | +77.1 ps | lane-8 sign-off |
-| lane hold, extracted, every corner | 0 ps | +0.7 ps | lane-8 sign-off |
-| lane port skew and clock skew | 50 ps at port registers | 37.1 ps; clock skew 81.5 ps, insertion 341.9 ps | lane-8 sign-off |
-| lane clock pin slew | 60 ps at TT | 76.4 ps, 13 pins over (leaf clusters of 30; the flow now uses 20) | lane-8 sign-off |
-| lane slew | 0.32 ns | 0.327 ns at FF on 6 pins of one net (closure margin now 10%) | lane-8 sign-off |
-| lane register proof (`rtl`) | pass | pass (lane-7: 2,829 RTL registers unpaired) | lane-8 sign-off |
-| lane static IR drop | 1.0% | 0.44% | lane-8 sign-off |
-| lane DRC and LVS | clean | 0 judged markers; LVS pass | lane-8 sign-off |
-| lane sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 pass; clocks and electrical miss, rtl failed only on its stale pending row (now removed) | lane-8 (`runs/signoff.csv`) |
-| lane detailed routing | 0 violations | 0 | lane-3 |
-| fusion detailed routing | 0 violations | 0 | fusion-3 |
+| lane utilization | 54%, within two points at placement and when closed | 53.6% placed, 55.05% closed; core 155.95 x 156.06 um | lane-11 |
+| fusion utilization | 52%, within two points at placement and when closed | 51.25% placed, 53.6% closed; core 137.48 x 137.70 um | fusion-7 |
+| lane setup, extracted, worst mode and corner | 0 ps | +66.0 ps | lane-11 sign-off |
+| lane hold, extracted, every corner | 0 ps | +6.3 ps (lane-10: -2.7 ps on one scan input) | lane-11 sign-off |
+| lane port skew and clock skew | 50 ps at port registers | 41.7 ps; clock skew 58.9 ps, insertion 335.4 ps | lane-11 sign-off |
+| lane clock pin slew | 60 ps at TT | pass (lane-8: 76.4 ps with leaf clusters of 30; now 20 within 50 um) | lane-11 sign-off |
+| lane slew | 0.32 ns | pass (lane-10: 0.352 ns on one net, fixed by the residual-fix stage) | lane-11 sign-off |
+| lane register proof (`rtl`) | pass | pass (lane-7: 2,829 RTL registers unpaired) | lane-11 sign-off |
+| lane static IR drop | 1.0% | 0.49% | lane-11 sign-off |
+| lane DRC and LVS | clean | 0 judged markers; LVS pass | lane-11 sign-off |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | lane-11 (`runs/signoff.csv`) |
+| lane detailed routing | 0 violations | 0 (closure and residual fix) | lane-11 |
+| fusion detailed routing | 0 violations | 0 (closure and residual fix) | fusion-7 |
 | top clk_core setup at placement | within 5% before repair | -15.6 ps (1.6%) | dfu-2 |
 | top die | follows the partitions | 401.76 x 511.92 um | dfu-2 |
 | channels between partitions | at most 12 um | 10.26 and 11.34 um (floorplan check, all items pass) | dfu-2 |
 | SLVT share | at most 25% of cells | lane 4.7% placed | lane-3, `scripts/slvt_share.tcl` |
 | NoC link stages | exactly two each way | 2 on all 516 paths (synthesized top) | dfu-2, `scripts/noc_stages.tcl` |
-| fusion setup and hold, extracted | 0 ps | +54.7 ps and +6.6 ps (fusion-3: hold -5.9 ps) | fusion-4 sign-off |
-| fusion port skew, clock skew | 50 ps at port registers | 28.3 ps; clock skew 76 ps, insertion 394 ps | fusion-4 sign-off |
-| fusion static IR drop | 1.0% | 0.75% (fusion-3: 1.50%) | fusion-4 sign-off |
-| fusion DRC, LVS, equiv, rtl, gatesim | pass | pass | fusion-4 sign-off |
-| fusion sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | fusion-5 (`runs/signoff.csv`) |
+| fusion setup and hold, extracted | 0 ps | +24.6 ps and +5.4 ps | fusion-7 sign-off |
+| fusion port skew, clock skew | 50 ps at port registers | 26.5 ps; clock skew 56.3 ps, insertion 419.4 ps | fusion-7 sign-off |
+| fusion static IR drop | 1.0% | 0.51% | fusion-7 sign-off |
+| fusion DRC, LVS, equiv, rtl, gatesim | pass | pass | fusion-7 sign-off |
+| fusion sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | fusion-7 (`runs/signoff.csv`) |
 | top clk_core after the tree and at global route | 0 ps | -32.8 ps and -17.7 ps (3 endpoints into lane configuration ports) before detailed routing | dfu-3 |
 | top detailed routing | 0 violations | 0 violations, 0 antenna violations; the stage stopped after routing | dfu-3 |
 | top setup and hold, extracted | 0 ps | setup -49.6 ps (9 endpoints), hold -29.1 ps at FF (72 endpoints) | dfu-4 sign-off |
@@ -106,12 +104,16 @@ flush, four-state reset simulation, flat timing, SLVT share, IR split, NoC stage
 and the utilization growth count, each shown to fail on a bad input in CI. The lane's register proof
 passes (lane-8).
 
-Open, each with its figure in `signoff/pending`: the lane's clock pin slew and slew (lane-8), and
-lane-9's closure, which stopped in its incremental global route; fusion's rebuild with the current
-flow; the top's rebuild with its planned clock, grid, keep-outs and per-lane port registers, and so
-all its dfu-4 misses (timing, skew, slew, IR drop, register proof, LVS, DRC, levels); flat timing and
-the IR split on the rebuilt levels; the utilization of fusion when closed; the eco revision's layout
-ECO, sign-off and hand-off folders; the measured clean-build time; and release 1.0.
+Closed, by sign-off: the lane (lane-11, SIGNOFF PASS, 28 checks) and fusion (fusion-7, SIGNOFF PASS,
+28 checks), both rebuilt from synthesis on the current flow, with the lane's register proof and clock
+pin slew and both partitions' slew and hold.
+
+Open, each with its figure in `signoff/pending`: the top, whose rebuild (dfu-8) with its planned
+clock, grid, keep-outs and per-lane port registers had reached detailed routing, so all its dfu-4
+misses (timing, skew, slew, IR drop, register proof, LVS, DRC, levels) stand until its sign-off run;
+flat timing, the IR split, the scan flush and the floorplan check on the rebuilt levels, which need the
+top; the eco revision's lane run on the signed-off base lane and its whole sign-off, the top's eco
+revision and their hand-off folders; the measured clean-build time; and release 1.0.
 
 ## Use
 
