@@ -155,7 +155,7 @@ top's 1.5% share.
        Synthesis now maps such arrays to one flop a word before the coarse pass. The lane-port
        registers carry a keep attribute.
      - ``rtl`` on the synthesized, scan-swapped lane (6 of 6 items pass, commit a6c8f52); the
-       whole runs of lane and top
+       lane's whole run (lane-11, ``rtl`` 6 of 6, SIGNOFF PASS); the top's whole run not yet made
    * - DR-18
      - If the top's branches reach the partition pins and the spine's roots at equal delay, the
        spine's registers are clocked about 200 ps before the partition registers they feed, and the
@@ -194,8 +194,10 @@ top's 1.5% share.
      - Rerouting only the changed nets stopped the router in lane-5 on a scan input beside a new hold
        buffer (DRT-1231), and a plain detailed route costs about the same however small the change.
      - medium
-     - The closure keeps routing again the nets of every cell within 1 um of a changed one, and the
-       build time is won by pinned thread counts chosen with the memory (routing stages on eight
-       threads, one at a time), partitions built side by side, and fusion's strap pairs laid at the
-       floorplan.
-     - a clean ``make signoff``, timed
+     - The closure keeps routing again the nets of every cell within 1 um of one that is new,
+       resized or moved (the cells on a changed net alone swept in 29,314 nets and three clock roots
+       in lane-9, whose incremental global route stopped with GRT-0228), and the build time is won by
+       pinned thread counts chosen with the memory (routing stages on twelve threads, one at a time),
+       partitions built side by side, and fusion's strap pairs laid at the floorplan.
+     - lane-10 and lane-11 (13,634 and 133 nets routed again, no DRT-1231, 0 violations); fusion-7;
+       a clean ``make signoff``, timed, not yet made
