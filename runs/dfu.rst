@@ -331,3 +331,69 @@ Setup at placement, on ideal clocks at SS, is 0 ps worst and 0 ps total. The tre
 partitions' routed views, which were not ready in this session: the lane's closure (lane-9) and
 fusion's routing were still running, so ``LANE_INSERTION`` and ``FUSION_INSERTION`` still hold the
 lane-7 and fusion-5 figures.
+
+Partition views in the top's own scripts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Timing dfu-6's global-route database in OpenROAD through ``flow/open.tcl`` with
+``PARTITION_VIEWS=routed`` gave fusion's clock pin a load of 2,007 fF at SS and the lanes' 4,528 fF:
+the placed views, whose clock pin carries every register. ORFS writes every make variable into
+vars.tcl, including ``PARTITION_VIEWS ?= placed`` from ``flow/dfu.mk``, and ``flow/open.tcl`` sources
+vars.tcl before it reads the setting, so the placed views won. ORFS's own stages were not affected
+(they take the setting from make's command line), but the top's closure (``flow/closure.tcl``) was:
+dfu-4's closure repaired slew, hold and clock moves against partition clock pins of 2 to 4.5 pF. The
+make variable is now ``TOP_PARTITION_VIEWS``, and each synthesis run starts vars.tcl anew, since ORFS's
+vars target appends to it.
+
+With the right views, dfu-6's hold miss into the fused slice (-19.5 ps at FF after 7 hold buffers,
+-120 ps before) has a clear cause: the slice's gated branch ran straight across fusion from the spine
+to the slice at the west edge, and its buffers over fusion were legalized to its edges, which left one
+wire of about 150 um (126 ps at FF, 136 ps at SS). A wire's delay does not shrink at FF as the
+partitions' buffered trees do, so a branch balanced at SS came about 60 ps late at FF. A branch now
+leaves the spine along the nearest channel or die margin whose run is clear of the partitions.
+
+dfu-8 (the top rebuilt on the signed-off partitions' views)
+-----------------------------------------------------------
+
+The top was synthesized again (the make variable's new name), placed, and built from its clock tree on
+lane-11's and fusion-7's routed views, with ``LANE_INSERTION`` 336 ps and ``FUSION_INSERTION`` 419 ps
+from their sign-off runs. Placement: 129,120 um2 of die, cells and blocks (64%).
+
+Tree stage: the four gated slices at the west edge (gates 0, 1, 3, 4) reach their gates along the
+channel at 180.6 um, between lane 1 and fusion; the west group's root (at 103.8, 320.8 um, inside
+fusion's outline) had no clear path and runs straight. After the delay buffers, every branch's mean
+is within -9 to +11 ps of the 712 ps target at SS (the placed wire estimate):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - branch
+     - mean latency at SS
+     - delay buffers
+   * - lanes 0 to 3 (pin arrival plus 336 ps)
+     - 710.9 to 722.8 ps
+     - 0 to 2
+   * - fusion (pin arrival plus 419 ps)
+     - 717.2 ps
+     - 2
+   * - gated slices gate0 to gate10
+     - 707.6 to 720.4 ps
+     - 4 to 16
+   * - groups north, middle, south, west, east
+     - 703.1 to 717.1 ps
+     - 8 to 16
+
+1,189 drivers of nets longer than 100 um became BUFx12f.
+
+Global route took 46 minutes, 36 of them in repair: setup from -22.6 ps to -8.8 ps (one endpoint,
+``u_lane2/scan_in[0]``), and hold at FF from -164.7 ps to -104.2 ps, with the repair taking back its
+buffers where they would break setup (3 kept, 1,248 endpoints under the 5 ps margin). The worst hold
+paths run between the fill port's two gated slices (``u_port_slice.spare_data`` to
+``u_fill_distribution.head_beat``, -92.4 ps at FF on the global-route estimate): each branch's mean
+is on target, but the slice's 307 registers spread over 188 x 278 um under one clock gate, and its tree
+has a leaf net of about 75 um behind a repair buffer (``wire16578``), 157 ps at FF and 175 ps at SS.
+The launch registers' leaves are about 100 ps earlier than the capture registers', and the same paths
+have only +14 ps of setup, so no hold buffer fits. What to try next: keep each gated port slice's
+registers together (a region beside its port pins, as the lane ports have), or give each gated net's
+tree the same cluster diameter as the leaves, and keep repair_design's wire buffers off clock nets.
