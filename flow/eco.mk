@@ -56,7 +56,7 @@ build/eco/lane/patch/patch.txt: build/eco/lane/.patch.hash
 
 build/eco/lane/.layout.hash: build/eco/lane/patch/patch.txt $(base_lane)/6_final.odb FORCE
 	$(call update_hash,$@,build/eco/lane/patch/patch.txt $(base_lane)/6_final.odb $(base_lane)/6_final.sdc \
-	  flow/eco/layout.tcl flow/open.tcl,layout threads=$(ROUTE_THREADS))
+	  flow/eco/layout.tcl flow/reroute.tcl flow/open.tcl,layout threads=$(ROUTE_THREADS))
 
 # The router can stop on a pin without access point (DRT-1231) beside wires that stay. The pin's cell is
 # then listed, and the next try routes its surroundings again too.

@@ -321,13 +321,6 @@ dict for {name inst} $added {
     }
   }
 }
-set bucket [ord::microns_to_dbu 5.0]
-set margin [ord::microns_to_dbu 1.0]
-set grid {}
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  dict lappend grid "[expr {[$box xMin] / $bucket}],[expr {[$box yMin] / $bucket}]" $inst
-}
 set touched {}
 dict for {name net} $changed {
   foreach iterm [$net getITerms] {
@@ -350,42 +343,14 @@ if {[file exists $out/access.txt]} {
   }
   close $file
 }
-set around $changed
+# Each cell on a changed net counts as changed, so its nets and those of its neighbours are routed again
+# (flow/reroute.tcl).
+set pretend $before
 dict for {name inst} $touched {
-  if {[[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  set column [expr {[$box xMin] / $bucket}]
-  set row [expr {[$box yMin] / $bucket}]
-  foreach dx {-1 0 1} {
-    foreach dy {-1 0 1} {
-      set key "[expr {$column + $dx}],[expr {$row + $dy}]"
-      if {![dict exists $grid $key]} continue
-      foreach other [dict get $grid $key] {
-        if {[[$other getMaster] isBlock]} continue
-        set near [$other getBBox]
-        if {[$near xMax] < [$box xMin] - $margin || [$near xMin] > [$box xMax] + $margin} continue
-        if {[$near yMax] < [$box yMin] - $margin || [$near yMin] > [$box yMax] + $margin} continue
-        foreach iterm [$other getITerms] {
-          set net [$iterm getNet]
-          if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-          if {[$net getNonDefaultRule] ne "NULL"} continue
-          dict set around [$net getName] $net
-        }
-      }
-    }
-  }
+  dict unset pretend $name
 }
-dict for {name net} $around {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    puts "eco: $name routed again without its non-default rule"
-    $net setNonDefaultRule NULL
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [dict size $changed] nets changed, [dict size $around] routed again"
+source flow/reroute.tcl
+reroute_changed $block $pretend
 global_route -end_incremental
 
 detailed_route -droute_end_iter 64 -verbose 0 -output_drc $out/drc.rpt
