@@ -675,9 +675,9 @@ measures both. The growth is counted by source with ``scripts/utilization_growth
 
    * - points of the core
      - lane, lane-7
-     - lane, tree of 30-sink clusters
+     - lane, lane-11
      - fusion, fusion-5
-     - fusion, tree of 30-sink clusters
+     - fusion, fusion-7
    * - placed
      - 54.04
      - 53.61
@@ -685,19 +685,19 @@ measures both. The growth is counted by source with ``scripts/utilization_growth
      - 51.25
    * - clock tree
      - 1.43
-     - 0.39
+     - 0.53 (clusters of 20 within 50 um)
      - 2.16
-     - 1.18
+     - 1.25
    * - hold buffers
      - 0.72
-     - 0.63 (global route)
+     - 0.79
      - 1.26
-     - 0.85 (tree stage)
+     - 0.95
    * - routed and closed
      - 56.26
-     - 54.72 at global route
+     - 55.05
      - 55.68
-     - 53.39 at the tree stage
+     - 53.60
 
 The tree builder's own clustering by its buffers' derated load limit gave the lane 1,064 leaf buffers
 and 656 dummy loads. Leaf clusters of 30 sinks within 80 um and no dummy loads give 308 leaves at the
