@@ -300,26 +300,29 @@ Top clock).
      - value
      - run
    * - lane insertion delay, clock skew
-     - 359 ps, 97.1 ps
-     - lane-6
+     - 335.4 ps, 58.9 ps
+     - lane-11 sign-off
    * - fusion insertion delay, clock skew
-     - 394.3 ps, 76.0 ps
-     - fusion-4
+     - 419.4 ps, 56.3 ps
+     - fusion-7 sign-off
    * - top, latest branch (the target)
-     - 735.3 ps
-     - dfu-6, an estimate on the placed wire estimate
-   * - top, all 21 branches and the gates inside the groups
-     - 728.9 to 751.7 ps
-     - dfu-6, as above
+     - 712.2 ps
+     - dfu-8 tree stage, on the placed wire estimate
+   * - top, all 21 branches
+     - 703.1 to 722.8 ps
+     - dfu-8, as above
    * - lane clock pins, by difference
-     - 373.7 to 387.9 ps
-     - dfu-6 less 359 ps, as above
+     - 374.9 to 386.8 ps
+     - dfu-8 less 336 ps, as above
    * - fusion clock pin, by difference
-     - 334.9 ps
-     - dfu-6 less 394 ps, as above
+     - 298.2 ps
+     - dfu-8 less 419 ps, as above
 
 The top's flow takes the partitions' insertion delays as settings (``LANE_INSERTION`` and
-``FUSION_INSERTION`` in the Makefile, 336 and 419 ps, from the sign-off runs lane-10 and fusion-6).
+``FUSION_INSERTION`` in the Makefile, 336 and 419 ps, from the sign-off runs lane-10 and fusion-6;
+lane-11 and fusion-7 measured 335.4 and 419.4 ps). Within a branch the registers' own latencies can
+spread much further than the branches' means: the fill port's gated slices in dfu-8 spread about
+100 ps at FF on the global-route estimate (run record dfu-8).
 
 Known limits
 ------------
@@ -343,6 +346,6 @@ The following figures and views are estimates or are limited:
   the sign-off installation (``/opt/signoff/sdc.tcl``), which must be present to read them.
 - A partition's abstract blocks its layers over the whole outline, so the level above can route
   over a lane only on M6 and M7 and over fusion only on M7.
-- The folders are built whatever the verdict. Only the fusion partition has signed off (fusion-5),
-  and the README lists what is open at each level.
+- The folders are built whatever the verdict. The lane (lane-11) and fusion (fusion-7) have signed
+  off; the top has not, and the README lists what is open at each level.
 - The eco revision's databases have not been built, so its folders and figures do not exist yet.
