@@ -86,7 +86,7 @@ review or a failing test (the lane-port keep attribute has the top's register pr
 | top grid, estimate | 1.5% per rail, 0 grid DRC markers | VDD 1.01%, VSS 0.97% (sign-off's drop analysis on dfu-4's cells); 0 markers of the four rules on the grid alone | commit f0efd06 (grid stage run alone) |
 | flat timing | 0 ps, every loaded net annotated | FAIL on the earlier databases: setup -53.7 ps, hold -48.7 ps at SS, 413 flat-only misses | lane-7, fusion-5, dfu-4 extractions |
 | eco revision bench | passes on eco RTL, fails on base RTL and the reverse | lane 14/14 and 15/15, top 17/17; 11 of 12 runs fail across | RTL and bench of commit b6617d8 |
-| CI (`make -j 3 ci`) | about 20 minutes | passed in about 34 minutes, run here on commit 712b6cd beside the builds | local run |
+| CI (`make -j 3 ci`) | about 20 minutes | passed in 32 min 46 s with an empty HOME, run here on commit 8c80e48 beside the top's routing | local run of `.ci/run` |
 | build time, clean `make signoff` | under 6 hours | not measured; lane alone about 2 hours to its closed database | lane-8 |
 
 The SRAM and register-file views are typical only, so every timing figure that involves them is an
