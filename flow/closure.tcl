@@ -191,7 +191,66 @@ if {[info exists ::env(CLOSURE_DRY_RUN)]} {
 }
 global_route -end_incremental
 
-detailed_route -droute_end_iter 64 -verbose 0 -output_drc build/$level/closure/drc.rpt
+# The router can still stop on a pin whose access the wires around it block (DRT-1231): in the top's
+# closure of dfu-8 on a scan input whose flop kept its place while its net took a hold buffer. The
+# error comes while pin access is set up, before any wire changes, so the pin's cell (read from the
+# router's message, as the Tcl error holds only its number) and every cell within 1 um of it have their
+# signal nets routed again, and the router starts again, up to four times.
+proc blocked_cell {message} {
+  if {![regexp {Pin (\S+)/[A-Za-z0-9_]+ does not have access point} $message -> name]} {
+    return NULL
+  }
+  set block [ord::get_db_block]
+  foreach candidate [list $name [string map {\\ {}} $name]] {
+    set inst [$block findInst $candidate]
+    if {$inst ne "NULL"} {
+      return $inst
+    }
+  }
+  return NULL
+}
+for {set try 1} {1} {incr try} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -droute_end_iter 64 -verbose 0 -output_drc build/$level/closure/drc.rpt} message]
+  set text [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set inst [blocked_cell $text]
+  if {$try >= 4 || $inst eq "NULL"} {
+    error $message
+  }
+  global_route -start_incremental
+  set box [$inst getBBox]
+  set column [expr {[$box xMin] / $bucket}]
+  set row [expr {[$box yMin] / $bucket}]
+  set again {}
+  foreach dx {-1 0 1} {
+    foreach dy {-1 0 1} {
+      set key "[expr {$column + $dx}],[expr {$row + $dy}]"
+      if {![dict exists $grid $key]} continue
+      foreach other [dict get $grid $key] {
+        if {[[$other getMaster] isBlock]} continue
+        set near [$other getBBox]
+        if {[$near xMax] < [$box xMin] - $margin || [$near xMin] > [$box xMax] + $margin} continue
+        if {[$near yMax] < [$box yMin] - $margin || [$near yMin] > [$box yMax] + $margin} continue
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getNonDefaultRule] ne "NULL"} continue
+          dict set again [$net getName] $net
+        }
+      }
+    }
+  }
+  dict for {name net} $again {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "closure: no access at [$inst getName] (try $try), [dict size $again] nets around it routed again"
+  global_route -end_incremental
+}
 
 # fill and supplies
 filler_placement [dict keys $fillers]
