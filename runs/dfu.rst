@@ -397,3 +397,29 @@ The launch registers' leaves are about 100 ps earlier than the capture registers
 have only +14 ps of setup, so no hold buffer fits. What to try next: keep each gated port slice's
 registers together (a region beside its port pins, as the lane ports have), or give each gated net's
 tree the same cluster diameter as the leaves, and keep repair_design's wire buffers off clock nets.
+
+Detailed routing took about 40 minutes on twelve threads (28 GB) and left 0 violations and 0 antenna
+violations. The closure then added 2,293 cells (1,994 hold buffers) and took hold at FF from -149.3 ps
+to -52.2 ps on its estimate, setup to 0, and marked 21,235 nets to route again; its detailed route
+stopped in pin access on a scan input whose flop kept its place while its net took a hold buffer::
+
+    [ERROR DRT-1231] Pin u_point_unit/u_side_delay_4.stage\[1\]\[62\]$_DFF_P_/SI does not have access point
+
+The closure now starts the router again after routing again the nets around such a pin's cell (up to
+four times), and was run again on the same routed database.
+
+Sign-off checks on the routed database before closure
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While the closure ran, ``signoff run`` was made on the routed database (``build/dfu/6_final.*``)
+with a scratch copy of ``signoff/dfu.toml`` whose ``[files]`` name it, not committed, and
+``--only placement,structure,grid,lvs,rtl,ir,drc,slack,clocks,electrical,levels,routing``. This is not
+the top's sign-off run and records nothing; it shows what the new grid and keep-outs give:
+
+- ``grid`` and ``ir`` pass: static drop VDD 0.94% and VSS 0.90% against 1.5% (dfu-4: 6.64% and
+  3.55%), over 74 and 73 M9 pin shapes, with each partition loaded with its own run's power.
+- ``slack`` fails: hold -149.3 ps at SS and -133.2 ps at FF on 278 endpoints, worst
+  ``u_port_slice.spare_data[99]`` to ``u_fill_distribution.head_beat[99]`` (the gated slices above),
+  and setup -70.9 ps at SS on 73 endpoints from ``fill_tdata`` into the port slice.
+- ``electrical`` fails: 349 pins over 0.32 ns at SS, worst 0.589 ns at ``place12779/A``, and leaf
+  inputs of the fill port slice's gated tree at 0.457 ns.
