@@ -29,9 +29,12 @@ model reads some long nets at a third of their extracted slew. The closure now r
 for each corner, and a stage of residual fixes repairs slew and hold on the closed database's own
 extraction. The top was rebuilt from synthesis on the signed-off partitions' views with its planned
 `clk_core` trunk and 21 budgeted branches, the new supply grid, wider keep-outs and per-lane port
-registers (dfu-8); at global route it missed hold by up to 165 ps at FF into the fill port's gated
-slices, whose registers spread over 280 um under one clock gate, and its detailed routing was under
-way when this was written. The top's closure had been repairing against the placed partitions'
+registers (dfu-8), and routed with 0 violations. A partial sign-off run on that routed database (a
+scratch configuration, not the recorded run) passes the grid and the static drop (VDD 0.94%, VSS
+0.90% against 1.5%; dfu-4 had 6.64%), and misses hold by up to 149 ps into the fill port's gated
+slices, whose registers spread over 188 x 278 um under one clock gate. Its closure (1,994 hold
+buffers, hold -52 ps left on its estimate) stopped in pin access once and was running again when
+this was written, so the top has no closed database or sign-off run on the current flow. The top's closure had been repairing against the placed partitions'
 views (a stale setting in ORFS's vars.tcl), which is fixed. The late change (revision `eco`) is done
 at RTL and bench level, and its layout ECO stage is in the flow (lane-eco-1 on lane-10's database:
 7 cells, frozen checks pass). `runs/` gives each run, and `signoff/pending` each open check with its
@@ -76,13 +79,15 @@ review or a failing test (the lane-port keep attribute has the top's register pr
 | top detailed routing | 0 violations | 0 violations, 0 antenna violations; the stage stopped after routing | dfu-3 |
 | top setup and hold, extracted | 0 ps | setup -49.6 ps (9 endpoints), hold -29.1 ps at FF (72 endpoints) | dfu-4 sign-off |
 | top port skew, clock-pin slew | 50 ps, 60 ps at TT | 106.6 ps (31 of 1,032 port registers), 65.8 ps (2 pins) | dfu-4 sign-off |
-| top static IR drop | 1.5% per rail | VDD 6.64% (at lane 3), VSS 3.55% (at fusion) | dfu-4 sign-off |
+| top static IR drop | 1.5% per rail | VDD 0.94%, VSS 0.90% on the routed database before closure (partial run, scratch configuration); the recorded figure is still dfu-4's VDD 6.64%, VSS 3.55% | dfu-8 partial run; dfu-4 sign-off |
 | top detailed routing after closure | 0 violations | 0 (22,061 nets routed again) | dfu-4 |
 | top DRC, LVS | clean | DRC: V8 spacing (5,042), M6/M7 width (770), V7 enclosure (138), all in the supply grid; LVS: 2 shorts into lanes 0 and 1 | dfu-4 sign-off |
 | top SLVT share | at most 25% of cells | 3.64% | dfu-4, `scripts/slvt_share.tcl` |
 | top scan flush | every chain shifts | 27 chains pass | dfu-4, `scripts/scan_flush.py` |
 | top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 21 pass, 8 open (rtl, ir, drc, lvs, slack, clocks, electrical, levels) | dfu-5 (dfu-4's database, `runs/signoff.csv`) |
 | top planned clock, tree stage | branches within the port window | 21 branches within -6 to +12 ps of 735 ps at SS (placed wire estimate, earlier partitions' views) | dfu-6 trial |
+| top clock branches, dfu-8 tree stage | branch means at one latency | 21 branches within -9 to +11 ps of 712 ps at SS (placed wire estimate); registers under the fill port's gated slices spread about 100 ps at FF | dfu-8 |
+| top setup and hold before closure | 0 ps | setup -70.9 ps at SS (73 endpoints), hold -149.3 ps at SS and -133.2 ps at FF (278 endpoints), into the fill port's gated slices | dfu-8 partial run on the routed database |
 | top grid, estimate | 1.5% per rail, 0 grid DRC markers | VDD 1.01%, VSS 0.97% (sign-off's drop analysis on dfu-4's cells); 0 markers of the four rules on the grid alone | commit f0efd06 (grid stage run alone) |
 | flat timing | 0 ps, every loaded net annotated | FAIL on the earlier databases: setup -53.7 ps, hold -48.7 ps at SS, 413 flat-only misses | lane-7, fusion-5, dfu-4 extractions |
 | eco revision bench | passes on eco RTL, fails on base RTL and the reverse | lane 14/14 and 15/15, top 17/17; 11 of 12 runs fail across | RTL and bench of commit b6617d8 |
