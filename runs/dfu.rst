@@ -423,3 +423,13 @@ the top's sign-off run and records nothing; it shows what the new grid and keep-
   and setup -70.9 ps at SS on 73 endpoints from ``fill_tdata`` into the port slice.
 - ``electrical`` fails: 349 pins over 0.32 ns at SS, worst 0.589 ns at ``place12779/A``, and leaf
   inputs of the fill port slice's gated tree at 0.457 ns.
+- ``lvs`` passes on the routed top: the abstracts that block the whole outline and the six-row halo
+  leave no top wire inside a lane (dfu-4 had two shorts).
+- ``clocks`` fails: port skew 255.4 ps at SS (``u_fill_distribution.head_beat[280]`` at 959.5 ps
+  against a mean of 704.1 ps; 483 of 1,032 port registers over 50 ps) and clock pin slew 168.3 ps at
+  TT on 46 pins (``fill_data[309]``), both in the fill port's gated trees.
+
+The partial run was stopped before ``drc``, ``rtl``, ``levels`` and ``routing`` had reported, since the
+closure's second run, beside it, was killed by the kernel for memory (29.5 GB resident for the closure,
+about 15 GB for the partial run): two such jobs do not fit in 47 GB, as the routing lock assumes for
+routing stages only. The top therefore has no closed database in this session.
