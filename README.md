@@ -111,7 +111,10 @@ passes (lane-8).
 
 Closed, by sign-off: the lane (lane-11, SIGNOFF PASS, 28 checks) and fusion (fusion-7, SIGNOFF PASS,
 28 checks), both rebuilt from synthesis on the current flow, with the lane's register proof and clock
-pin slew and both partitions' slew and hold.
+pin slew and both partitions' slew and hold. One change came after them: the closure stage
+(`flow/closure.tcl`) now starts the router again on a pin without access point, a path that neither
+partition's closure took, so `make` will run their closures again from the routed databases; that
+rerun was not made in this session, and the signed-off databases are those of commit 44d78b0's flow.
 
 Open, each with its figure in `signoff/pending`: the top, whose rebuild (dfu-8) with its planned
 clock, grid, keep-outs and per-lane port registers had reached detailed routing, so all its dfu-4
