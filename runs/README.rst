@@ -194,6 +194,16 @@ the one whose RTL the run used; the flow is that of the commit that added the ro
      - 0 judged
      - 7 added
      - 10,290
+   * - lane-eco-2
+     - b6617d8
+     - ECO on the signed-off lane, sign-off (PASS)
+     - +63.1
+     - 0
+     - +6.2
+     - 0 (router)
+     - 0 judged
+     - 7 added
+     - 10,291
    * - bench-1
      - b00049d
      - RTL bench

@@ -105,3 +105,47 @@ branch the base's closure delayed by three buffers. The ECO reads it 0.9 ps wors
 and the cause of that difference was not traced. The stage does no timing repair, so both stay until
 the base lane is closed without them and the stage runs again. The whole sign-off run (bench, gate
 simulation, power, drop and the rest) was not made on this result.
+
+lane-eco-2 (the same stage on the signed-off base lane, lane-11)
+----------------------------------------------------------------
+
+``make lane-eco`` ran the stage on lane-11's closed database, with the routing-again sweep now taken
+from ``flow/reroute.tcl`` (each cell on a changed net counts as changed). The patch is the same (5
+gates and the usable flop, 64 pins rewired, 17 cuts proved); the usable flop went on the clock leaf
+``clknet_leaf_74_clk_core_regs`` and into chain 2; 1,327 nets were routed again, with no pin-access
+stop and an empty violation report. ``make scan-flush-eco`` passes (4 chains). Its whole sign-off
+run (``make build/signoff/lane_eco/report.json``, ``signoff run signoff/lane_eco.toml --record``)::
+
+    SIGNOFF PASS lane_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - lane-11 (base)
+     - lane-eco-2
+   * - cells added / moved / removed / resized (frozen against the base)
+     - n/a
+     - 7 / 0 / 1 / 0, eco_cells 7 against 300
+   * - nets routed again (sign-off's count)
+     - n/a
+     - 1,089
+   * - setup / hold, worst over modes and corners
+     - +66.0 / +6.3 ps
+     - +63.1 / +6.2 ps
+   * - port skew / clock skew / insertion at SS
+     - 41.7 / 58.9 / 335.4 ps
+     - 41.5 / 58.4 / 336.0 ps
+   * - static IR drop, utilization
+     - 0.49%, 55.05%
+     - 0.49%, 55.06%
+   * - mutants caught (on the eco RTL)
+     - 93.3%, 85.0% control
+     - 93.3%, 85.0% control
+
+``frozen`` passes with one placement change and three clock-tree changes taken by its exceptions (the
+new usable flop on an existing leaf, and the valid flop under its eco name); ``equiv`` against the
+eco synthesis and ``rtl`` against the eco RTL pass. The removed cell is the base's valid flop under
+its old name. The 50 nearest-sample flops that the change leaves unread stay clocked and on their
+chains.

@@ -48,3 +48,20 @@ lane,setup_slack_ns,0.066037
 lane,synth_cells,67575
 lane,timed_endpoints,42454
 lane,wire_length_um,416834
+lane_eco,bench_cycles,12542
+lane_eco,bench_cycles_per_pixel,2
+lane_eco,bench_workload_end_ns,23982.5
+lane_eco,bench_workload_start_ns,11099.5
+lane_eco,cell_area_um2,10290.5
+lane_eco,core_area_um2,24337.9
+lane_eco,die_area_um2,25704.4
+lane_eco,eco_cells,7
+lane_eco,excepted_endpoints,0
+lane_eco,exceptions,4
+lane_eco,hold_slack_ns,0.006211
+lane_eco,period_ns,1
+lane_eco,power_mw,65.1683
+lane_eco,setup_slack_ns,0.063129
+lane_eco,synth_cells,67253
+lane_eco,timed_endpoints,42458
+lane_eco,wire_length_um,416926
