@@ -35,9 +35,10 @@ scratch configuration, not the recorded run) passes the grid and the static drop
 slices, whose registers spread over 188 x 278 um under one clock gate. Its closure (1,994 hold
 buffers, hold -52 ps left on its estimate) stopped in pin access once and was running again when
 this was written, so the top has no closed database or sign-off run on the current flow. The top's closure had been repairing against the placed partitions'
-views (a stale setting in ORFS's vars.tcl), which is fixed. The late change (revision `eco`) is done
-at RTL and bench level, and its layout ECO stage is in the flow (lane-eco-1 on lane-10's database:
-7 cells, frozen checks pass). `runs/` gives each run, and `signoff/pending` each open check with its
+views (a stale setting in ORFS's vars.tcl), which is fixed. The late change (revision `eco`) is laid
+into the signed-off lane by the scripted ECO stage and its lane signs off (lane-eco-2, SIGNOFF PASS,
+29 checks: 7 cells added, 0 moved, frozen, equiv and rtl pass); the top's eco revision is not built.
+`runs/` gives each run, and `signoff/pending` each open check with its
 figure. RTL freeze is declared at commit 868d9af: later RTL changes need a reason from a report, a
 review or a failing test (the lane-port keep attribute has the top's register proof as its).
 
@@ -91,6 +92,7 @@ review or a failing test (the lane-port keep attribute has the top's register pr
 | top grid, estimate | 1.5% per rail, 0 grid DRC markers | VDD 1.01%, VSS 0.97% (sign-off's drop analysis on dfu-4's cells); 0 markers of the four rules on the grid alone | commit f0efd06 (grid stage run alone) |
 | flat timing | 0 ps, every loaded net annotated | FAIL on the earlier databases: setup -53.7 ps, hold -48.7 ps at SS, 413 flat-only misses | lane-7, fusion-5, dfu-4 extractions |
 | eco revision bench | passes on eco RTL, fails on base RTL and the reverse | lane 14/14 and 15/15, top 17/17; 11 of 12 runs fail across | RTL and bench of commit b6617d8 |
+| eco lane sign-off | SIGNOFF PASS, at most 300 cells added and moved | SIGNOFF PASS, 29 checks; 7 added, 0 moved, 1 removed; setup +63.1 ps, hold +6.2 ps; scan flush passes | lane-eco-2 (`runs/signoff.csv`) |
 | CI (`make -j 3 ci`) | about 20 minutes | passed in 32 min 46 s with an empty HOME, run here on commit 8c80e48 beside the top's routing | local run of `.ci/run` |
 | build time, clean `make signoff` | under 6 hours | not measured; lane alone about 2 hours to its closed database | lane-8 |
 
@@ -109,8 +111,8 @@ flush, four-state reset simulation, flat timing, SLVT share, IR split, NoC stage
 and the utilization growth count, each shown to fail on a bad input in CI. The lane's register proof
 passes (lane-8).
 
-Closed, by sign-off: the lane (lane-11, SIGNOFF PASS, 28 checks) and fusion (fusion-7, SIGNOFF PASS,
-28 checks), both rebuilt from synthesis on the current flow, with the lane's register proof and clock
+Closed, by sign-off: the lane (lane-11, SIGNOFF PASS, 28 checks), fusion (fusion-7, SIGNOFF PASS,
+28 checks) and the eco lane (lane-eco-2, SIGNOFF PASS, 29 checks, 7 cells against 300), both rebuilt from synthesis on the current flow, with the lane's register proof and clock
 pin slew and both partitions' slew and hold. One change came after them: the closure stage
 (`flow/closure.tcl`) now starts the router again on a pin without access point, a path that neither
 partition's closure took, so `make` will run their closures again from the routed databases; that
@@ -120,8 +122,8 @@ Open, each with its figure in `signoff/pending`: the top, whose rebuild (dfu-8) 
 clock, grid, keep-outs and per-lane port registers had reached detailed routing, so all its dfu-4
 misses (timing, skew, slew, IR drop, register proof, LVS, DRC, levels) stand until its sign-off run;
 flat timing, the IR split, the scan flush and the floorplan check on the rebuilt levels, which need the
-top; the eco revision's lane run on the signed-off base lane and its whole sign-off, the top's eco
-revision and their hand-off folders; the measured clean-build time; and release 1.0.
+top; the top's eco revision (the same top with the eco lane's views and GDS) and the eco hand-off
+folders; the measured clean-build time; and release 1.0.
 
 ## Use
 
