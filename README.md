@@ -33,9 +33,10 @@ registers (dfu-8), and routed with 0 violations. A partial sign-off run on that 
 scratch configuration, not the recorded run) passes the grid and the static drop (VDD 0.94%, VSS
 0.90% against 1.5%; dfu-4 had 6.64%), and misses hold by up to 149 ps into the fill port's gated
 slices, whose registers spread over 188 x 278 um under one clock gate. Its closure (1,994 hold
-buffers, hold -52 ps left on its estimate) stopped in pin access once and was running again when
-this was written, so the top has no closed database or sign-off run on the current flow. The top's closure had been repairing against the placed partitions'
-views (a stale setting in ORFS's vars.tcl), which is fixed. The late change (revision `eco`) is laid
+buffers, hold -52 ps left on its estimate) stopped in pin access once, its second run was killed for
+memory beside the partial run, and a third was running when this was written, so the top has no
+closed database or sign-off run on the current flow. The top's closure had been repairing against
+the placed partitions' views (a stale setting in ORFS's vars.tcl), which is fixed. The late change (revision `eco`) is laid
 into the signed-off lane by the scripted ECO stage and its lane signs off (lane-eco-2, SIGNOFF PASS,
 29 checks: 7 cells added, 0 moved, frozen, equiv and rtl pass); the top's eco revision is not built.
 `runs/` gives each run, and `signoff/pending` each open check with its
@@ -112,7 +113,8 @@ and the utilization growth count, each shown to fail on a bad input in CI. The l
 passes (lane-8).
 
 Closed, by sign-off: the lane (lane-11, SIGNOFF PASS, 28 checks), fusion (fusion-7, SIGNOFF PASS,
-28 checks) and the eco lane (lane-eco-2, SIGNOFF PASS, 29 checks, 7 cells against 300), both rebuilt from synthesis on the current flow, with the lane's register proof and clock
+28 checks), both rebuilt from synthesis on the current flow, and the eco lane (lane-eco-2, SIGNOFF
+PASS, 29 checks, 7 cells against 300), with the lane's register proof and clock
 pin slew and both partitions' slew and hold. One change came after them: the closure stage
 (`flow/closure.tcl`) now starts the router again on a pin without access point, a path that neither
 partition's closure took, so `make` will run their closures again from the routed databases; that
