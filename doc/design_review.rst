@@ -189,7 +189,8 @@ top's 1.5% share.
      - The patch cuts the new cones at nets the base netlist already has, proved equal. Dead flops
        stay, or are listed with their reason under the frozen check's exceptions with their chains
        bridged.
-     - the eco lane's ``frozen``, ``equiv``, ``rtl`` and cell-count goal, and the scan flush
+     - the eco lane's ``frozen``, ``equiv``, ``rtl`` and cell-count goal, and the scan flush: all pass
+       in lane-eco-2 (SIGNOFF PASS; 5 gates and one flop, 17 cuts proved, 7 cells added, 0 moved)
    * - DR-22
      - Rerouting only the changed nets stopped the router in lane-5 on a scan input beside a new hold
        buffer (DRT-1231), and a plain detailed route costs about the same however small the change.
