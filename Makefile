@@ -221,11 +221,11 @@ build/%/final.png: build/%/closure/6_final.odb flow/image.tcl
 # so they run first. Every level runs whatever the verdicts before it, and the target fails at the end if
 # any level is not signed off.
 .PHONY: signoff
-signoff: build/signoff/lane.status build/signoff/fusion.status build/signoff/dfu.status
+signoff: build/signoff/lane.status build/signoff/fusion.status build/signoff/dfu.status build/signoff/lane_eco/report.json
 	$(MAKE) --no-print-directory -k checks; echo $$? > build/signoff/checks.status
-	@for level in lane fusion dfu; do echo "$$level: $$(tail -1 build/signoff/$$level.log)"; done
+	@for level in lane fusion dfu lane_eco; do echo "$$level: $$(tail -1 build/signoff/$$level.log)"; done
 	@echo "own checks: exit $$(cat build/signoff/checks.status)"
-	@for level in lane fusion dfu; do grep -q '^SIGNOFF PASS' build/signoff/$$level.log || exit 1; done
+	@for level in lane fusion dfu lane_eco; do grep -q '^SIGNOFF PASS' build/signoff/$$level.log || exit 1; done
 	@test "$$(cat build/signoff/checks.status)" = 0
 
 build/signoff/%.status: build/%/closure/6_final.odb build/%/closure/6_final.gds FORCE
@@ -239,7 +239,7 @@ build/signoff/dfu.status: build/signoff/lane.status build/signoff/fusion.status
 # in CI (flow/ci.mk). Flat timing reads the netlists and parasitics that the sign-off runs wrote, whose
 # extractions are named by corner (SS for the slow one, FF for the fast).
 .PHONY: checks scan-flush reset-sim flat-timing slvt-share ir-split noc-stages floorplan-check
-checks: scan-flush reset-sim flat-timing slvt-share ir-split noc-stages floorplan-check
+checks: scan-flush scan-flush-eco reset-sim flat-timing slvt-share ir-split noc-stages floorplan-check
 
 scan-flush: build/lane/closure/6_final.v build/fusion/closure/6_final.v build/dfu/closure/6_final.v
 	python3 scripts/scan_flush.py build/lane/closure/6_final.v --top dfu_lane --chains 4 --clock 0-3=clk_core \
