@@ -433,3 +433,12 @@ The partial run was stopped before ``drc``, ``rtl``, ``levels`` and ``routing`` 
 closure's second run, beside it, was killed by the kernel for memory (29.5 GB resident for the closure,
 about 15 GB for the partial run): two such jobs do not fit in 47 GB, as the routing lock assumes for
 routing stages only. The top therefore has no closed database in this session.
+
+The closure's third run, alone on the machine, reached the same pin-access stop and took the new
+path::
+
+    closure: 2293 cells added, 4520 nets changed, 21235 routed again
+    closure: no access at u_point_unit/u_side_delay_4.stage\[1\]\[62\]$_DFF_P_ (try 1), 83 nets around it routed again
+
+and its second detailed route was running at the end of the session; its result, the residual fixes
+and the top's sign-off run are for the next round.
