@@ -120,95 +120,17 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-# nets of the new, resized and moved cells are routed again
-set changed {}
-set moved {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-  dict set moved $name $inst
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set changed [$net getName] $net
-    }
-  }
-}
-
-# The router stops on a pin whose access the surrounding routes block (DRT-1231), which happened at
-# scan inputs beside new hold buffers: the router works out pin access again for every cell beside one
-# that is new, resized or moved. So the signal nets of every cell within 1 um of such a cell are routed
-# again as well. lane-9 took the neighbours of every cell on a changed net (29,314 nets for 966 new
-# cells); its incremental global route then ran 80 minutes, turned off the non-default rule of three
-# clock roots that the rule had swept in, and stopped with an edge usage of 65535 (GRT-0228). Nets
-# with a non-default rule, the clock tree's upper levels, stay as routed unless their own pins changed;
-# a changed one is routed without the rule, which is listed in the log.
-set bucket [ord::microns_to_dbu 5.0]
-set margin [ord::microns_to_dbu 1.0]
-set grid {}
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  dict lappend grid "[expr {[$box xMin] / $bucket}],[expr {[$box yMin] / $bucket}]" $inst
-}
-set around $changed
-dict for {name inst} $moved {
-  if {[[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  set column [expr {[$box xMin] / $bucket}]
-  set row [expr {[$box yMin] / $bucket}]
-  foreach dx {-1 0 1} {
-    foreach dy {-1 0 1} {
-      set key "[expr {$column + $dx}],[expr {$row + $dy}]"
-      if {![dict exists $grid $key]} continue
-      foreach other [dict get $grid $key] {
-        if {[[$other getMaster] isBlock]} continue
-        set near [$other getBBox]
-        if {[$near xMax] < [$box xMin] - $margin || [$near xMin] > [$box xMax] + $margin} continue
-        if {[$near yMax] < [$box yMin] - $margin || [$near yMin] > [$box yMax] + $margin} continue
-        foreach iterm [$other getITerms] {
-          set net [$iterm getNet]
-          if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-          if {[$net getNonDefaultRule] ne "NULL"} continue
-          dict set around [$net getName] $net
-        }
-      }
-    }
-  }
-}
-dict for {name net} $around {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    puts "closure: $name routed again without its non-default rule"
-    $net setNonDefaultRule NULL
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "closure: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $changed] nets changed, [dict size $around] routed again"
+# nets of the new, resized and moved cells, and of the cells beside them, are routed again
+source flow/reroute.tcl
+reroute_changed $block $before
+puts "closure: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added"
 if {[info exists ::env(CLOSURE_DRY_RUN)]} {
   exit
 }
 global_route -end_incremental
 
-# The router can still stop on a pin whose access the wires around it block (DRT-1231): in the top's
-# closure of dfu-8 on a scan input whose flop kept its place while its net took a hold buffer. The
-# error comes while pin access is set up, before any wire changes, so the pin's cell (read from the
-# router's message, as the Tcl error holds only its number) and every cell within 1 um of it have their
-# signal nets routed again, and the router starts again, up to four times.
-proc blocked_cell {message} {
-  if {![regexp {Pin (\S+)/[A-Za-z0-9_]+ does not have access point} $message -> name]} {
-    return NULL
-  }
-  set block [ord::get_db_block]
-  foreach candidate [list $name [string map {\\ {}} $name]] {
-    set inst [$block findInst $candidate]
-    if {$inst ne "NULL"} {
-      return $inst
-    }
-  }
-  return NULL
-}
+# The router can stop on a pin without access point (DRT-1231); its surroundings are then routed again
+# and the router starts again, up to four times (flow/reroute.tcl).
 for {set try 1} {1} {incr try} {
   utl::teeStringBegin
   set failed [catch {detailed_route -droute_end_iter 64 -verbose 0 -output_drc build/$level/closure/drc.rpt} message]
@@ -216,39 +138,13 @@ for {set try 1} {1} {incr try} {
   if {!$failed} {
     break
   }
-  set inst [blocked_cell $text]
+  set inst [blocked_cell $block $text]
   if {$try >= 4 || $inst eq "NULL"} {
     error $message
   }
   global_route -start_incremental
-  set box [$inst getBBox]
-  set column [expr {[$box xMin] / $bucket}]
-  set row [expr {[$box yMin] / $bucket}]
-  set again {}
-  foreach dx {-1 0 1} {
-    foreach dy {-1 0 1} {
-      set key "[expr {$column + $dx}],[expr {$row + $dy}]"
-      if {![dict exists $grid $key]} continue
-      foreach other [dict get $grid $key] {
-        if {[[$other getMaster] isBlock]} continue
-        set near [$other getBBox]
-        if {[$near xMax] < [$box xMin] - $margin || [$near xMin] > [$box xMax] + $margin} continue
-        if {[$near yMax] < [$box yMin] - $margin || [$near yMin] > [$box yMax] + $margin} continue
-        foreach iterm [$other getITerms] {
-          set net [$iterm getNet]
-          if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getNonDefaultRule] ne "NULL"} continue
-          dict set again [$net getName] $net
-        }
-      }
-    }
-  }
-  dict for {name net} $again {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  puts "closure: no access at [$inst getName] (try $try), [dict size $again] nets around it routed again"
+  set again [reroute_around $block $inst]
+  puts "closure: no access at [$inst getName] (try $try), $again nets around it routed again"
   global_route -end_incremental
 }
 

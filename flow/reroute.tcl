@@ -1,11 +1,14 @@
 # Routing again after a repair on a routed database
-# Sourced by flow/closure_fix.tcl. `before` is a dict from instance name to {master location} taken
-# before the repair; every cell that is new, resized or moved since then has its signal nets' wires
-# destroyed, and so have the signal nets of every cell within 1 um of it, since the router works out
-# pin access again beside a changed cell and stopped on a pin without access (DRT-1231) when those
-# neighbours kept their wires. Nets with a non-default rule (the clock tree's upper levels) are left
-# as routed unless their own pins changed; a changed one is routed without the rule, and the log says
-# so. Returns the number of nets whose wires were destroyed.
+# Sourced by flow/closure.tcl, flow/closure_fix.tcl and flow/eco/layout.tcl. `before` is a dict from
+# instance name to {master location} taken before the repair; every cell that is new, resized or moved
+# since then has its signal nets' wires destroyed, and so have the signal nets of every cell within 1 um
+# of it, since the router works out pin access again beside a changed cell and stopped on a pin without
+# access (DRT-1231) when those neighbours kept their wires. lane-9 took the neighbours of every cell on
+# a changed net instead (29,314 nets for 966 new cells); its incremental global route then ran 80
+# minutes, turned off the non-default rule of three clock roots that the rule had swept in, and stopped
+# with an edge usage of 65535 (GRT-0228). So nets with a non-default rule (the clock tree's upper
+# levels) are left as routed unless their own pins changed; a changed one is routed without the rule,
+# and the log says so. Returns the number of nets whose wires were destroyed.
 proc reroute_changed {block before} {
   set changed {}
   set moved {}
@@ -20,39 +23,87 @@ proc reroute_changed {block before} {
       }
     }
   }
-  set bucket [ord::microns_to_dbu 5.0]
-  set margin [ord::microns_to_dbu 1.0]
-  set grid {}
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    dict lappend grid "[expr {[$box xMin] / $bucket}],[expr {[$box yMin] / $bucket}]" $inst
-  }
+  set grid [cell_grid $block]
   set around $changed
   dict for {name inst} $moved {
     if {[[$inst getMaster] isBlock]} continue
+    set around [dict merge $around [nets_near $grid $inst]]
+  }
+  destroy_wires $around
+  puts "reroute: [dict size $moved] cells new, resized or moved, [dict size $changed] nets changed, [dict size $around] routed again"
+  return [dict size $around]
+}
+
+# The router can still stop on a pin whose access the wires around it block (DRT-1231): in the top's
+# closure of dfu-8 on a scan input whose flop kept its place while its net took a hold buffer. The error
+# comes while pin access is set up, before any wire changes, so the signal nets of the pin's cell and of
+# every cell within 1 um of it are routed again. Returns the number of nets.
+proc reroute_around {block inst} {
+  set again [nets_near [cell_grid $block] $inst]
+  destroy_wires $again
+  return [dict size $again]
+}
+
+# the cell named in the router's message on a pin without access point, or NULL (the Tcl error holds
+# only the message's number, so the caller captures the router's output)
+proc blocked_cell {block message} {
+  if {![regexp {Pin (\S+)/[A-Za-z0-9_]+ does not have access point} $message -> name]} {
+    return NULL
+  }
+  foreach candidate [list $name [string map {\\ {}} $name]] {
+    set inst [$block findInst $candidate]
+    if {$inst ne "NULL"} {
+      return $inst
+    }
+  }
+  return NULL
+}
+
+# cells by squares of 5 um, by their lower left corners
+proc cell_grid {block} {
+  set bucket [ord::microns_to_dbu 5.0]
+  set grid [dict create bucket $bucket cells {}]
+  set cells {}
+  foreach inst [$block getInsts] {
     set box [$inst getBBox]
-    set column [expr {[$box xMin] / $bucket}]
-    set row [expr {[$box yMin] / $bucket}]
-    foreach dx {-1 0 1} {
-      foreach dy {-1 0 1} {
-        set key "[expr {$column + $dx}],[expr {$row + $dy}]"
-        if {![dict exists $grid $key]} continue
-        foreach other [dict get $grid $key] {
-          if {[[$other getMaster] isBlock]} continue
-          set near [$other getBBox]
-          if {[$near xMax] < [$box xMin] - $margin || [$near xMin] > [$box xMax] + $margin} continue
-          if {[$near yMax] < [$box yMin] - $margin || [$near yMin] > [$box yMax] + $margin} continue
-          foreach iterm [$other getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-            if {[$net getNonDefaultRule] ne "NULL"} continue
-            dict set around [$net getName] $net
-          }
+    dict lappend cells "[expr {[$box xMin] / $bucket}],[expr {[$box yMin] / $bucket}]" $inst
+  }
+  dict set grid cells $cells
+  return $grid
+}
+
+# signal nets without a non-default rule on the cells within 1 um of inst, partitions aside
+proc nets_near {grid inst} {
+  set bucket [dict get $grid bucket]
+  set cells [dict get $grid cells]
+  set margin [ord::microns_to_dbu 1.0]
+  set box [$inst getBBox]
+  set column [expr {[$box xMin] / $bucket}]
+  set row [expr {[$box yMin] / $bucket}]
+  set nets {}
+  foreach dx {-1 0 1} {
+    foreach dy {-1 0 1} {
+      set key "[expr {$column + $dx}],[expr {$row + $dy}]"
+      if {![dict exists $cells $key]} continue
+      foreach other [dict get $cells $key] {
+        if {[[$other getMaster] isBlock]} continue
+        set near [$other getBBox]
+        if {[$near xMax] < [$box xMin] - $margin || [$near xMin] > [$box xMax] + $margin} continue
+        if {[$near yMax] < [$box yMin] - $margin || [$near yMin] > [$box yMax] + $margin} continue
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getNonDefaultRule] ne "NULL"} continue
+          dict set nets [$net getName] $net
         }
       }
     }
   }
-  dict for {name net} $around {
+  return $nets
+}
+
+# nets' wires destroyed, each non-default rule taken off with a line in the log
+proc destroy_wires {nets} {
+  dict for {name net} $nets {
     if {[$net getNonDefaultRule] ne "NULL"} {
       puts "reroute: $name routed again without its non-default rule"
       $net setNonDefaultRule NULL
@@ -62,6 +113,4 @@ proc reroute_changed {block before} {
       odb::dbWire_destroy $wire
     }
   }
-  puts "reroute: [dict size $moved] cells new, resized or moved, [dict size $changed] nets changed, [dict size $around] routed again"
-  return [dict size $around]
 }
