@@ -82,3 +82,27 @@ build/eco/lane/scan_chains.txt: build/eco/lane/6_1_fill.odb
 scan-flush-eco: build/eco/lane/6_final.v build/eco/lane/scan_chains.txt
 	python3 scripts/scan_flush.py build/eco/lane/6_final.v --top dfu_lane --chains 4 --clock 0-3=clk_core \
 	  --chain-list build/eco/lane/scan_chains.txt --threads $(NUM_CORES) --out build/eco/lane/scan_flush
+
+# eco top
+# The eco revision's top is the base top's closed layout with the eco lane in every lane instance. The eco
+# lane keeps the base lane's outline, pins and abstract, so the top's database, netlist, extraction and
+# constraints stay as they are, and only the GDS is streamed again, with the eco lane's GDS in place of
+# the base lane's. The eco top's sign-off reads the eco lane's timing views (its hand-off views).
+eco_top_results = build/eco/dfu/orfs/results/asap7/dfu/base
+eco_top_files = 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef
+
+.PHONY: dfu-eco
+dfu-eco: build/eco/dfu/6_final.gds
+
+build/eco/dfu/6_final.gds: build/dfu/closure/6_final.odb build/dfu/closure/6_final.def build/eco/lane/6_final.gds \
+  build/fusion/closure/6_final.gds
+	mkdir -p $(eco_top_results) build/eco/dfu/orfs/logs/asap7/dfu/base build/eco/dfu/orfs/reports/asap7/dfu/base
+	$(foreach file,$(eco_top_files),cp build/dfu/closure/$(file) $(eco_top_results)/$(file) &&) true
+	$(call orfs_eco_top,do-gds) > build/eco/dfu/gds.log 2>&1 || (tail -20 build/eco/dfu/gds.log; false)
+	$(foreach file,$(eco_top_files),cp build/dfu/closure/$(file) build/eco/dfu/$(file) &&) true
+	cp $(eco_top_results)/6_final.gds $@
+$(addprefix build/eco/dfu/,$(eco_top_files)): build/eco/dfu/6_final.gds
+orfs_eco_top = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/dfu.mk \
+  WORK_HOME=$(CURDIR)/build/eco/dfu/orfs NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+  FILL_CELLS='$(strip $(FILL_CELLS))' $(dfu_orfs_settings) \
+  ADDITIONAL_GDS='$(CURDIR)/build/eco/lane/6_final.gds $(CURDIR)/build/fusion/closure/6_final.gds' $(1)

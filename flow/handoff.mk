@@ -105,3 +105,6 @@ build/handoff/$(1)/$(3).lef: $(4)/6_final.odb flow/handoff.tcl
 	VIEW=abstract OUTPUT=$$@ $$(call handoff_session,$(2),$(4),$(1),abstract)
 endef
 $(foreach level,dfu dfu_eco,$(call level_rules,written_abstract,$(level)))
+
+# The eco top's sign-off reads the eco lane's timing views, written from its final database.
+build/signoff/dfu_eco/report.json: $(foreach corner,$(HANDOFF_CORNERS),build/handoff/lane_eco/dfu_lane_$(corner).lib)

@@ -1,6 +1,13 @@
 include = "signoff/dfu.limits.toml"
 design = "designs/eco.json"
 
+# The eco top is the base top's closed layout, streamed again with the eco lane's GDS in each lane
+# instance; the top's synthesized netlist is the base one, since the lanes are black boxes there.
+[files]
+synth = "build/dfu/1_synth.v"
+odb = "build/eco/dfu/6_final.odb"
+gds = "build/eco/dfu/6_final.gds"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dfu_func.sdc"]
@@ -23,6 +30,14 @@ name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
+
+# the eco lane: the base lane's abstract (same outline and pins), its own GDS and timing views
+[[macro]]
+name = "dfu_lane"
+lef = "build/lane/views/dfu_lane.lef"
+gds = "build/eco/lane/6_final.gds"
+lib = { slow = "build/handoff/lane_eco/dfu_lane_SS.lib", fast = "build/handoff/lane_eco/dfu_lane_FF.lib", typical = "build/handoff/lane_eco/dfu_lane_TT.lib" }
+report = "build/signoff/lane_eco/report.json"
 
 # fusion is the same in both revisions
 [[macro]]
