@@ -221,11 +221,12 @@ build/%/final.png: build/%/closure/6_final.odb flow/image.tcl
 # so they run first. Every level runs whatever the verdicts before it, and the target fails at the end if
 # any level is not signed off.
 .PHONY: signoff
-signoff: build/signoff/lane.status build/signoff/fusion.status build/signoff/dfu.status build/signoff/lane_eco/report.json
+signoff: build/signoff/lane.status build/signoff/fusion.status build/signoff/dfu.status build/signoff/lane_eco/report.json \
+  build/signoff/dfu_eco/report.json
 	$(MAKE) --no-print-directory -k checks; echo $$? > build/signoff/checks.status
-	@for level in lane fusion dfu lane_eco; do echo "$$level: $$(tail -1 build/signoff/$$level.log)"; done
+	@for level in lane fusion dfu lane_eco dfu_eco; do echo "$$level: $$(tail -1 build/signoff/$$level.log)"; done
 	@echo "own checks: exit $$(cat build/signoff/checks.status)"
-	@for level in lane fusion dfu lane_eco; do grep -q '^SIGNOFF PASS' build/signoff/$$level.log || exit 1; done
+	@for level in lane fusion dfu lane_eco dfu_eco; do grep -q '^SIGNOFF PASS' build/signoff/$$level.log || exit 1; done
 	@test "$$(cat build/signoff/checks.status)" = 0
 
 build/signoff/%.status: build/%/closure/6_final.odb build/%/closure/6_final.gds FORCE

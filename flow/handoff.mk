@@ -16,9 +16,9 @@ handoff_dfu = dfu dfu_top build/dfu/closure lane fusion
 handoff_lane_eco = lane dfu_lane build/eco/lane
 handoff_dfu_eco = dfu dfu_top build/eco/dfu lane_eco fusion
 
-# The eco revision is handed off once its lane and top databases exist, since make builds them only on
-# request.
-HANDOFF_LEVELS = lane fusion dfu $(foreach level,lane_eco dfu_eco,$(if $(wildcard $(word 3,$(handoff_$(level)))/6_final.odb),$(level)))
+# Both revisions are handed off: the eco lane and the eco top are built from the base databases by the
+# eco stage (flow/eco.mk).
+HANDOFF_LEVELS = lane fusion dfu lane_eco dfu_eco
 
 .PHONY: handoff $(foreach level,lane fusion dfu lane_eco dfu_eco,$(level)-handoff)
 handoff: $(foreach level,$(HANDOFF_LEVELS),$(level)-handoff)

@@ -8,9 +8,9 @@ set block [ord::get_db_block]
 # clk_core branch latencies
 # Every register of every level is clocked at about the same latency. A partition's registers come its own
 # insertion delay after its clock pin (LANE_INSERTION and FUSION_INSERTION, ps at the slow corner, from
-# the partitions' routed runs), and a group's at its registers' mean arrival. The latest branch sets the
-# target, and every other branch gets delay buffers at the tap, one at a time on the estimated wires, until
-# it is within half a buffer's delay of the target (the first buffer's delay is taken as 12 ps).
+# the partitions' routed runs), and a cluster's at its registers' mean arrival. The latest branch sets the
+# target, and every other branch gets delay buffers at the tap, timed on the estimated wires, until it is
+# within half a buffer's delay of the target.
 set delay_cell BUFx2_ASAP7_75t_L
 set ::insertion [dict create dfu_lane $::env(LANE_INSERTION) dfu_fusion $::env(FUSION_INSERTION)]
 
@@ -62,87 +62,228 @@ set tap_location [$trunk_end getLocation]
 set tap_x [ord::dbu_to_microns [lindex $tap_location 0]]
 set tap_y [ord::dbu_to_microns [lindex $tap_location 1]]
 
-# branches: the first buffer of each, and how to measure it
+# branches: the first buffer of each, and the registers each one clocks
+# The clusters' branches hang on the second tap, clk_core_registers, which hangs on the first.
 set branches {}
-foreach iterm [$tap getITerms] {
-  if {[$iterm isOutputSignal]} continue
-  set first [$iterm getInst]
-  regexp {^clk_core_(.+)_0$} [$first getName] -> name
-  dict set branches $name $first
+set registers_tap [$block findInst clk_core_registers]
+set cluster_names {}
+foreach net [list $tap [[$registers_tap findITerm Y] getNet]] {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set first [$iterm getInst]
+    if {![regexp {^clk_core_(.+)_0$} [$first getName] -> name]} continue
+    dict set branches $name $first
+    if {$net ne $tap} {
+      lappend cluster_names $name
+    }
+  }
 }
 report_wns
-proc effective {name first} {
-  set block [ord::get_db_block]
-  set partition [$block findInst $name]
-  if {$partition ne "NULL"} {
-    set arrival [get_property [get_pins $name/clk_core] arrival_max_rise]
-    return [expr {$arrival + [dict get $::insertion [[$partition getMaster] getName]]}]
-  }
+# A gated slice's branch ends at its gate, below which each register cluster has a branch of its own
+# (clk_core_gateN_cK); the others end at a partition's pin or at a cluster's root, whose registers are
+# collected through buffers, and through the clock gates where the root drives gates alone.
+set sub_branches {}
+set registers_of {}
+dict for {name first} $branches {
+  if {[$block findInst $name] ne "NULL"} continue
   set registers {}
   set gates {}
   below [[$first findITerm Y] getNet] registers gates
+  if {[string match gate* $name]} {
+    foreach gate $gates {
+      foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set sub [$iterm getInst]
+        if {![regexp {^clk_core_(gate[0-9]+_c[0-9]+)_0$} [$sub getName] -> sub_name]} continue
+        set sub_registers {}
+        set inner {}
+        below [[$sub findITerm Y] getNet] sub_registers inner
+        dict set sub_branches $name $sub_name [list $sub $gate $sub_registers]
+      }
+    }
+    continue
+  }
   if {[llength $registers] == 0} {
     foreach gate $gates {
       set inner {}
       below [[$gate findITerm GCLK] getNet] registers inner
     }
   }
-  return [mean_arrival $registers]
+  dict set registers_of $name $registers
 }
-set latency {}
-dict for {name first} $branches {
-  dict set latency $name [effective $name $first]
+# A partition's effective latency is its pin's arrival and its insertion; a cluster's, its registers'
+# mean; a gated slice's, the latest of its clusters' means, since each cluster is then delayed to the
+# target below the gate.
+proc effective {name} {
+  set block [ord::get_db_block]
+  set partition [$block findInst $name]
+  if {$partition ne "NULL"} {
+    set arrival [get_property [get_pins $name/clk_core] arrival_max_rise]
+    return [expr {$arrival + [dict get $::insertion [[$partition getMaster] getName]]}]
+  }
+  if {[dict exists $::sub_branches $name]} {
+    set latest 0.0
+    dict for {sub_name entry} [dict get $::sub_branches $name] {
+      set latest [expr {max($latest, [mean_arrival [lindex $entry 2]])}]
+    }
+    return $latest
+  }
+  return [mean_arrival [dict get $::registers_of $name]]
 }
-set target [tcl::mathfunc::max {*}[dict values $latency]]
-set step 0
-dict for {name first} $branches {
+# Delay buffers go ahead of a load pin, at a place, until the measured latency is within half a buffer's
+# delay of the target. The first buffer takes a large load off its driver, so its step is less than a
+# buffer's delay (about 10 ps against 18.5 in trial dfu-9, where counting from it overshot some clusters
+# by up to 100 ps): the second buffer gives the step, the count for the rest follows from it, rounded
+# down, and single buffers settle the remainder. Before the second buffer the step is taken as 12 ps.
+set ::delay_index 0
+proc pad {load_pin location measure target} {
+  set now [{*}$measure]
   set added 0
-  set now [dict get $latency $name]
-  set half 6.0
-  while {$target - $now > $half && $added < 24} {
-    insert_buffer -buffer_cell $delay_cell -load_pins [get_pins [$first getName]/A] -location [list $tap_x $tap_y] \
-      -buffer_name clk_core_${name}_delay_$added -net_name clk_core_${name}_delay_net_$added
-    incr added
-    set after [effective $name $first]
-    set half [expr {max(2.0, ($after - $now) / 2)}]
+  set step 12.0
+  set total 48
+  while {$target - $now > max(2.0, $step / 2) && $added < $total} {
+    set count 1
+    if {$added >= 2} {
+      set count [expr {max(1, min($total - $added, int(floor(($target - $now) / $step))))}]
+    }
+    for {set i 0} {$i < $count} {incr i} {
+      insert_buffer -buffer_cell $::delay_cell -load_pins [get_pins $load_pin] -location $location \
+        -buffer_name clk_core_delay_$::delay_index -net_name clk_core_delay_net_$::delay_index
+      incr ::delay_index
+      incr added
+    }
+    set after [{*}$measure]
+    if {$added == 2} {
+      set step [expr {max(2.0, $after - $now)}]
+    }
     set now $after
   }
-  dict set latency $name $now
-  puts [format "clock: branch %s at %.1f ps of %.1f, %d delay buffers" $name $now $target $added]
+  return [list $now $added]
 }
+set ::delay_cell $delay_cell
+set ::sub_branches $sub_branches
+set ::registers_of $registers_of
 
-# gated branches
-# The tree builder balances a gated branch against the free ones only coarsely, so each clock gate in a
-# group gets delay buffers before it until its registers' mean is within half a buffer's delay of the
-# target. The gated port slices have branches of their own, set above.
+set latency {}
+dict for {name first} $branches {
+  dict set latency $name [effective $name]
+}
+set target [tcl::mathfunc::max {*}[dict values $latency]]
+
+# what is balanced, in order: each branch at the tap, each gated slice's cluster at its gate, and each
+# clock gate within a cluster at the gate (the tree builder balances a gated branch against the free ones
+# only coarsely); each item is a name, the load pin that delay buffers go ahead of, their place, and
+# how its latency is measured
+proc place_of {inst} {
+  set location [$inst getLocation]
+  return [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]
+}
+# The first item is the clusters' common chain, ahead of the second tap: it brings the latest cluster to
+# the target, and each cluster's own chain then covers only what it lacks behind the latest.
+proc latest_cluster {} {
+  set latest 0.0
+  foreach name $::cluster_names {
+    set latest [expr {max($latest, [effective $name])}]
+  }
+  return $latest
+}
+set ::cluster_names $cluster_names
+set items [list [list "clusters' common chain" clk_core_registers/A [list $tap_x $tap_y] latest_cluster]]
+dict for {name first} $branches {
+  lappend items [list "branch $name" [$first getName]/A [list $tap_x $tap_y] [list effective $name]]
+}
+dict for {name entries} $sub_branches {
+  dict for {sub_name entry} $entries {
+    lassign $entry sub gate registers
+    lappend items [list "cluster $sub_name of [llength $registers] registers" [$sub getName]/A [place_of $gate] \
+      [list mean_arrival $registers]]
+  }
+}
 set gates {}
 dict for {name first} $branches {
   if {[$block findInst $name] ne "NULL" || [string match gate* $name]} continue
   set registers {}
   below [[$first findITerm Y] getNet] registers gates
 }
-set gate_index 0
 foreach gate $gates {
   set registers {}
   set inner {}
   below [[$gate findITerm GCLK] getNet] registers inner
   if {[llength $registers] == 0} continue
-  set now [mean_arrival $registers]
-  set added 0
-  set half 6.0
-  set location [$gate getLocation]
-  while {$target - $now > $half && $added < 24} {
-    insert_buffer -buffer_cell $delay_cell -load_pins [get_pins [$gate getName]/CLK] \
-      -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]] \
-      -buffer_name clk_core_gate_delay_$gate_index -net_name clk_core_gate_delay_net_$gate_index
-    incr added
-    incr gate_index
-    set after [mean_arrival $registers]
-    set half [expr {max(2.0, ($after - $now) / 2)}]
-    set now $after
-  }
-  puts [format "clock: gate %s, %d registers at %.1f ps, %d delay buffers" [$gate getName] [llength $registers] $now $added]
+  lappend items [list "gate [$gate getName] of [llength $registers] registers" [$gate getName]/CLK [place_of $gate] \
+    [list mean_arrival $registers]]
 }
+foreach item $items {
+  lassign $item label load_pin place measure
+  lassign [pad $load_pin $place $measure $target] now added
+  puts [format "clock: %s at %.1f ps of %.1f, %d delay buffers" $label $now $target $added]
+}
+
+# correction once legalized
+# The delay buffers stand on one spot while they are counted. Legalized, each drives a few microns of
+# wire as well, which is as much load again as the next buffer's input, so a BUFx2 takes about 24 ps in
+# place of 19: in trial dfu-9 the branches with 15 to 21 delay buffers came 40 to 90 ps late. So the
+# buffers are legalized, and each item is measured again and given or relieved of buffers (the ones next
+# to its load pin) until it is within half a buffer's delay of the target; twice, since each round is
+# legalized again.
+proc chain_of {load_pin} {
+  set chain {}
+  set block [ord::get_db_block]
+  set inst [$block findInst [string range $load_pin 0 [expr {[string last / $load_pin] - 1}]]]
+  set term [$inst findITerm [string range $load_pin [expr {[string last / $load_pin] + 1}] end]]
+  while {1} {
+    set driver [[$term getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match clk_core_delay_* [[$driver getInst] getName]]} break
+    lappend chain [$driver getInst]
+    set term [[$driver getInst] findITerm A]
+  }
+  return $chain
+}
+proc unbuffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+set buffer_delay 24.0
+foreach round {1 2} {
+  detailed_placement
+  estimate_parasitics -placement
+  foreach item $items {
+    lassign $item label load_pin place measure
+    set now [{*}$measure]
+    set removed 0
+    if {$now - $target > $buffer_delay / 2} {
+      set count [expr {int(round(($now - $target) / $buffer_delay))}]
+      foreach inst [lrange [chain_of $load_pin] 0 [expr {$count - 1}]] {
+        unbuffer $inst
+        incr removed
+      }
+      if {$removed > 0} {
+        estimate_parasitics -placement
+        set now [{*}$measure]
+      }
+    }
+    set added 0
+    if {$target - $now > $buffer_delay / 2} {
+      lassign [pad $load_pin $place $measure $target] now added
+    }
+    if {$removed > 0 || $added > 0} {
+      puts [format "clock: round %d, %s at %.1f ps, %d delay buffers removed, %d added" $round $label $now $removed $added]
+    }
+  }
+}
+detailed_placement
 
 source [file join [file dirname [info script]] .. post_cts.tcl]
 
@@ -167,3 +308,10 @@ foreach inst [$block getInsts] {
 puts "slew: $sized drivers of long nets made BUFx12f"
 detailed_placement
 check_placement -verbose
+
+# the latencies once repaired and legalized, for the run record
+estimate_parasitics -placement
+foreach item $items {
+  lassign $item label load_pin place measure
+  puts [format "clock: after repair, %s at %.1f ps of %.1f" $label [{*}$measure] $target]
+}

@@ -71,12 +71,15 @@ set port_y [microns [$port_box yMax]]
 
 # sinks by branch
 # Partition pins keep a branch each, and so does each clock gate of 64 registers or more (the gated port
-# slices), whose own tree would otherwise put its registers far behind the rest. Other registers and clock
-# gates fall into five groups: the spine north, middle and south of the tap (64 um either side of it for
-# the middle), and everything west and east of the spine.
+# slices). Every other register and clock gate falls into a cluster of the die: the spine in bands of 60 um
+# (the buffer spacing), and the margins and channels west and east of it in squares of 60 um. dfu-8 had
+# five groups, whose roots stood at their sinks' centre: the west group's root fell inside fusion's
+# outline and its tree reached the fused and visibility slices at the die edge about 60 ps after its mean,
+# which put those port registers outside the clocks check's window. With a branch a cluster, each
+# cluster's mean is set to the target on its own.
 set partition_pins {}
 set gate_pins {}
-set groups {}
+set loose {}
 foreach iterm [$core_net getITerms] {
   if {[$iterm isOutputSignal]} continue
   set inst [$iterm getInst]
@@ -92,20 +95,7 @@ foreach iterm [$core_net getITerms] {
     }
   }
   lassign [$iterm getAvgXY] found x y
-  set x [microns $x]
-  set y [microns $y]
-  if {$x < $spine_left} {
-    set group west
-  } elseif {$x > $spine_right} {
-    set group east
-  } elseif {$y > $tap_y + 64} {
-    set group north
-  } elseif {$y < $tap_y - 64} {
-    set group south
-  } else {
-    set group middle
-  }
-  dict lappend groups $group [list $iterm $x $y]
+  lappend loose [list $iterm [microns $x] [microns $y]]
 }
 if {[dict size $partition_pins] != 5} {
   error "clock: [dict size $partition_pins] partition clock pins on clk_core, expected 5"
@@ -115,6 +105,75 @@ foreach iterm [$core_net getITerms] {
     $iterm disconnect
   }
 }
+
+# clusters of sinks ({iterm x y} each): cells of a grid whose columns follow the spine's edges, with
+# clusters of fewer than eight sinks joined to the nearest other cluster
+proc clusters {members} {
+  set size 60.0
+  set cells {}
+  foreach member $members {
+    lassign $member iterm x y
+    if {$x < $::spine_left} {
+      set column [expr {-1 - int(($::spine_left - $x) / $size)}]
+    } elseif {$x > $::spine_right} {
+      set column [expr {1 + int(($x - $::spine_right) / $size)}]
+    } else {
+      set column 0
+    }
+    dict lappend cells "$column,[expr {int($y / $size)}]" $member
+  }
+  set result [dict values $cells]
+  while {[llength $result] > 1} {
+    set small -1
+    for {set i 0} {$i < [llength $result]} {incr i} {
+      if {[llength [lindex $result $i]] < 8} {
+        set small $i
+        break
+      }
+    }
+    if {$small < 0} break
+    lassign [centre [lindex $result $small]] sx sy
+    set nearest -1
+    set best 0.0
+    for {set i 0} {$i < [llength $result]} {incr i} {
+      if {$i == $small} continue
+      lassign [centre [lindex $result $i]] cx cy
+      set distance [expr {abs($cx - $sx) + abs($cy - $sy)}]
+      if {$nearest < 0 || $distance < $best} {
+        set nearest $i
+        set best $distance
+      }
+    }
+    lset result $nearest [concat [lindex $result $nearest] [lindex $result $small]]
+    set result [lreplace $result $small $small]
+  }
+  return $result
+}
+proc centre {members} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach member $members {
+    set sum_x [expr {$sum_x + [lindex $member 1]}]
+    set sum_y [expr {$sum_y + [lindex $member 2]}]
+  }
+  return [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+}
+# a cluster's root stands on the sink nearest its centre, which is never inside a partition
+proc root {members} {
+  lassign [centre $members] cx cy
+  set best ""
+  set distance 0.0
+  foreach member $members {
+    set d [expr {abs([lindex $member 1] - $cx) + abs([lindex $member 2] - $cy)}]
+    if {$best eq "" || $d < $distance} {
+      set best [lrange $member 1 2]
+      set distance $d
+    }
+  }
+  return $best
+}
+set ::spine_left $spine_left
+set ::spine_right $spine_right
 
 # trunk
 set tap_net [branch clk_core_trunk [list $port_x $port_y $spine_x [expr {$port_y + 20}] $spine_x $tap_y] $core_net]
@@ -167,65 +226,121 @@ proc rise_is_clear {x y0 y1} {
   }
   return 1
 }
-proc clear_path {spine_x tap_y x y} {
-  if {[run_is_clear $spine_x $x $y]} {
-    return [list $spine_x $tap_y $spine_x $y $x $y]
+proc path_is_clear {corners} {
+  foreach {x0 y0} [lrange $corners 0 1] break
+  foreach {x1 y1} [lrange $corners 2 end] {
+    if {abs($y1 - $y0) < 0.01 && ![run_is_clear $x0 $x1 $y0]} {
+      return 0
+    }
+    if {abs($x1 - $x0) < 0.01 && ![rise_is_clear $x0 $y0 $y1]} {
+      return 0
+    }
+    set x0 $x1
+    set y0 $y1
   }
-  set best ""
+  return 1
+}
+proc path_length {corners} {
+  set length 0.0
+  foreach {x0 y0} [lrange $corners 0 1] break
+  foreach {x1 y1} [lrange $corners 2 end] {
+    set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+    set x0 $x1
+    set y0 $y1
+  }
+  return $length
+}
+# the shortest clear path of one or two corners from x0 y0 to x y: upright first, across first, or by a
+# channel or margin beside a partition
+proc clear_path {x0 y0 x y} {
+  set candidates [list [list $x0 $y0 $x0 $y $x $y] [list $x0 $y0 $x $y0 $x $y]]
   foreach box $::partition_boxes {
     foreach channel_y [list [expr {[lindex $box 1] - 3.0}] [expr {[lindex $box 3] + 3.0}]] {
-      if {![run_is_clear $spine_x $x $channel_y] || ![rise_is_clear $x $channel_y $y]} continue
-      if {$best eq "" || abs($channel_y - $y) < abs($best - $y)} {
-        set best $channel_y
-      }
+      lappend candidates [list $x0 $y0 $x0 $channel_y $x $channel_y $x $y]
+    }
+    foreach channel_x [list [expr {[lindex $box 0] - 3.0}] [expr {[lindex $box 2] + 3.0}]] {
+      lappend candidates [list $x0 $y0 $channel_x $y0 $channel_x $y $x $y]
+    }
+  }
+  set best ""
+  foreach candidate $candidates {
+    if {![path_is_clear $candidate]} continue
+    if {$best eq "" || [path_length $candidate] < [path_length $best]} {
+      set best $candidate
     }
   }
   if {$best eq ""} {
-    puts [format "clock: no clear path from the spine to %.1f %.1f um, the branch runs straight" $x $y]
-    return [list $spine_x $tap_y $spine_x $y $x $y]
+    puts [format "clock: no clear path from %.1f %.1f to %.1f %.1f um, the branch runs straight" $x0 $y0 $x $y]
+    return [list $x0 $y0 $x0 $y $x $y]
   }
-  puts [format "clock: path to %.1f %.1f um turns along %.1f um" $x $y $best]
-  return [list $spine_x $tap_y $spine_x $best $x $best $x $y]
+  return $best
 }
 
 # gated port slices
-set index 0
+# A branch reaches each gate, and below it a branch reaches each cluster of its registers. In dfu-8 the
+# fill port's head register (307 registers under one gate) lay in the 13 um margins west and south of
+# lane 1, over 188 x 278 um, and its one tree clocked them from 703 to 959 ps at SS.
+set gate_index 0
+set leaf_nets {}
 dict for {name iterm} $gate_pins {
   lassign [$iterm getAvgXY] found x y
   set x [microns $x]
   set y [microns $y]
-  set net [branch clk_core_gate$index [clear_path $spine_x $tap_y $x $y] $tap_net]
+  set net [branch clk_core_gate$gate_index [clear_path $spine_x $tap_y $x $y] $tap_net]
   $iterm connect $net
-  puts [format "clock: gate%d is %s at %.1f %.1f um" $index $name $x $y]
-  incr index
+  set gated [[[$block findInst $name] findITerm GCLK] getNet]
+  set members {}
+  foreach sink [$gated getITerms] {
+    if {[$sink isOutputSignal]} continue
+    lassign [$sink getAvgXY] found sx sy
+    lappend members [list $sink [microns $sx] [microns $sy]]
+  }
+  foreach member $members {
+    [lindex $member 0] disconnect
+  }
+  set index 0
+  foreach cluster [clusters $members] {
+    lassign [root $cluster] rx ry
+    set leaf [branch clk_core_gate${gate_index}_c$index [clear_path $x $y $rx $ry] $gated]
+    foreach member $cluster {
+      [lindex $member 0] connect $leaf
+    }
+    lappend leaf_nets [$leaf getName]
+    incr index
+  }
+  puts [format "clock: gate%d is %s at %.1f %.1f um, %d registers in %d clusters" $gate_index $name $x $y \
+    [llength $members] $index]
+  incr gate_index
 }
 
-# register groups
+# register clusters
+# The clusters' branches leave a second tap, clk_core_registers, beside the first. The clusters need
+# 300 to 450 ps of delay to meet the partitions' insertion, and the part that all of them need is set
+# after the tree as one chain ahead of the second tap, which paths between clusters then share: a path
+# between two clusters with chains of their own from the tap had about 600 ps of clock path apart,
+# whose 5% derates, early and late, cost it about 60 ps of hold and setup (trial dfu-10, with 3,513
+# hold buffers after the tree).
+set registers_tap [clock_buffer clk_core_registers $spine_x $tap_y $tap_net]
 set root_nets {}
-dict for {group members} $groups {
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach member $members {
-    lassign $member iterm x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
-  set x [expr {$sum_x / [llength $members]}]
-  set y [expr {$sum_y / [llength $members]}]
-  set net [branch clk_core_$group [clear_path $spine_x $tap_y $x $y] $tap_net]
-  foreach member $members {
+set index 0
+foreach cluster [clusters $loose] {
+  lassign [root $cluster] x y
+  set net [branch clk_core_c$index [clear_path $spine_x $tap_y $x $y] $registers_tap]
+  foreach member $cluster {
     [lindex $member 0] connect $net
   }
   lappend root_nets [$net getName]
-  puts [format "clock: group %s, %d sinks around %.1f %.1f um" $group [llength $members] $x $y]
+  puts [format "clock: cluster c%d, %d sinks, root at %.1f %.1f um" $index [llength $cluster] $x $y]
+  incr index
 }
 
 # gated nets
-# Every clock gate's output gets a tree of its own, so each is listed for the tree builder with the group
-# roots and the other clocks' port nets.
+# Every clock gate's output gets a tree of its own, so each is listed for the tree builder with the cluster
+# roots, the gated slices' cluster roots (in place of their gates' nets, which now drive those branches)
+# and the other clocks' port nets.
 set gated_nets {}
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  if {![string match ICG* [[$inst getMaster] getName]] || [dict exists $gate_pins [$inst getName]]} continue
   set net [[$inst findITerm GCLK] getNet]
   if {$net ne "NULL"} {
     lappend gated_nets [$net getName]
@@ -238,4 +353,4 @@ foreach name {clk_noc clk_apb} {
   lappend other_nets [$net getName]
 }
 global_connect
-set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {[join [concat $root_nets $gated_nets $other_nets] " "]}"
+set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {[join [concat $root_nets $leaf_nets $gated_nets $other_nets] " "]}"
