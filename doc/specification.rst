@@ -861,8 +861,9 @@ Top clock
 
 Every register of every level is clocked at about the same latency. The top's ``clk_core`` enters at
 the south edge under the spine, and a trunk of BUFx12f buffers, at most 60 um apart, runs up the
-spine's middle to a tap at the die's centre. From the tap, branches of the same buffers run to 21
-ends, each with its first buffer at the tap:
+spine's middle to a tap at the die's centre. A second tap, ``clk_core_registers``, stands beside the
+first and hangs on it. Branches of the same buffers leave the taps, each with its first buffer at its
+tap:
 
 .. list-table::
    :header-rows: 1
@@ -871,35 +872,39 @@ ends, each with its first buffer at the tap:
    * - branch
      - sinks
      - latency budget at SS
-   * - lane 0 to 3
+   * - lane 0 to 3, from the first tap
      - the lane's clock pin
-     - target less 359 ps
-   * - fusion
+     - target less 336 ps
+   * - fusion, from the first tap
      - the partition's clock pin
-     - target less 394 ps
-   * - gated port slices
-     - one clock gate of 64 registers or more each: the fill distribution's four lane slices and its
+     - target less 419 ps
+   * - gated slices, from the first tap
+     - one clock gate of 64 registers or more each (the fill distribution's four lane slices and its
        port slice's head and spare, the fused point slice's head and spare, the visibility slice's head
-       and spare, and the point unit's ray registers
-     - target, at the mean of the gate's registers
-   * - north, middle, south
-     - the spine's other registers and clock gates, north of, within 64 um of, and south of the tap
-     - target, at the mean of the group's registers
-   * - west, east
-     - the other registers and clock gates west and east of the spine
-     - target, at the mean of the group's registers
+       and spare, and the point unit's ray registers); below each gate, one branch to each cluster of
+       its registers
+     - target, at the mean of each cluster's registers
+   * - register clusters, from the second tap
+     - every other register and clock gate, by cluster: the spine in bands of 60 um, and the margins
+       and channels west and east of it in squares of 60 um, a cluster of fewer than eight sinks joined
+       to the nearest other; the root stands on the sink nearest the cluster's centre
+     - target, at the mean of the cluster's registers
 
 The target is the latest branch's latency. The partitions' own insertion delays at SS (336 ps in the
-lane and 419 ps in fusion, the sign-off figures of runs lane-10 and fusion-6) are settings of the top's
+lane and 419 ps in fusion, the sign-off figures of runs lane-11 and fusion-7) are settings of the top's
 flow (``LANE_INSERTION``, ``FUSION_INSERTION``), so a partition's pin is reached that much ahead of the
-top's registers. A branch leaves the spine at its sink's height, or along the nearest channel or die
-margin clear of the partitions, so that no branch holds a wire across a partition: a wire's delay does
-not shrink at FF as the buffers' do. The tree
-builder works only below the group roots and the clock gates. After it, each branch gets BUFx2 delay
-buffers at the tap, one at a time on the placed wire estimate, until it is within half a buffer's
-delay of the target, and each clock gate inside a group gets them ahead of its clock pin in the same
-way. The 24 gated nets of ``clk_core`` at the top are the twelve ``u_point_config`` column gates, its
-shift gate, and the eleven gates named above.
+top's registers. A branch runs along the shortest path of one or two corners, or along a channel or
+die margin beside a partition, that crosses no partition: a wire's delay does not shrink at FF as the
+buffers' do. The tree builder works only below the cluster roots and the clock gates.
+
+After the tree, BUFx2 delay buffers are counted in on the placed wire estimate: first one chain ahead
+of the second tap, which brings the latest register cluster to the target and which every path
+between two clusters shares, then each branch at its tap, each gated slice's cluster at its gate, and
+each clock gate inside a cluster ahead of its clock pin, each until it is within half a buffer's delay
+of the target. Counted on one spot, a delay buffer takes about 19 ps; legalized, it drives a few
+microns of wire as well and takes about 24. So the buffers are legalized and every item is measured
+again and given or relieved of buffers, twice. The 24 gated nets of ``clk_core`` at the top are the
+twelve ``u_point_config`` column gates, its shift gate, and the eleven gates named above.
 
 Known risks
 ~~~~~~~~~~~

@@ -442,3 +442,48 @@ path::
 
 and its second detailed route was running at the end of the session; its result, the residual fixes
 and the top's sign-off run are for the next round.
+
+That third run was ended with the session, before its detailed route finished, so dfu-8 has no closed
+database.
+
+dfu-9 to dfu-11 (the tree stage again, on dfu-8's placement)
+------------------------------------------------------------
+
+The sign-off figures of dfu-8 came from the clock's structure, not its budgets. Read from the partial
+run's clock arrivals at SS (``sink`` lines of its timing report), the fill port's head register
+(``u_fill_distribution.head_beat``, 307 registers under one gate) was clocked from 703 to 959 ps, with
+a mean of 827 ps against 704 ps for all port registers; those registers lay in the 13 um margins west
+and south of lane 1, over 188 x 278 um, behind one tree. The fused and visibility output registers, at
+the die's west edge beside fusion, came 57 to 69 ps after the mean, since they shared the west group's
+branch with registers around fusion's north edge, and that group's root, at its sinks' centre, lay
+inside fusion's outline. The tree stage was therefore rebuilt from dfu-8's placed database (commit
+9cb0b0a gives its final form):
+
+- every register and clock gate outside the gated slices belongs to a cluster (the spine in bands of
+  60 um, margins and channels in squares of 60 um, clusters under eight sinks joined to the nearest),
+  each with its own branch and a root on the sink nearest its centre: 15 clusters;
+- below each gated slice's gate, each cluster of its registers has a branch from the gate: the fill
+  port's head register has 8, its spare register 5, the four lane slices 2 to 7;
+- a branch takes the shortest clear path of one or two corners, or turns along a channel or margin.
+
+dfu-9 counted the delay buffers of the rest from the first buffer's step. The first buffer takes a
+BUFx12f's load off its driver, so its step is about 10 ps against 18.5 ps for the next ones (measured
+by hand on the result), and the gated slices' clusters were overshot by up to 105 ps (``gate7_c0`` at
+896 ps against 791). It was stopped in global route.
+
+dfu-10 counted from the second buffer's step. Every item was then within -13 to +10 ps of the 791 ps
+target when counted, but the hook's own report after the repair and legalization that follow put them
+at 747 to 882 ps. Read on the result: a legalized chain's buffers stand a few microns apart, and each
+then drives about 1.9 fF in place of 0.6 fF, so a BUFx2 takes about 24 ps in place of 19 at SS (late
+derate included); the branches with 15 to 21 delay buffers came 40 to 90 ps late. The stage now
+legalizes the buffers and measures every item again, taking buffers off next to its load pin or adding
+them, in two rounds: after repair all 83 items lay within 783 to 815 ps (median 797). Its repair after
+the tree still inserted 3,513 hold buffers for 1,311 endpoints. It was stopped in global route.
+
+dfu-11 put the clusters' branches behind a second tap with one shared chain, to give the paths
+between clusters a common clock path. The chain took 10 buffers (8 after correction), the clusters 2
+to 10 more of their own, and after repair the 84 items lie within 758 to 787 ps of the 769 ps target
+(median 774). The repair after the tree inserted 3,130 hold buffers for 1,143 endpoints, so the shared
+chain removed only about a tenth of them: most of the hold repair is not between clusters. Setup after
+that repair: -18.1 ps on ``scan_out[8]`` and ``u_lane0/scan_in[0]`` (the scan ports' 300 ps functional
+budget), 2 endpoints.
