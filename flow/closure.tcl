@@ -13,16 +13,8 @@ set block [ord::get_db_block]
 file mkdir build/$level/closure
 
 # cells as routed, and the fillers they left room for
-set before {}
-set fillers {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[string match FILLER* $master] || [string match DECAP* $master]} {
-    dict set fillers $master 1
-    continue
-  }
-  dict set before [$inst getName] [list $master [$inst getLocation]]
-}
+source flow/reroute.tcl
+lassign [cells_as_routed $block] before fillers
 
 report_wns
 report_tns
@@ -105,23 +97,9 @@ report_wns
 report_tns
 
 # Only cells that kept their size stay where they are; resized ones may need a new place.
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [$inst isFixed]} continue
-  if {[lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus PLACED
-  }
-}
-check_placement -verbose
+place_changed $block $before
 
 # nets of the new, resized and moved cells, and of the cells beside them, are routed again
-source flow/reroute.tcl
 reroute_changed $block $before
 puts "closure: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added"
 if {[info exists ::env(CLOSURE_DRY_RUN)]} {

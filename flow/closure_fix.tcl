@@ -22,16 +22,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 source flow/reroute.tcl
 set block [ord::get_db_block]
 
-set before {}
-set fillers {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[string match FILLER* $master] || [string match DECAP* $master]} {
-    dict set fillers $master 1
-    continue
-  }
-  dict set before [$inst getName] [list $master [$inst getLocation]]
-}
+lassign [cells_as_routed $block] before fillers
 report_wns
 report_worst_slack -min
 remove_fillers
@@ -100,20 +91,7 @@ report_wns
 report_worst_slack -min
 
 # Only cells that kept their size stay where they are.
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [$inst isFixed]} continue
-  if {[lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus PLACED
-  }
-}
-check_placement -verbose
+place_changed $block $before
 
 set rerouted [reroute_changed $block $before]
 if {[info exists ::env(CLOSURE_DRY_RUN)]} {

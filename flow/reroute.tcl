@@ -1,5 +1,41 @@
-# Routing again after a repair on a routed database
-# Sourced by flow/closure.tcl, flow/closure_fix.tcl and flow/eco/layout.tcl. `before` is a dict from
+# Repair on a routed database: the cells as routed, legalizing only what changed, and routing again
+# Sourced by flow/closure.tcl, flow/closure_fix.tcl and flow/eco/layout.tcl.
+
+# The cells as routed, by name, each with its master and location, and the filler masters they left room
+# for: {before fillers}.
+proc cells_as_routed {block} {
+  set before {}
+  set fillers {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match FILLER* $master] || [string match DECAP* $master]} {
+      dict set fillers $master 1
+      continue
+    }
+    dict set before [$inst getName] [list $master [$inst getLocation]]
+  }
+  return [list $before $fillers]
+}
+
+# Only cells that kept their size stay where they are: new and resized ones are legalized around them.
+proc place_changed {block before} {
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [$inst isFixed]} continue
+    if {[lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement -verbose
+}
+
+# `before` is a dict from
 # instance name to {master location} taken before the repair; every cell that is new, resized or moved
 # since then has its signal nets' wires destroyed, and so have the signal nets of every cell within 1 um
 # of it, since the router works out pin access again beside a changed cell and stopped on a pin without

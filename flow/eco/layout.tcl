@@ -7,16 +7,8 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # cells as routed, and the fillers they left room for
-set before {}
-set fillers {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[string match FILLER* $master] || [string match DECAP* $master]} {
-    dict set fillers $master 1
-    continue
-  }
-  dict set before [$inst getName] [list $master [$inst getLocation]]
-}
+source flow/reroute.tcl
+lassign [cells_as_routed $block] before fillers
 remove_fillers
 global_route -start_incremental
 
@@ -349,7 +341,6 @@ set pretend $before
 dict for {name inst} $touched {
   dict unset pretend $name
 }
-source flow/reroute.tcl
 reroute_changed $block $pretend
 global_route -end_incremental
 
