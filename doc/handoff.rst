@@ -283,14 +283,15 @@ Clocks
 
 Each partition has its own ``clk_core`` tree, built when it is hardened. The top's ``clk_core``
 enters at the south edge under the spine. A trunk of BUFx12f buffers, at most 60 um apart, runs up
-the spine's middle to a tap at the die's centre, and 21 branches start at the tap: one to each
-lane's and fusion's clock pin, one to each gated port slice, and five to the spine's and the side
-regions' register groups. The top's clock wires are held to M4 to M7. ``clk_noc`` reaches only the
-link's stages at the ends of the spine, and ``clk_apb`` stays in the APB region.
+the spine's middle to a tap at the die's centre. Branches start at the tap to each lane's and
+fusion's clock pin and to each of the eleven gated slices' clock gates, below which a branch reaches
+each cluster of the gate's registers; a second tap beside the first, behind one delay chain that all
+of them share, starts a branch to each of 15 clusters of the top's other registers (specification,
+section Top clock). The top's clock wires are held to M4 to M7. ``clk_noc`` reaches only the link's
+stages at the ends of the spine, and ``clk_apb`` stays in the APB region.
 
 Every register of every level is clocked at about the same latency, so each branch to a partition
-reaches the partition's pin earlier by that partition's own insertion delay (specification, section
-Top clock).
+reaches the partition's pin earlier by that partition's own insertion delay.
 
 .. list-table::
    :header-rows: 1
@@ -306,23 +307,22 @@ Top clock).
      - 419.4 ps, 56.3 ps
      - fusion-7 sign-off
    * - top, latest branch (the target)
-     - 712.2 ps
-     - dfu-8 tree stage, on the placed wire estimate
-   * - top, all 21 branches
-     - 703.1 to 722.8 ps
-     - dfu-8, as above
+     - 769.4 ps
+     - dfu-11 tree stage, on the placed wire estimate
+   * - top, all 84 balanced items (branches, gated clusters, clock gates, shared chain) after repair
+     - 758.3 to 786.9 ps
+     - dfu-11, as above
    * - lane clock pins, by difference
-     - 374.9 to 386.8 ps
-     - dfu-8 less 336 ps, as above
+     - 422.4 to 442.0 ps
+     - dfu-11 less 336 ps, as above
    * - fusion clock pin, by difference
-     - 298.2 ps
-     - dfu-8 less 419 ps, as above
+     - 351.0 ps
+     - dfu-11 less 419 ps, as above
 
 The top's flow takes the partitions' insertion delays as settings (``LANE_INSERTION`` and
 ``FUSION_INSERTION`` in the Makefile, 336 and 419 ps, from the sign-off runs lane-10 and fusion-6;
-lane-11 and fusion-7 measured 335.4 and 419.4 ps). Within a branch the registers' own latencies can
-spread much further than the branches' means: the fill port's gated slices in dfu-8 spread about
-100 ps at FF on the global-route estimate (run record dfu-8).
+lane-11 and fusion-7 measured 335.4 and 419.4 ps). Within a branch the registers' own latencies
+spread further than the branches' means; the routed figures are in the top's sign-off run.
 
 Known limits
 ------------
