@@ -229,9 +229,10 @@ signoff: build/signoff/lane.status build/signoff/fusion.status build/signoff/dfu
 	@for level in lane fusion dfu lane_eco dfu_eco; do grep -q '^SIGNOFF PASS' build/signoff/$$level.log || exit 1; done
 	@test "$$(cat build/signoff/checks.status)" = 0
 
+# Each level's run applies the release bars (an open item fails) and records its figures.
 build/signoff/%.status: build/%/closure/6_final.odb build/%/closure/6_final.gds FORCE
 	mkdir -p build/signoff
-	signoff run signoff/$*.toml -j $(NUM_CORES) --record --out build/signoff/$* > build/signoff/$*.log 2>&1; echo $$? > $@
+	signoff run signoff/$*.toml -j $(NUM_CORES) --release --record --out build/signoff/$* > build/signoff/$*.log 2>&1; echo $$? > $@
 	tail -4 build/signoff/$*.log
 build/signoff/dfu.status: build/signoff/lane.status build/signoff/fusion.status
 
