@@ -229,10 +229,22 @@ signoff: build/signoff/lane.status build/signoff/fusion.status build/signoff/dfu
 	@for level in lane fusion dfu lane_eco dfu_eco; do grep -q '^SIGNOFF PASS' build/signoff/$$level.log || exit 1; done
 	@test "$$(cat build/signoff/checks.status)" = 0
 
-# Each level's run applies the release bars (an open item fails) and records its figures.
+# release: every level of both revisions under the release bars (an open item fails), each in a run of
+# its own after the recorded ones
+RELEASE_LEVELS = lane fusion dfu lane_eco dfu_eco
+.PHONY: release
+release: signoff
+	mkdir -p build/signoff/release
+	for level in $(RELEASE_LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(NUM_CORES) --release --out build/signoff/release/$$level \
+	    > build/signoff/release/$$level.log 2>&1; echo "$$level: $$(tail -1 build/signoff/release/$$level.log)"; done
+	@for level in $(RELEASE_LEVELS); do grep -q '^SIGNOFF PASS' build/signoff/release/$$level.log || exit 1; done
+
+# Each level's run records its figures; the release bars are a run of their own (make release), since
+# signoff compares a release run's figures with the record.
 build/signoff/%.status: build/%/closure/6_final.odb build/%/closure/6_final.gds FORCE
 	mkdir -p build/signoff
-	signoff run signoff/$*.toml -j $(NUM_CORES) --release --record --out build/signoff/$* > build/signoff/$*.log 2>&1; echo $$? > $@
+	signoff run signoff/$*.toml -j $(NUM_CORES) --record --out build/signoff/$* > build/signoff/$*.log 2>&1; echo $$? > $@
 	tail -4 build/signoff/$*.log
 build/signoff/dfu.status: build/signoff/lane.status build/signoff/fusion.status
 

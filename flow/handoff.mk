@@ -62,7 +62,7 @@ build/handoff/$(1)/signoff.log: build/signoff/$(1).log
 
 build/signoff/$(1)/report.json: $(4)/6_final.odb $(4)/6_final.gds $(foreach partition,$(5),build/signoff/$(partition)/report.json)
 	mkdir -p build/signoff
-	signoff run signoff/$(1).toml -j $(NUM_CORES) --release --record --out build/signoff/$(1) > build/signoff/$(1).log 2>&1; \
+	signoff run signoff/$(1).toml -j $(NUM_CORES) --record --out build/signoff/$(1) > build/signoff/$(1).log 2>&1; \
 	  status=$$$$?; echo $$$$status > build/signoff/$(1).status; test $$$$status -lt 2 || (tail -4 build/signoff/$(1).log; false)
 build/signoff/$(1).log $(foreach corner,$(HANDOFF_CORNERS),build/signoff/$(1)/parasitics/$(corner).spef): build/signoff/$(1)/report.json
 endef
