@@ -118,6 +118,8 @@ routed_views = $(foreach corner,$(VIEW_CORNERS),build/$(1)/views/routed/$(2)_$(c
 dfu_orfs_settings = TOP_PARTITION_VIEWS=routed CTS_BUF_DISTANCE=60 PRE_CTS_TCL=$(CURDIR)/flow/dfu/pre_cts.tcl \
   POST_CTS_TCL=$(CURDIR)/flow/dfu/post_cts.tcl LANE_INSERTION=336 FUSION_INSERTION=419
 dfu_closure_env = PARTITION_VIEWS=routed
+# The top's residual fixes run twice, the second with its clock trim on the extraction (dfu-11).
+FIX_ROUNDS_dfu = 2
 dfu_cts_inputs = $(call routed_views,lane,dfu_lane) $(call routed_views,fusion,dfu_fusion) flow/dfu/pre_cts.tcl \
   flow/dfu/post_cts.tcl
 stage_hooks = flow/route.mk flow/pre_cts.tcl flow/post_cts.tcl flow/pre_global_route.tcl flow/final_report.tcl
@@ -136,8 +138,20 @@ endef
 define closure_plain
 build/$(1)/closure/round1/6_final.odb: build/$(1)/closure/6_1_fill.odb
 $(call closure_final,$(1),build/$(1)/closure/6_1_fill.odb,build/$(1)/closure/6_1_fill.sdc,build/$(1)/closure/round1)
+ifeq ($(FIX_ROUNDS_$(1)),2)
+# a second round of residual fixes on the first round's own extraction, with the top's clock trim
+build/$(1)/closure/round2/6_final.odb: build/$(1)/closure/6_2_fix.odb
+$(call closure_final,$(1),build/$(1)/closure/6_2_fix.odb,build/$(1)/closure/6_2_fix.sdc,build/$(1)/closure/round2)
+build/$(1)/.7_fix2.hash: build/$(1)/.7_fix.hash flow/closure_fix.tcl flow/reroute.tcl flow/dfu/clock_trim.tcl FORCE
+	$$(call update_hash,$$@,build/$(1)/.7_fix.hash flow/closure_fix.tcl flow/reroute.tcl flow/dfu/clock_trim.tcl flow/open.tcl,closure fix2 threads=$(ROUTE_THREADS) $($(1)_closure_env))
+build/$(1)/closure/6_3_fix.odb: build/$(1)/.7_fix2.hash | build/$(1)/closure/round2/6_final.odb
+	$(route_lock) env LEVEL=$(1) $($(1)_closure_env) FIX_INPUT=round2 FIX_OUTPUT=6_3_fix CLOCK_TRIM=1 openroad -exit -no_init -threads $(ROUTE_THREADS) -log build/$(1)/closure/fix2.log flow/closure_fix.tcl > /dev/null || (tail -20 build/$(1)/closure/fix2.log; false)
+build/$(1)/closure/6_final.odb: build/$(1)/closure/6_3_fix.odb
+$(call closure_final,$(1),build/$(1)/closure/6_3_fix.odb,build/$(1)/closure/6_3_fix.sdc,build/$(1)/closure)
+else
 build/$(1)/closure/6_final.odb: build/$(1)/closure/6_2_fix.odb
 $(call closure_final,$(1),build/$(1)/closure/6_2_fix.odb,build/$(1)/closure/6_2_fix.sdc,build/$(1)/closure)
+endif
 endef
 
 define routed_stages

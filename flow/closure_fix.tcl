@@ -9,14 +9,18 @@
 #   of its loads farthest from the driver, placed at their centre;
 # - setup, then hold with a 4 ps margin, on the extracted wires.
 # Only new and resized cells may move, and the nets around them are routed again (flow/reroute.tcl).
+# A second round (the top's) reads the first round's result and writes its own (FIX_INPUT, FIX_OUTPUT),
+# and may trim the top's clock first (CLOCK_TRIM, flow/dfu/clock_trim.tcl).
 source flow/open.tcl
 set dir build/$level/closure
-read_db $dir/round1/6_final.odb
-read_sdc $dir/round1/6_final.sdc
+set input [expr {[info exists ::env(FIX_INPUT)] ? $::env(FIX_INPUT) : "round1"}]
+set output [expr {[info exists ::env(FIX_OUTPUT)] ? $::env(FIX_OUTPUT) : "6_2_fix"}]
+read_db $dir/$input/6_final.odb
+read_sdc $dir/$input/6_final.sdc
 set_propagated_clock [all_clocks]
 source $::env(SET_RC_TCL)
 foreach corner {slow fast} {
-  read_spef -corner $corner $dir/round1/6_final.spef
+  read_spef -corner $corner $dir/$input/6_final.spef
 }
 set_dont_use $::env(DONT_USE_CELLS)
 source flow/reroute.tcl
@@ -27,6 +31,9 @@ report_wns
 report_worst_slack -min
 remove_fillers
 global_route -start_incremental
+if {[info exists ::env(CLOCK_TRIM)]} {
+  source flow/dfu/clock_trim.tcl
+}
 
 # slew on the extracted wires
 # The limit is tightened to 95% for this search only; the constraints written with the result are the
@@ -99,11 +106,11 @@ if {[info exists ::env(CLOSURE_DRY_RUN)]} {
 }
 global_route -end_incremental
 if {$rerouted > 0} {
-  detailed_route -droute_end_iter 64 -verbose 0 -output_drc $dir/fix_drc.rpt
+  detailed_route -droute_end_iter 64 -verbose 0 -output_drc $dir/${output}_drc.rpt
 }
 
 filler_placement [dict keys $fillers]
 global_connect
 check_placement
-write_db $dir/6_2_fix.odb
-file copy -force $dir/round1/6_final.sdc $dir/6_2_fix.sdc
+write_db $dir/$output.odb
+file copy -force $dir/$input/6_final.sdc $dir/$output.sdc

@@ -145,8 +145,11 @@ project's own checks (`make checks`). `make views` builds each level's hand-off 
 `build/handoff` (GDS, netlist, DEF, abstract, Liberty and extraction at SS, TT and FF, constraints and
 sign-off report), and `make eco-rtl` the eco revision's RTL. `make lane-eco` lays the eco revision
 into the base lane's closed database (`flow/eco/`), `make scan-flush-eco` flushes its chains, and
-`make build/signoff/lane_eco/report.json` runs its whole sign-off; `make signoff` includes the eco
-lane's run and flush, but not the top's eco revision, which is not built. Each level's closure runs in two steps: the repair on the routed database
+`make build/signoff/lane_eco/report.json` runs its whole sign-off. `make dfu-eco` streams the eco
+top (the base top's closed layout with the eco lane's GDS in every lane), and `make signoff` runs
+both revisions at every level (lane, fusion, dfu, eco lane, eco top) with their scan flushes and the
+own checks. `make release` then runs `signoff run --release` on each of the five, each in a run of its
+own, since the command compares a release run's figures with the record. Each level's closure runs in two steps: the repair on the routed database
 (`flow/closure.tcl`, results in `build/LEVEL/closure/round1`) and the residual fixes on that result's
 own extraction (`flow/closure_fix.tcl`). Other targets: `make synth`, `make place`, `make images`.
 `build/` holds every result and is rebuilt from the committed files; a stage is redone when the
