@@ -145,7 +145,7 @@ $(call closure_final,$(1),build/$(1)/closure/6_2_fix.odb,build/$(1)/closure/6_2_
 build/$(1)/.7_fix2.hash: build/$(1)/.7_fix.hash flow/closure_fix.tcl flow/reroute.tcl flow/dfu/clock_trim.tcl FORCE
 	$$(call update_hash,$$@,build/$(1)/.7_fix.hash flow/closure_fix.tcl flow/reroute.tcl flow/dfu/clock_trim.tcl flow/open.tcl,closure fix2 threads=$(ROUTE_THREADS) $($(1)_closure_env))
 build/$(1)/closure/6_3_fix.odb: build/$(1)/.7_fix2.hash | build/$(1)/closure/round2/6_final.odb
-	$(route_lock) env LEVEL=$(1) $($(1)_closure_env) FIX_INPUT=round2 FIX_OUTPUT=6_3_fix CLOCK_TRIM=1 openroad -exit -no_init -threads $(ROUTE_THREADS) -log build/$(1)/closure/fix2.log flow/closure_fix.tcl > /dev/null || (tail -20 build/$(1)/closure/fix2.log; false)
+	$(route_lock) env LEVEL=$(1) $($(1)_closure_env) FIX_INPUT=round2 FIX_OUTPUT=6_3_fix CLOCK_TRIM=1 openroad -exit -no_init -threads $(ROUTE_THREADS) -log build/$(1)/closure/fix2.log flow/closure_fix.tcl > build/$(1)/closure/fix2.out 2>&1 || (tail -20 build/$(1)/closure/fix2.log build/$(1)/closure/fix2.out; false)
 build/$(1)/closure/6_final.odb: build/$(1)/closure/6_3_fix.odb
 $(call closure_final,$(1),build/$(1)/closure/6_3_fix.odb,build/$(1)/closure/6_3_fix.sdc,build/$(1)/closure)
 else

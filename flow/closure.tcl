@@ -109,22 +109,7 @@ global_route -end_incremental
 
 # The router can stop on a pin without access point (DRT-1231); its surroundings are then routed again
 # and the router starts again, up to four times (flow/reroute.tcl).
-for {set try 1} {1} {incr try} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -droute_end_iter 64 -verbose 0 -output_drc build/$level/closure/drc.rpt} message]
-  set text [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  set inst [blocked_cell $block $text]
-  if {$try >= 4 || $inst eq "NULL"} {
-    error $message
-  }
-  global_route -start_incremental
-  set again [reroute_around $block $inst]
-  puts "closure: no access at [$inst getName] (try $try), $again nets around it routed again"
-  global_route -end_incremental
-}
+route_retrying $block build/$level/closure/drc.rpt closure
 
 # fill and supplies
 filler_placement [dict keys $fillers]

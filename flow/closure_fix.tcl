@@ -106,11 +106,11 @@ if {[info exists ::env(CLOSURE_DRY_RUN)]} {
 }
 global_route -end_incremental
 if {$rerouted > 0} {
-  detailed_route -droute_end_iter 64 -verbose 0 -output_drc $dir/${output}_drc.rpt
+  route_retrying $block $dir/${output}_drc.rpt "closure fix"
 }
 
 filler_placement [dict keys $fillers]
 global_connect
-check_placement
+check_placement -verbose
 write_db $dir/$output.odb
 file copy -force $dir/$input/6_final.sdc $dir/$output.sdc

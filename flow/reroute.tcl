@@ -80,6 +80,29 @@ proc reroute_around {block inst} {
   return [dict size $again]
 }
 
+# Detailed routing, started again up to four times when it stops on a pin without access point: the
+# pin's surroundings are routed again first (reroute_around). The router's output is captured, since
+# the Tcl error holds only the message's number.
+proc route_retrying {block drc_report label} {
+  for {set try 1} {1} {incr try} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -droute_end_iter 64 -verbose 0 -output_drc $drc_report} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set inst [blocked_cell $block $text]
+    if {$try >= 4 || $inst eq "NULL"} {
+      puts "$label: detailed route failed: $message"
+      error $message
+    }
+    global_route -start_incremental
+    set again [reroute_around $block $inst]
+    puts "$label: no access at [$inst getName] (try $try), $again nets around it routed again"
+    global_route -end_incremental
+  }
+}
+
 # the cell named in the router's message on a pin without access point, or NULL (the Tcl error holds
 # only the message's number, so the caller captures the router's output)
 proc blocked_cell {block message} {
