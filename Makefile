@@ -292,7 +292,7 @@ flat-timing: build/signoff/dfu.status
 	  grep -E '^(FIGURE|FLAT)' build/signoff/flat_$${mode}_$$corner.log; done; exit $$status
 
 slvt-share: build/lane/closure/6_final.odb build/fusion/closure/6_final.odb build/dfu/closure/6_final.odb
-	for level in $(LEVELS); do LEVEL=$$level openroad -exit -no_init scripts/slvt_share.tcl || exit 1; done
+	for level in $(LEVELS); do LEVEL=$$level CHECK_DB=build/$$level/closure/6_final.odb openroad -exit -no_init scripts/slvt_share.tcl || exit 1; done
 
 ir-split: build/signoff/dfu.status
 	python3 scripts/ir_split.py
