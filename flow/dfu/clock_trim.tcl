@@ -1,6 +1,8 @@
 # Top clock trim on the extraction, by whole delay buffers
 # Sourced by flow/closure_fix.tcl in the top's second round of residual fixes, with the closed database
-# and its extraction read for each corner. The tree stage counted each item's delay buffers on the
+# and its extraction read for each corner. It is sourced at the fix stage's own level, so its names
+# must not take that stage's (input, output, dir, block, before, fillers): dfu-12's first two tries
+# named a net `input` and `output`, and the stage wrote its database under the net's name. The tree stage counted each item's delay buffers on the
 # placed wire estimate (flow/dfu/post_cts.tcl). Routed and extracted, dfu-11's gated slices came late
 # against the other port registers at SS: the fill port's head register 68 ps after their mean (814
 # against 746 ps), the visibility slice 55 ps, the fused point slice 29 ps, so the clocks check's port
@@ -137,17 +139,17 @@ foreach entry $chains {
   if {$count > 0} {
     # late: the buffers nearest the chain's end go, the head stays
     foreach inst [lrange [lreverse $chain] 0 [expr {$count - 1}]] {
-      set input [[$inst findITerm A] getNet]
-      set output [[$inst findITerm Y] getNet]
-      foreach iterm [$output getITerms] {
+      set trim_input [[$inst findITerm A] getNet]
+      set trim_output [[$inst findITerm Y] getNet]
+      foreach iterm [$trim_output getITerms] {
         if {![$iterm isOutputSignal]} {
           $iterm disconnect
-          $iterm connect $input
+          $iterm connect $trim_input
         }
       }
       odb::dbInst_destroy $inst
-      odb::dbNet_destroy $output
-      dict set ::trim_nets [$input getName] $input
+      odb::dbNet_destroy $trim_output
+      dict set ::trim_nets [$trim_input getName] $trim_input
       incr removed
     }
     puts [format "clock trim: chain of %s, %d registers at %.1f ps, %d delay buffers removed" $label \
