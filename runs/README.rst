@@ -204,6 +204,26 @@ the one whose RTL the run used; the flow is that of the commit that added the ro
      - 0 judged
      - 7 added
      - 10,291
+   * - dfu-8
+     - 868d9af
+     - routed, partial sign-off
+     - -70.9
+     - -1,356
+     - -149.3
+     - 0 (router)
+     - not reached
+     - 29,232
+     - n/a
+   * - dfu-11
+     - 868d9af
+     - closed, sign-off (eco top run on its layout)
+     - -65.5
+     - -215
+     - -15.3
+     - 0 (router)
+     - 0 judged markers
+     - 29,232
+     - 6,641 (cells of its own)
    * - bench-1
      - b00049d
      - RTL bench

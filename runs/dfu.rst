@@ -487,3 +487,61 @@ to 10 more of their own, and after repair the 84 items lie within 758 to 787 ps 
 chain removed only about a tenth of them: most of the hold repair is not between clusters. Setup after
 that repair: -18.1 ps on ``scan_out[8]`` and ``u_lane0/scan_in[0]`` (the scan ports' 300 ps functional
 budget), 2 endpoints.
+
+dfu-11 went on to the end of the flow:
+
+- Global route, 26 minutes: 0 overflow, 1,016,942 um of wire. Setup repaired from -35.5 ps to +1.0 ps
+  (0 endpoints), hold at -61.0 ps before repair (734 endpoints, worst into the fill port's head
+  register) and -10.5 ps after it (101 hold buffers kept, ``u_fused_slice.spare_data[69]``, against
+  the 5 ps margin). dfu-8 had -8.8 ps of setup left here after 46 minutes.
+- Detailed route, 46 minutes on twelve threads (30.7 GB peak): 0 violations, 0 antenna violations.
+- Closure, 45 minutes: the routed database read setup -64.7 ps and, before hold repair, hold -70.9 ps over both corners (400
+  endpoints, ``u_fill_distribution.head_beat[185]``) on its extraction. Slew repair resized 102 cells
+  and added 292 buffers on 320 nets; setup repair left one endpoint, ``u_lane2/scan_in[0]`` at
+  -43.5 ps, a shift path that sign-off's functional mode holds off by case analysis; hold repair added
+  695 buffers and reached +8.0 ps. 987 cells added in all (dfu-8: 2,293), 1,104 cells new, resized or
+  moved, 14,824 nets routed again, and the router needed no restart.
+- Residual fixes (first round), 33 minutes on the closure's own extraction: setup -206.0 ps at the
+  start, on ``fill_tdata[61]`` to ``u_fill_distribution.head_beat[61]``, where three of the
+  closure's hold buffers (BUFx2) drive the 35 fF wire from the port slice's mux to the head register
+  (217 ps on one of them). The closure had timed those new nets without parasitics (EST-0027, a
+  wire-load fallback), so it saw only -43.5 ps. The fix stage put 166 nets over 95% of the slew limit
+  behind a buffer, resized 234 cells for setup (the scan input above left at -46.1 ps) and added 20
+  hold buffers (+4.2 ps).
+
+Sign-off of this database (closure/6_final.* of the first fix round)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The base top's recorded run (``signoff run signoff/dfu.toml --record``) was killed by the kernel for
+memory 16 minutes in, beside the eco top's run and the top's scan flush (13.6 GB resident for it),
+after ``slack``, ``electrical`` and ``corners`` had reported; so it recorded nothing. The eco top's
+run, on the same layout with the eco lane's GDS and views, went on, and its items are the layout's:
+
+- pass: lock, size, placement, structure, design, grid, crossings, equiv, parasitics, bench,
+  corners, macros, coverage, constrained, exceptions, sdc, rtl (7 of 7, the register proof that
+  dfu-4 missed on 664 merged lane-port registers), power, ir, lvs, routing, gatesim;
+- ``slack`` fails on the fill port alone: setup -65.5 ps at SS (10 endpoints, ``fill_tdata[61]`` to
+  ``head_beat[61]``), hold -15.3 ps at SS (26 endpoints), -5.3 ps at TT and -6.6 ps at FF (7), all
+  from ``fill_tdata`` into the head register;
+- ``electrical`` fails on 7 pins at SS, the worst ``u_port_slice.spare_data[167]/D`` at 0.389 ns
+  against 0.32 ns, on the same wires;
+- ``clocks`` fails: port skew 114.0 ps at SS (``head_beat[34]`` at 860.1 ps against a mean of 746.0 ps;
+  391 of 1,032 port registers over 50 ps), and clock pin slew 122.1 ps at TT on 16 pins of the head
+  register (one BUFx8 leaf). Read from the run's clock arrivals at SS, the head register's mean is
+  814 ps, the visibility slice's 801 to 807 ps, the fused point slice's 775 ps, and every other group
+  of the top's registers 730 to 765 ps: the gated slices' branches, counted on the placed estimate,
+  run 30 to 70 ps late once routed, while the clusters behind the shared chain came out as counted.
+
+dfu-12 (the second round of residual fixes, with the clock trim)
+-----------------------------------------------------------------
+
+The top's residual fixes now run twice (``FIX_ROUNDS_dfu = 2``): the first round's result is
+``closure/round2``, and the second round (``flow/closure_fix.tcl`` with ``CLOCK_TRIM``) first trims the
+clock on that result's extraction by whole BUFx2 delay buffers of 24 ps at SS (``flow/dfu/clock_trim.tcl``):
+each of the tree stage's 70 delay chains is judged by its registers' mean arrival against the mean of
+the 4,216 registers behind the clusters' shared tap (783.5 ps with the late derate), outer chains
+first, and leaf buffers of clock pins over 90 ps at SS become BUFx12f. On the first round's database
+it removed 88 delay buffers and added 3, the gated slices' clusters losing 2 to 4 each, and upsized
+the head register's leaf buffer (129.7 ps). The first round itself was not run again: it ran with
+``flow/closure_fix.tcl`` before the input and output names became settings, whose defaults are its
+old ones, and its result was moved to ``closure/round2``.
