@@ -545,3 +545,26 @@ it removed 88 delay buffers and added 3, the gated slices' clusters losing 2 to 
 the head register's leaf buffer (129.7 ps). The first round itself was not run again: it ran with
 ``flow/closure_fix.tcl`` before the input and output names became settings, whose defaults are its
 old ones, and its result was moved to ``closure/round2``.
+
+The second round's database was written under a net's name: the trim script, sourced at the fix
+stage's own level, had named a net ``input`` and ``output``, the stage's names for its folders. The
+stage's last step (copying the constraints) then failed, on both tries. The database itself was
+complete (0 routing violations, placement checked), so it was taken as the round's result
+(``closure/6_3_fix.odb``), the script's names were changed, and ORFS wrote the final views from it.
+On its extraction the round began at setup -88.7 ps (both corners), put 22 nets over 95% of the slew
+limit behind a buffer, resized 495 cells for setup (-25.1 ps left on ``head_beat[61]``, 3 endpoints,
+apart from the scan input above), added 129 hold buffers (+4.0 ps), and routed 5,006 nets again.
+
+Sign-off of dfu-12 (``signoff run signoff/dfu.toml --record``, beside the eco top's run), as its
+items reported:
+
+- ``electrical`` passes (dfu-11: 7 pins up to 0.389 ns);
+- ``slack``: hold passes at SS, TT and FF in both modes; setup -26.6 ps at SS on 29 endpoints, every one
+  an input path from ``fill_tdata`` into the port slice (worst ``spare_data[94]``);
+- ``clocks``: port skew passes at SS and is 56.4 ps at TT (1 register) and 70.0 ps at FF (3), and clock
+  pin slew is 117.0 ps at TT on 15 pins, all on one leaf of the head register (``head_beat[34]`` and its
+  neighbours), whose BUFx8 the trim made BUFx12f: the leaf's wire, not its driver, sets that slew.
+
+What to try next: a placement region for the port slice's registers beside the fill port's pins (as
+the lane ports have), so that the input wires stay short and the slice's tree compact, and a leaf
+cluster diameter for the gated slices' trees; both need the top placed again.

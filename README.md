@@ -36,9 +36,13 @@ eco top's run on it) passes 22 checks, among them rtl (the register proof that d
 lvs, grid, equiv, routing and gatesim, and fails three, all at the fill port: setup -65.5 ps and hold
 -15.3 ps from `fill_tdata` into the port slice's head register, slew 0.389 ns on 7 of its pins, and
 port skew 114 ps with clock pin slew 122 ps, since the gated slices' branches run 30 to 70 ps late
-once routed. A second round of residual fixes with a clock trim on the extraction by whole delay
-buffers (dfu-12) was the last run of this session; its figures are in the table below where it
-reached sign-off. `runs/` gives each run, and `signoff/pending` each open check with its
+once routed. A second round of residual fixes first trims the clock on the extraction by whole delay buffers
+(dfu-12: 88 removed, 3 added). Its sign-off run, the last run of this session, passes electrical and
+hold at every corner and port skew at SS, and leaves setup -26.6 ps at SS on 29 input paths from
+`fill_tdata` into the port slice, and one clock leaf of the slice's head register at 117 ps of pin
+slew at TT (15 pins; through it port skew 56.4 ps at TT and 70.0 ps at FF on 3 registers). The slice's
+registers lie in the 13 um margins around lane 1, so its input wires cross the die; the cure is a
+placement region beside the port's pins, which needs the top placed again. `runs/` gives each run, and `signoff/pending` each open check with its
 figure. RTL freeze is declared at commit 868d9af: later RTL changes need a reason from a report, a
 review or a failing test (the lane-port keep attribute has the top's register proof as its).
 
@@ -78,11 +82,12 @@ review or a failing test (the lane-port keep attribute has the top's register pr
 | fusion sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | fusion-7 (`runs/signoff.csv`) |
 | top clk_core after the tree and at global route | 0 ps | -18.1 ps after the tree (2 scan ports), +1.0 ps at global route (0 endpoints) | dfu-11 |
 | top detailed routing | 0 violations | 0 violations, 0 antenna violations | dfu-11 |
-| top setup and hold, extracted | 0 ps | setup -65.5 ps at SS (10 endpoints), hold -15.3 ps at SS, -6.6 ps at FF, all from `fill_tdata` into the fill port's head register | dfu-11 (eco top run on its layout) |
-| top port skew, clock-pin slew | 50 ps, 60 ps at TT | 114.0 ps (391 of 1,032 port registers, the gated slices 30 to 70 ps late), 122.1 ps on 16 pins of one leaf | dfu-11 (eco top run on its layout) |
+| top setup and hold, extracted | 0 ps | setup -26.6 ps at SS (29 endpoints, all `fill_tdata` into the fill port slice), hold met at SS, TT and FF; dfu-11: setup -65.5 ps, hold -15.3 ps | dfu-12 sign-off (items reported before the run's end), dfu-11 |
+| top port skew, clock-pin slew | 50 ps, 60 ps at TT | port skew within 50 ps at SS, 56.4 ps at TT (1 register) and 70.0 ps at FF (3); clock pin slew 117.0 ps on 15 pins of one leaf; dfu-11: 114.0 ps on 391 registers | dfu-12 sign-off, dfu-11 |
 | top static IR drop | 1.5% per rail | pass (its figures were not kept: the run's folder was emptied by the next run); dfu-8's routed database read VDD 0.94%, VSS 0.90% | dfu-11 (eco top run), dfu-8 partial run |
 | top detailed routing after closure | 0 violations | 0 after the closure (14,824 nets routed again) and after each fix round | dfu-11, dfu-12 |
 | top DRC, LVS | clean | DRC pass (0 judged markers), LVS pass | dfu-11 (eco top run on its layout) |
+| top slew | 0.32 ns | pass (dfu-11: 7 pins up to 0.389 ns) | dfu-12 sign-off |
 | top SLVT share | at most 25% of cells | 3.82% | dfu-11, `scripts/slvt_share.tcl` |
 | top scan flush | every chain shifts | 27 chains pass | dfu-11, `scripts/scan_flush.py` |
 | top sign-off | SIGNOFF PASS | SIGNOFF FAIL on the eco top's run of dfu-11's layout: 26 pass, 3 fail (slack, clocks, electrical, all at the fill port); the base top's recorded run of it was killed for memory | dfu-11 |
