@@ -17,7 +17,7 @@ levels: the view lane `dfu_lane` (placed four times, eight 256x34 SRAMs each), t
 The closed lane (run lane-11): four face-to-face SRAM pairs, one per bank, on the west side, away from
 the pin edge (east). The closed fusion partition (run fusion-7): eight register files in two rows at
 the north and south edges, with its M5 straps over them, and pins on the east and west edges. The
-closed top (run dfu-4, the earlier flow): lanes in the four corners, fusion between the two west
+closed top (run dfu-12): lanes in the four corners, fusion between the two west
 lanes, and the top's own logic in the spine between the columns.
 
 **Status: the lane, fusion and the eco lane are signed off; the top and the eco top are not.** Both
