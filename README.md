@@ -98,7 +98,7 @@ review or a failing test (the lane-port keep attribute has the top's register pr
 | flat timing | 0 ps, every loaded net annotated | FAIL on the earlier databases: setup -53.7 ps, hold -48.7 ps at SS, 413 flat-only misses | lane-7, fusion-5, dfu-4 extractions |
 | eco revision bench | passes on eco RTL, fails on base RTL and the reverse | lane 14/14 and 15/15, top 17/17; 11 of 12 runs fail across | RTL and bench of commit b6617d8 |
 | eco lane sign-off | SIGNOFF PASS, at most 300 cells added and moved | SIGNOFF PASS, 29 checks; 7 added, 0 moved, 1 removed; setup +63.1 ps, hold +6.2 ps; scan flush passes | lane-eco-2 (`runs/signoff.csv`) |
-| CI (`make -j 3 ci`) | about 20 minutes | passed in 23 min 13 s with an empty HOME, run here on commit 5805d35 | local run of `.ci/run` |
+| CI (`make -j 3 ci`) | about 20 minutes | passed in 18 min 13 s with an empty HOME, run here on commit 4290d4a beside the top's sign-off runs | local run of `.ci/run` |
 | build time, clean `make signoff` | under 6 hours | not measured; lane alone about 2 hours to its closed database | lane-8 |
 
 The SRAM and register-file views are typical only, so every timing figure that involves them is an
