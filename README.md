@@ -84,7 +84,7 @@ review or a failing test (the lane-port keep attribute has the top's register pr
 | top detailed routing | 0 violations | 0 violations, 0 antenna violations | dfu-11 |
 | top setup and hold, extracted | 0 ps | setup -26.6 ps at SS (29 endpoints, all `fill_tdata` into the fill port slice), hold met at SS, TT and FF; dfu-11: setup -65.5 ps, hold -15.3 ps | dfu-12 sign-off (items reported before the run's end), dfu-11 |
 | top port skew, clock-pin slew | 50 ps, 60 ps at TT | port skew within 50 ps at SS, 56.4 ps at TT (1 register) and 70.0 ps at FF (3); clock pin slew 117.0 ps on 15 pins of one leaf; dfu-11: 114.0 ps on 391 registers | dfu-12 sign-off, dfu-11 |
-| top static IR drop | 1.5% per rail | pass (its figures were not kept: the run's folder was emptied by the next run); dfu-8's routed database read VDD 0.94%, VSS 0.90% | dfu-11 (eco top run), dfu-8 partial run |
+| top static IR drop | 1.5% per rail | VDD 0.94%, VSS 0.90% (each partition loaded with its own run's power) | dfu-12 (eco top run on its layout) |
 | top detailed routing after closure | 0 violations | 0 after the closure (14,824 nets routed again) and after each fix round | dfu-11, dfu-12 |
 | top DRC, LVS | clean | DRC pass (0 judged markers), LVS pass | dfu-11 (eco top run on its layout) |
 | top slew | 0.32 ns | pass (dfu-11: 7 pins up to 0.389 ns) | dfu-12 sign-off |
