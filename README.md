@@ -26,7 +26,8 @@ lane with 28 checks (lane-11; setup +66.0 ps, hold +6.3 ps, port skew 41.7 ps, I
 with 28 (fusion-7; setup +24.6 ps, hold +5.4 ps, IR drop 0.51%), and both pass the release bars too
 (`signoff run --release`, SIGNOFF PASS with 29 checks each). The late change (revision `eco`) is laid
 into the signed-off lane by the scripted ECO stage, and the eco lane signs off (lane-eco-2, SIGNOFF
-PASS, 29 checks: 7 cells added, 0 moved, frozen, equiv and rtl pass).
+PASS, 29 checks: 7 cells added, 0 moved, frozen, equiv and rtl pass) and passes the release bars
+(SIGNOFF PASS, 30 checks).
 
 The top was rebuilt from its placed database with a new clock structure (dfu-11): a branch per
 cluster of registers behind one shared delay chain, a branch per cluster below each gated slice's
@@ -67,7 +68,7 @@ review or a failing test (the lane-port keep attribute has the top's register pr
 | lane register proof (`rtl`) | pass | pass (lane-7: 2,829 RTL registers unpaired) | lane-11 sign-off |
 | lane static IR drop | 1.0% | 0.49% | lane-11 sign-off |
 | lane DRC and LVS | clean | 0 judged markers; LVS pass | lane-11 sign-off |
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | lane-11 (`runs/signoff.csv`) |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | lane-11 (`runs/signoff.csv`); release bars: SIGNOFF PASS, 29 checks (this session) |
 | lane detailed routing | 0 violations | 0 (closure and residual fix) | lane-11 |
 | fusion detailed routing | 0 violations | 0 (closure and residual fix) | fusion-7 |
 | top clk_core setup at placement | within 5% before repair | -15.6 ps (1.6%) | dfu-2 |
@@ -79,7 +80,7 @@ review or a failing test (the lane-port keep attribute has the top's register pr
 | fusion port skew, clock skew | 50 ps at port registers | 26.5 ps; clock skew 56.3 ps, insertion 419.4 ps | fusion-7 sign-off |
 | fusion static IR drop | 1.0% | 0.51% | fusion-7 sign-off |
 | fusion DRC, LVS, equiv, rtl, gatesim | pass | pass | fusion-7 sign-off |
-| fusion sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | fusion-7 (`runs/signoff.csv`) |
+| fusion sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | fusion-7 (`runs/signoff.csv`); release bars: SIGNOFF PASS, 29 checks (this session) |
 | top clk_core after the tree and at global route | 0 ps | -18.1 ps after the tree (2 scan ports), +1.0 ps at global route (0 endpoints) | dfu-11 |
 | top detailed routing | 0 violations | 0 violations, 0 antenna violations | dfu-11 |
 | top setup and hold, extracted | 0 ps | setup -26.6 ps at SS (29 endpoints, all `fill_tdata` into the fill port slice), hold met at SS, TT and FF; dfu-11: setup -65.5 ps, hold -15.3 ps | dfu-12 sign-off (items reported before the run's end), dfu-11 |
@@ -97,7 +98,7 @@ review or a failing test (the lane-port keep attribute has the top's register pr
 | top grid, estimate | 1.5% per rail, 0 grid DRC markers | VDD 1.01%, VSS 0.97% (sign-off's drop analysis on dfu-4's cells); 0 markers of the four rules on the grid alone | commit f0efd06 (grid stage run alone) |
 | flat timing | 0 ps, every loaded net annotated | FAIL on the earlier databases: setup -53.7 ps, hold -48.7 ps at SS, 413 flat-only misses | lane-7, fusion-5, dfu-4 extractions |
 | eco revision bench | passes on eco RTL, fails on base RTL and the reverse | lane 14/14 and 15/15, top 17/17; 11 of 12 runs fail across | RTL and bench of commit b6617d8 |
-| eco lane sign-off | SIGNOFF PASS, at most 300 cells added and moved | SIGNOFF PASS, 29 checks; 7 added, 0 moved, 1 removed; setup +63.1 ps, hold +6.2 ps; scan flush passes | lane-eco-2 (`runs/signoff.csv`) |
+| eco lane sign-off | SIGNOFF PASS, at most 300 cells added and moved | SIGNOFF PASS, 29 checks; 7 added, 0 moved, 1 removed; setup +63.1 ps, hold +6.2 ps; scan flush passes | lane-eco-2 (`runs/signoff.csv`); release bars: SIGNOFF PASS, 30 checks |
 | CI (`make -j 3 ci`) | about 20 minutes | passed in 18 min 13 s with an empty HOME, run here on commit 4290d4a beside the top's sign-off runs | local run of `.ci/run` |
 | build time, clean `make signoff` | under 6 hours | not measured; lane alone about 2 hours to its closed database | lane-8 |
 
@@ -128,8 +129,7 @@ are those of commit 44d78b0's flow.
 
 Open, each with its figure in `signoff/pending`: the top and the eco top, whose misses are all at the
 fill port (slack, clocks, electrical; see the table); flat timing and the IR split, which read the top's
-recorded run; the eco lane's release run (stopped twice for memory beside the top's closure); the top's
-release runs; the measured clean-build time; and release 1.0, which waits for the top.
+recorded run; the top's release runs; the measured clean-build time; and release 1.0, which waits for the top.
 
 ## Use
 
