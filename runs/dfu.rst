@@ -556,7 +556,8 @@ limit behind a buffer, resized 495 cells for setup (-25.1 ps left on ``head_beat
 apart from the scan input above), added 129 hold buffers (+4.0 ps), and routed 5,006 nets again.
 
 Sign-off of dfu-12 (``signoff run signoff/dfu.toml --record``, beside the eco top's run), as its
-items reported:
+items reported before the kernel killed it for memory after ``rtl`` (15 minutes in, 13.6 GB resident,
+beside the eco top's run, CI and the eco lane's release run), so it recorded nothing:
 
 - ``electrical`` passes (dfu-11: 7 pins up to 0.389 ns);
 - ``slack``: hold passes at SS, TT and FF in both modes; setup -26.6 ps at SS on 29 endpoints, every one
@@ -568,3 +569,9 @@ items reported:
 What to try next: a placement region for the port slice's registers beside the fill port's pins (as
 the lane ports have), so that the input wires stay short and the slice's tree compact, and a leaf
 cluster diameter for the gated slices' trees; both need the top placed again.
+
+The base top's recorded run of dfu-12 was therefore not completed in this session; its items above
+(slack, electrical, clocks, rtl, equiv, grid, sdc, power and the others before ``rtl``) are what it
+reported. The eco top's run on the same layout went on to ``routing``, ``lvs`` (pass), ``ir`` (pass: VDD
+0.94%, VSS 0.90%), ``gatesim`` and ``mutants`` (pass), with ``drc`` still running at the end of the
+session.
