@@ -38,7 +38,7 @@ lvs, grid, equiv, routing and gatesim, and fails three, all at the fill port: se
 -15.3 ps from `fill_tdata` into the port slice's head register, slew 0.389 ns on 7 of its pins, and
 port skew 114 ps with clock pin slew 122 ps, since the gated slices' branches run 30 to 70 ps late
 once routed. A second round of residual fixes first trims the clock on the extraction by whole delay buffers
-(dfu-12: 88 removed, 3 added). Its sign-off run, the last run of this session (killed for memory after 23 of its checks had
+(dfu-12: 88 removed, 3 added). Its sign-off run, the last run of this session (killed for memory after 21 of its checks had
 reported; the eco top's run on the same layout went on), passes electrical and
 hold at every corner and port skew at SS, and leaves setup -26.6 ps at SS on 29 input paths from
 `fill_tdata` into the port slice, and one clock leaf of the slice's head register at 117 ps of pin
