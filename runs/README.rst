@@ -224,6 +224,16 @@ the one whose RTL the run used; the flow is that of the commit that added the ro
      - 0 judged markers
      - 29,232
      - 6,641 (cells of its own)
+   * - dfu-12
+     - 868d9af
+     - closed, sign-off (eco top run on its layout)
+     - -26.6
+     - -224
+     - +0.1
+     - 0 (router)
+     - 0 judged markers
+     - 29,232
+     - 6,660 (cells of its own)
    * - bench-1
      - b00049d
      - RTL bench

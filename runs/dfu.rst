@@ -573,5 +573,8 @@ cluster diameter for the gated slices' trees; both need the top placed again.
 The base top's recorded run of dfu-12 was therefore not completed in this session; its items above
 (slack, electrical, clocks, rtl, equiv, grid, sdc, power and the others before ``rtl``) are what it
 reported. The eco top's run on the same layout went on to ``routing``, ``lvs`` (pass), ``ir`` (pass: VDD
-0.94%, VSS 0.90%), ``gatesim`` and ``mutants`` (pass), with ``drc`` still running at the end of the
-session.
+0.94%, VSS 0.90%), ``gatesim`` and ``mutants`` (pass), ``drc`` (pass, 0 judged markers, 116 minutes) and ``levels``
+(pass), and ended SIGNOFF FAIL with 27 checks passed and two failed, ``slack`` (setup -26.6 ps, as above;
+hold +0.1 ps) and ``clocks`` (as above). On its reports with lane-11's, lane-eco-2's and fusion-7's,
+the IR split passes: VDD 1.450% (top 0.940% + fusion 0.510%), VSS 1.392% (top 0.898% + lane 0.494%)
+against 2.5%.

@@ -42,7 +42,9 @@ once routed. A second round of residual fixes first trims the clock on the extra
 reported; the eco top's run on the same layout went on), passes electrical and
 hold at every corner and port skew at SS, and leaves setup -26.6 ps at SS on 29 input paths from
 `fill_tdata` into the port slice, and one clock leaf of the slice's head register at 117 ps of pin
-slew at TT (15 pins; through it port skew 56.4 ps at TT and 70.0 ps at FF on 3 registers). The slice's
+slew at TT (15 pins; through it port skew 56.4 ps at TT and 70.0 ps at FF on 3 registers). The eco top's run on the same
+layout ends SIGNOFF FAIL with 27 checks passing (drc, lvs, ir, rtl and levels among them) and slack
+and clocks failing at the fill port; the IR split passes (VDD 1.45%, VSS 1.39% against 2.5%). The slice's
 registers lie in the 13 um margins around lane 1, so its input wires cross the die; the cure is a
 placement region beside the port's pins, which needs the top placed again. `runs/` gives each run, and `signoff/pending` each open check with its
 figure. RTL freeze is declared at commit 868d9af: later RTL changes need a reason from a report, a
@@ -88,15 +90,16 @@ review or a failing test (the lane-port keep attribute has the top's register pr
 | top port skew, clock-pin slew | 50 ps, 60 ps at TT | port skew within 50 ps at SS, 56.4 ps at TT (1 register) and 70.0 ps at FF (3); clock pin slew 117.0 ps on 15 pins of one leaf; dfu-11: 114.0 ps on 391 registers | dfu-12 sign-off, dfu-11 |
 | top static IR drop | 1.5% per rail | VDD 0.94%, VSS 0.90% (each partition loaded with its own run's power) | dfu-12 (eco top run on its layout) |
 | top detailed routing after closure | 0 violations | 0 after the closure (14,824 nets routed again) and after each fix round | dfu-11, dfu-12 |
-| top DRC, LVS | clean | DRC pass (0 judged markers), LVS pass | dfu-11 (eco top run on its layout) |
+| top DRC, LVS | clean | DRC pass (0 judged markers), LVS pass | dfu-12 (eco top run on its layout) |
 | top slew | 0.32 ns | pass (dfu-11: 7 pins up to 0.389 ns) | dfu-12 sign-off |
 | top SLVT share | at most 25% of cells | 3.82% | dfu-11, `scripts/slvt_share.tcl` |
 | top scan flush | every chain shifts | 27 chains pass | dfu-11, `scripts/scan_flush.py` |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL on the eco top's run of dfu-11's layout: 26 pass, 3 fail (slack, clocks, electrical, all at the fill port); the base top's recorded run of it was killed for memory | dfu-11 |
+| top sign-off | SIGNOFF PASS | eco top on dfu-12's layout: SIGNOFF FAIL, 27 pass (drc, lvs, ir, rtl, levels among them), 2 fail (slack, clocks, both at the fill port); the base top's recorded run of it was killed for memory after 21 checks, with the same items | dfu-12 (`runs/signoff.csv`, row dfu_eco) |
 | top planned clock, tree stage | branches within the port window | 84 balanced items within 758.3 to 786.9 ps of 769.4 ps at SS after repair (placed wire estimate) | dfu-11 |
 | top clock branches, dfu-8 tree stage | branch means at one latency | 21 branches within -9 to +11 ps of 712 ps at SS; the fill port's head register spread 703 to 959 ps once routed | dfu-8 |
 | top setup and hold before closure | 0 ps | setup -70.9 ps at SS (73 endpoints), hold -149.3 ps at SS and -133.2 ps at FF (278 endpoints), into the fill port's gated slices | dfu-8 partial run on the routed database |
 | top grid, estimate | 1.5% per rail, 0 grid DRC markers | VDD 1.01%, VSS 0.97% (sign-off's drop analysis on dfu-4's cells); 0 markers of the four rules on the grid alone | commit f0efd06 (grid stage run alone) |
+| IR split | at most 2.5% along the worst path | VDD 1.450% (top 0.940% + fusion 0.510%), VSS 1.392% (top 0.898% + lane 0.494%) | dfu-12 eco top run with lane-11, lane-eco-2, fusion-7 (`scripts/ir_split.py`) |
 | flat timing | 0 ps, every loaded net annotated | FAIL on the earlier databases: setup -53.7 ps, hold -48.7 ps at SS, 413 flat-only misses | lane-7, fusion-5, dfu-4 extractions |
 | eco revision bench | passes on eco RTL, fails on base RTL and the reverse | lane 14/14 and 15/15, top 17/17; 11 of 12 runs fail across | RTL and bench of commit b6617d8 |
 | eco lane sign-off | SIGNOFF PASS, at most 300 cells added and moved | SIGNOFF PASS, 29 checks; 7 added, 0 moved, 1 removed; setup +63.1 ps, hold +6.2 ps; scan flush passes | lane-eco-2 (`runs/signoff.csv`); release bars: SIGNOFF PASS, 30 checks |
@@ -129,8 +132,7 @@ closures again from their routed databases; that rerun was not made, and their s
 are those of commit 44d78b0's flow.
 
 Open, each with its figure in `signoff/pending`: the top and the eco top, whose misses are all at the
-fill port (slack, clocks, electrical; see the table); flat timing and the IR split, which read the top's
-recorded run; the top's release runs; the measured clean-build time; and release 1.0, which waits for the top.
+fill port (slack, clocks, electrical; see the table); flat timing, which reads the top's recorded run (not made on the final layout); the top's release runs; the measured clean-build time; and release 1.0, which waits for the top.
 
 ## Use
 
