@@ -118,8 +118,10 @@ routed_views = $(foreach corner,$(VIEW_CORNERS),build/$(1)/views/routed/$(2)_$(c
 dfu_orfs_settings = TOP_PARTITION_VIEWS=routed CTS_BUF_DISTANCE=60 PRE_CTS_TCL=$(CURDIR)/flow/dfu/pre_cts.tcl \
   POST_CTS_TCL=$(CURDIR)/flow/dfu/post_cts.tcl LANE_INSERTION=336 FUSION_INSERTION=419
 dfu_closure_env = PARTITION_VIEWS=routed
-# The top's residual fixes run twice, the second with its clock trim on the extraction (dfu-11).
-FIX_ROUNDS_dfu = 2
+# The top's residual fixes run four times: the second with its clock trim on the extraction (dfu-11),
+# the third with only the input chain bypasses, clock leaf siblings and late chain trims of
+# flow/dfu/path_fix.tcl, and the fourth as the first, on the third's extraction (dfu-13).
+FIX_ROUNDS_dfu = 4
 dfu_cts_inputs = $(call routed_views,lane,dfu_lane) $(call routed_views,fusion,dfu_fusion) flow/dfu/pre_cts.tcl \
   flow/dfu/post_cts.tcl
 stage_hooks = flow/route.mk flow/pre_cts.tcl flow/post_cts.tcl flow/pre_global_route.tcl flow/final_report.tcl
@@ -133,21 +135,39 @@ define closure_final
 	$(call orfs,$(1),$($(1)_orfs_settings)) do-6_final.sdc do-6_report do-gds > $(4)/final.log 2>&1 || (tail -30 $(4)/final.log; false)
 	$(foreach result,6_final.sdc 6_final.v 6_final.spef 6_final.def 6_final.gds 6_final.odb,cp $(call orfs_results,$(1))/$(result) $(4)/$(result);)
 endef
+# A later round of residual fixes: level, round, the number of its result (closure/6_N_fix), the round
+# before (empty for the first), its settings and its own script. Round N reads the round before's result
+# as ORFS wrote it with its extraction (closure/roundN) and writes closure/6_N+1_fix.
+define fix_round
+build/$(1)/closure/round$(2)/6_final.odb: build/$(1)/closure/6_$(2)_fix.odb
+$(call closure_final,$(1),build/$(1)/closure/6_$(2)_fix.odb,build/$(1)/closure/6_$(2)_fix.sdc,build/$(1)/closure/round$(2))
+build/$(1)/.7_fix$(2).hash: build/$(1)/.7_fix$(4).hash flow/closure_fix.tcl flow/reroute.tcl $(6) FORCE
+	$$(call update_hash,$$@,build/$(1)/.7_fix$(4).hash flow/closure_fix.tcl flow/reroute.tcl $(6) flow/open.tcl,closure fix$(2) threads=$(ROUTE_THREADS) $($(1)_closure_env))
+build/$(1)/closure/6_$(3)_fix.odb: build/$(1)/.7_fix$(2).hash | build/$(1)/closure/round$(2)/6_final.odb
+	$(route_lock) env LEVEL=$(1) $($(1)_closure_env) FIX_INPUT=round$(2) FIX_OUTPUT=6_$(3)_fix $(5) openroad -exit -no_init -threads $(ROUTE_THREADS) -log build/$(1)/closure/fix$(2).log flow/closure_fix.tcl > build/$(1)/closure/fix$(2).out 2>&1 || (tail -20 build/$(1)/closure/fix$(2).log build/$(1)/closure/fix$(2).out; false)
+endef
+
 # The closure's repair gives the first closed database (closure/round1); the residual fixes on its
 # extraction give the level's closed database (closure/6_final.*).
 define closure_plain
 build/$(1)/closure/round1/6_final.odb: build/$(1)/closure/6_1_fill.odb
 $(call closure_final,$(1),build/$(1)/closure/6_1_fill.odb,build/$(1)/closure/6_1_fill.sdc,build/$(1)/closure/round1)
-ifeq ($(FIX_ROUNDS_$(1)),2)
-# a second round of residual fixes on the first round's own extraction, with the top's clock trim
-build/$(1)/closure/round2/6_final.odb: build/$(1)/closure/6_2_fix.odb
-$(call closure_final,$(1),build/$(1)/closure/6_2_fix.odb,build/$(1)/closure/6_2_fix.sdc,build/$(1)/closure/round2)
-build/$(1)/.7_fix2.hash: build/$(1)/.7_fix.hash flow/closure_fix.tcl flow/reroute.tcl flow/dfu/clock_trim.tcl FORCE
-	$$(call update_hash,$$@,build/$(1)/.7_fix.hash flow/closure_fix.tcl flow/reroute.tcl flow/dfu/clock_trim.tcl flow/open.tcl,closure fix2 threads=$(ROUTE_THREADS) $($(1)_closure_env))
-build/$(1)/closure/6_3_fix.odb: build/$(1)/.7_fix2.hash | build/$(1)/closure/round2/6_final.odb
-	$(route_lock) env LEVEL=$(1) $($(1)_closure_env) FIX_INPUT=round2 FIX_OUTPUT=6_3_fix CLOCK_TRIM=1 openroad -exit -no_init -threads $(ROUTE_THREADS) -log build/$(1)/closure/fix2.log flow/closure_fix.tcl > build/$(1)/closure/fix2.out 2>&1 || (tail -20 build/$(1)/closure/fix2.log build/$(1)/closure/fix2.out; false)
+ifneq ($(filter 2 3 4,$(FIX_ROUNDS_$(1))),)
+$(call fix_round,$(1),2,3,,CLOCK_TRIM=1,flow/dfu/clock_trim.tcl)
+ifneq ($(filter 3 4,$(FIX_ROUNDS_$(1))),)
+$(call fix_round,$(1),3,4,2,PATH_FIX=1,flow/dfu/path_fix.tcl)
+ifeq ($(FIX_ROUNDS_$(1)),4)
+$(call fix_round,$(1),4,5,3,,)
+build/$(1)/closure/6_final.odb: build/$(1)/closure/6_5_fix.odb
+$(call closure_final,$(1),build/$(1)/closure/6_5_fix.odb,build/$(1)/closure/6_5_fix.sdc,build/$(1)/closure)
+else
+build/$(1)/closure/6_final.odb: build/$(1)/closure/6_4_fix.odb
+$(call closure_final,$(1),build/$(1)/closure/6_4_fix.odb,build/$(1)/closure/6_4_fix.sdc,build/$(1)/closure)
+endif
+else
 build/$(1)/closure/6_final.odb: build/$(1)/closure/6_3_fix.odb
 $(call closure_final,$(1),build/$(1)/closure/6_3_fix.odb,build/$(1)/closure/6_3_fix.sdc,build/$(1)/closure)
+endif
 else
 build/$(1)/closure/6_final.odb: build/$(1)/closure/6_2_fix.odb
 $(call closure_final,$(1),build/$(1)/closure/6_2_fix.odb,build/$(1)/closure/6_2_fix.sdc,build/$(1)/closure)

@@ -906,6 +906,17 @@ microns of wire as well and takes about 24. So the buffers are legalized and eve
 again and given or relieved of buffers, twice. The 24 gated nets of ``clk_core`` at the top are the
 twelve ``u_point_config`` column gates, its shift gate, and the eleven gates named above.
 
+Routed and extracted, the closed top is corrected in rounds on its own extraction. The second round
+trims each delay chain by whole BUFx2 buffers (24 ps each at SS) to the mean of the registers behind
+the second tap. The third changes the clock in two ways only. A clock leaf whose register clock pins
+pass 58 ps of slew at SS keeps its registers within 25 um and hands the others to a sibling of the
+leaf buffer (the same master, on the leaf's own input net) at those registers' centre, so they keep
+the leaf's number of levels and its latency budget. A delay chain whose registers' mean arrival at FF
+stands more than 38 ps after the mean of all ``clk_core`` registers (on the flow's early derate)
+loses its last delay buffer, so that its port registers stay inside the 50 ps port window at FF as
+well as at SS. The fourth round repairs the hold and setup paths that these moves shift, on the
+third round's extraction.
+
 Known risks
 ~~~~~~~~~~~
 

@@ -9,8 +9,9 @@
 #   of its loads farthest from the driver, placed at their centre;
 # - setup, then hold with a 4 ps margin, on the extracted wires.
 # Only new and resized cells may move, and the nets around them are routed again (flow/reroute.tcl).
-# A second round (the top's) reads the first round's result and writes its own (FIX_INPUT, FIX_OUTPUT),
-# and may trim the top's clock first (CLOCK_TRIM, flow/dfu/clock_trim.tcl).
+# A later round (the top's) reads the round before's result and writes its own (FIX_INPUT, FIX_OUTPUT),
+# and may trim the top's clock first (CLOCK_TRIM, flow/dfu/clock_trim.tcl) or make only the changes of
+# flow/dfu/path_fix.tcl (PATH_FIX).
 source flow/open.tcl
 set dir build/$level/closure
 set input [expr {[info exists ::env(FIX_INPUT)] ? $::env(FIX_INPUT) : "round1"}]
@@ -35,67 +36,74 @@ if {[info exists ::env(CLOCK_TRIM)]} {
   source flow/dfu/clock_trim.tcl
 }
 
-# slew on the extracted wires
-# The limit is tightened to 95% for this search only; the constraints written with the result are the
-# closed database's own.
-set_max_transition 304 [current_design]
-sta::redirect_string_begin
-report_check_types -max_slew -violators
-set text [sta::redirect_string_end]
-set slew_nets {}
-foreach line [split $text "\n"] {
-  if {[regexp {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> pin limit slew slack]} {
-    set net [get_nets -of_objects [get_pins $pin]]
-    dict set slew_nets [get_full_name $net] $net
-  } elseif {[string match *VIOLATED* $line]} {
-    error "closure fix: unparsed slew report line: $line"
+# The top's third round (PATH_FIX) makes only the changes of flow/dfu/path_fix.tcl, decided on the
+# extraction before any change; the other rounds repair slew, setup and hold as follows.
+if {[info exists ::env(PATH_FIX)]} {
+  source flow/dfu/path_fix.tcl
+  destroy_wires $::path_fix_nets
+} else {
+  # slew on the extracted wires
+  # The limit is tightened to 95% for this search only; the constraints written with the result are the
+  # closed database's own.
+  set_max_transition 304 [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set slew_nets {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> pin limit slew slack]} {
+      set net [get_nets -of_objects [get_pins $pin]]
+      dict set slew_nets [get_full_name $net] $net
+    } elseif {[string match *VIOLATED* $line]} {
+      error "closure fix: unparsed slew report line: $line"
+    }
   }
-}
-puts "closure fix: [dict size $slew_nets] nets with load pins over 95% of the slew limit"
-set index 0
-dict for {name net} $slew_nets {
-  set drivers [get_pins -of_objects $net -filter "direction==output"]
-  if {[llength $drivers] != 1} {
-    puts "closure fix: $name has [llength $drivers] drivers, left as it is"
-    continue
+  puts "closure fix: [dict size $slew_nets] nets with load pins over 95% of the slew limit"
+  set index 0
+  dict for {name net} $slew_nets {
+    set drivers [get_pins -of_objects $net -filter "direction==output"]
+    if {[llength $drivers] != 1} {
+      puts "closure fix: $name has [llength $drivers] drivers, left as it is"
+      continue
+    }
+    set driver_term [sta::sta_to_db_pin [lindex $drivers 0]]
+    lassign [$driver_term getAvgXY] found dx dy
+    set loads {}
+    foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+      set term [sta::sta_to_db_pin $pin]
+      lassign [$term getAvgXY] found x y
+      lappend loads [list [expr {abs($x - $dx) + abs($y - $dy)}] $x $y $pin]
+    }
+    set loads [lsort -real -decreasing -index 0 $loads]
+    set count [expr {max(1, ([llength $loads] + 1) / 2)}]
+    set far [lrange $loads 0 [expr {$count - 1}]]
+    set sum_x 0.0
+    set sum_y 0.0
+    set pins {}
+    foreach load $far {
+      set sum_x [expr {$sum_x + [lindex $load 1]}]
+      set sum_y [expr {$sum_y + [lindex $load 2]}]
+      lappend pins [lindex $load 3]
+    }
+    set x [ord::dbu_to_microns [expr {round($sum_x / $count)}]]
+    set y [ord::dbu_to_microns [expr {round($sum_y / $count)}]]
+    if {$count == 1} {
+      set x [ord::dbu_to_microns [expr {round(($dx + [lindex $far 0 1]) / 2.0)}]]
+      set y [ord::dbu_to_microns [expr {round(($dy + [lindex $far 0 2]) / 2.0)}]]
+    }
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
+      -buffer_name closure_fix_slew_$index -net_name closure_fix_slew_net_$index
+    puts [format "closure fix: %s, %d of %d loads behind a buffer at %.1f %.1f um" $name $count [llength $loads] $x $y]
+    incr index
   }
-  set driver_term [sta::sta_to_db_pin [lindex $drivers 0]]
-  lassign [$driver_term getAvgXY] found dx dy
-  set loads {}
-  foreach pin [get_pins -of_objects $net -filter "direction==input"] {
-    set term [sta::sta_to_db_pin $pin]
-    lassign [$term getAvgXY] found x y
-    lappend loads [list [expr {abs($x - $dx) + abs($y - $dy)}] $x $y $pin]
-  }
-  set loads [lsort -real -decreasing -index 0 $loads]
-  set count [expr {max(1, ([llength $loads] + 1) / 2)}]
-  set far [lrange $loads 0 [expr {$count - 1}]]
-  set sum_x 0.0
-  set sum_y 0.0
-  set pins {}
-  foreach load $far {
-    set sum_x [expr {$sum_x + [lindex $load 1]}]
-    set sum_y [expr {$sum_y + [lindex $load 2]}]
-    lappend pins [lindex $load 3]
-  }
-  set x [ord::dbu_to_microns [expr {round($sum_x / $count)}]]
-  set y [ord::dbu_to_microns [expr {round($sum_y / $count)}]]
-  if {$count == 1} {
-    set x [ord::dbu_to_microns [expr {round(($dx + [lindex $far 0 1]) / 2.0)}]]
-    set y [ord::dbu_to_microns [expr {round(($dy + [lindex $far 0 2]) / 2.0)}]]
-  }
-  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
-    -buffer_name closure_fix_slew_$index -net_name closure_fix_slew_net_$index
-  puts [format "closure fix: %s, %d of %d loads behind a buffer at %.1f %.1f um" $name $count [llength $loads] $x $y]
-  incr index
-}
-set_max_transition 320 [current_design]
+  set_max_transition 320 [current_design]
 
-# setup and hold on the extracted wires
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 4
-report_wns
-report_worst_slack -min
+  # setup and hold on the extracted wires
+  repair_timing -setup -setup_margin 5
+  repair_timing -hold -hold_margin 4
+  report_wns
+  report_worst_slack -min
+}
 
 # Only cells that kept their size stay where they are.
 place_changed $block $before
