@@ -118,10 +118,11 @@ routed_views = $(foreach corner,$(VIEW_CORNERS),build/$(1)/views/routed/$(2)_$(c
 dfu_orfs_settings = TOP_PARTITION_VIEWS=routed CTS_BUF_DISTANCE=60 PRE_CTS_TCL=$(CURDIR)/flow/dfu/pre_cts.tcl \
   POST_CTS_TCL=$(CURDIR)/flow/dfu/post_cts.tcl LANE_INSERTION=336 FUSION_INSERTION=419
 dfu_closure_env = PARTITION_VIEWS=routed
-# The top's residual fixes run four times: the second with its clock trim on the extraction (dfu-11),
+# The top's residual fixes run five times: the second with its clock trim on the extraction (dfu-11),
 # the third with only the input chain bypasses, clock leaf siblings and late chain trims of
-# flow/dfu/path_fix.tcl, and the fourth as the first, on the third's extraction (dfu-13).
-FIX_ROUNDS_dfu = 4
+# flow/dfu/path_fix.tcl, the fourth as the first on the third's extraction, and the fifth again with a
+# hold margin of 8 ps (dfu-13).
+FIX_ROUNDS_dfu = 5
 dfu_cts_inputs = $(call routed_views,lane,dfu_lane) $(call routed_views,fusion,dfu_fusion) flow/dfu/pre_cts.tcl \
   flow/dfu/post_cts.tcl
 stage_hooks = flow/route.mk flow/pre_cts.tcl flow/post_cts.tcl flow/pre_global_route.tcl flow/final_report.tcl
@@ -152,14 +153,15 @@ endef
 define closure_plain
 build/$(1)/closure/round1/6_final.odb: build/$(1)/closure/6_1_fill.odb
 $(call closure_final,$(1),build/$(1)/closure/6_1_fill.odb,build/$(1)/closure/6_1_fill.sdc,build/$(1)/closure/round1)
-ifneq ($(filter 2 3 4,$(FIX_ROUNDS_$(1))),)
+ifneq ($(filter 2 3 5,$(FIX_ROUNDS_$(1))),)
 $(call fix_round,$(1),2,3,,CLOCK_TRIM=1,flow/dfu/clock_trim.tcl)
-ifneq ($(filter 3 4,$(FIX_ROUNDS_$(1))),)
+ifneq ($(filter 3 5,$(FIX_ROUNDS_$(1))),)
 $(call fix_round,$(1),3,4,2,PATH_FIX=1,flow/dfu/path_fix.tcl)
-ifeq ($(FIX_ROUNDS_$(1)),4)
+ifeq ($(FIX_ROUNDS_$(1)),5)
 $(call fix_round,$(1),4,5,3,,)
-build/$(1)/closure/6_final.odb: build/$(1)/closure/6_5_fix.odb
-$(call closure_final,$(1),build/$(1)/closure/6_5_fix.odb,build/$(1)/closure/6_5_fix.sdc,build/$(1)/closure)
+$(call fix_round,$(1),5,6,4,FIX_HOLD_MARGIN=8,)
+build/$(1)/closure/6_final.odb: build/$(1)/closure/6_6_fix.odb
+$(call closure_final,$(1),build/$(1)/closure/6_6_fix.odb,build/$(1)/closure/6_6_fix.sdc,build/$(1)/closure)
 else
 build/$(1)/closure/6_final.odb: build/$(1)/closure/6_4_fix.odb
 $(call closure_final,$(1),build/$(1)/closure/6_4_fix.odb,build/$(1)/closure/6_4_fix.sdc,build/$(1)/closure)

@@ -155,7 +155,8 @@ top's 1.5% share.
        Synthesis now maps such arrays to one flop a word before the coarse pass. The lane-port
        registers carry a keep attribute.
      - ``rtl`` on the synthesized, scan-swapped lane (6 of 6 items pass, commit a6c8f52); the
-       lane's whole run (lane-11, ``rtl`` 6 of 6, SIGNOFF PASS); the top's whole run not yet made
+       lane's whole run (lane-11, ``rtl`` 6 of 6, SIGNOFF PASS); the top's recorded run (dfu-13,
+       ``rtl`` 7 of 7)
    * - DR-18
      - If the top's branches reach the partition pins and the spine's roots at equal delay, the
        spine's registers are clocked about 200 ps before the partition registers they feed, and the
@@ -164,15 +165,18 @@ top's 1.5% share.
      - Every register of every level is budgeted to one latency, each partition's pin earlier by its
        own insertion delay, and each branch and gated slice is set by whole delay buffers (Top clock
        in the specification).
-     - the top's tree stage (21 branches within -6 to +12 ps of the target at SS on the placed top);
-       the top's whole sign-off run and flat timing
+     - the top's tree stage (dfu-11: 84 items within 758.3 to 786.9 ps of 769.4 ps at SS on the
+       placed top); the top's recorded run (dfu-13: ``slack`` and ``clocks`` pass, port skew at most
+       44.0 ps, hold at least +3.2 ps); flat timing on dfu-13 passes setup and misses hold only flat
+       at the crossings out of the partitions (-18.5 ps at FF), an open item
    * - DR-19
      - The check draws each partition pin's share of current at the pin's centre, so 3.2 mA runs
        3.2 um along a 0.12 um M5 pin before its first via, and the top reads 6.64% against 1.5%.
      - high
      - The top's grid stage puts bands over the partitions' supply pins with via arrays at legal
        pitch, and loads each instance with its own run's power.
-     - the top's ``ir`` and ``drc`` and the IR split
+     - the top's ``ir`` (dfu-13: VDD 0.94%, VSS 0.90%), ``drc`` (0 judged markers on dfu-12's layout)
+       and the IR split (dfu-12: VDD 1.450%, VSS 1.392%)
    * - DR-20
      - Keeping top wires out of a routing halo blocks M1 to M4 at a lane's edge, so no M4 pin would
        have an access point.
@@ -180,7 +184,7 @@ top's 1.5% share.
      - Each abstract blocks the whole outline on the partition's layers, as the layout may use it to
        the edge, and the placement halo (six rows) covers the strip under a lane's lower edge where
        two top cells were wired into the lane in dfu-4. Routing stays free beside the pin edges.
-     - the top's ``lvs`` and ``routing``
+     - the top's ``lvs`` and ``routing`` (pass in dfu-11, dfu-12 and dfu-13)
    * - DR-21
      - Copying the eco edge guard's changed registers' whole fan-in cones duplicates the unchanged
        interpolation sum and spread subtraction, a few hundred cells against 300 a lane, and removing

@@ -348,4 +348,12 @@ The following figures and views are estimates or are limited:
   over a lane only on M6 and M7 and over fusion only on M7.
 - The folders are built whatever the verdict. The lane (lane-11) and fusion (fusion-7) have signed
   off; the top has not, and the README lists what is open at each level.
-- The eco revision's databases have not been built, so its folders and figures do not exist yet.
+- The eco revision's lane is the base lane's closed database with the ECO laid in (``make lane-eco``),
+  and its top is the base top's layout with the eco lane's GDS in every lane (``make dfu-eco``); its
+  hand-off folders are built from those by ``make views``.
+- A partition's timing view holds one arc from the clock to each output, and the level above uses it
+  for hold as well as for setup. Where an output has paths of different lengths, the top's hold check
+  therefore reads the output later than it is: flat, fusion's drain slots reach the visibility
+  slice's spare register 128 ps earlier than the view says, and those 66 paths miss hold by up to
+  18.5 ps at FF (flat timing on dfu-13, against +109.7 ps in the top's own run). The README lists
+  this miss.

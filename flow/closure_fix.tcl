@@ -99,8 +99,11 @@ if {[info exists ::env(PATH_FIX)]} {
   set_max_transition 320 [current_design]
 
   # setup and hold on the extracted wires
+  # The top's last round takes a larger hold margin (FIX_HOLD_MARGIN): on dfu-12's layout sign-off read
+  # the fill port's spare register 3 ps worse in hold than the flow's extraction did (0.1 against 3.1 ps).
+  set hold_margin [expr {[info exists ::env(FIX_HOLD_MARGIN)] ? $::env(FIX_HOLD_MARGIN) : 4}]
   repair_timing -setup -setup_margin 5
-  repair_timing -hold -hold_margin 4
+  repair_timing -hold -hold_margin $hold_margin
   report_wns
   report_worst_slack -min
 }

@@ -578,3 +578,108 @@ reported. The eco top's run on the same layout went on to ``routing``, ``lvs`` (
 hold +0.1 ps) and ``clocks`` (as above). On its reports with lane-11's, lane-eco-2's and fusion-7's,
 the IR split passes: VDD 1.450% (top 0.940% + fusion 0.510%), VSS 1.392% (top 0.898% + lane 0.494%)
 against 2.5%.
+
+dfu-13 (three more rounds of residual fixes on dfu-12's layout)
+----------------------------------------------------------------
+
+dfu-12's misses were read path by path on its own extraction (the flow's setup on it, -27.1 ps, was
+within 0.6 ps of sign-off's -26.6 ps, and its clock pin slew at SS equalled sign-off's, 121.2 ps on
+``head_beat[34]``):
+
+- Every missing input path from ``fill_tdata`` and ``fill_tuser`` entered by a buffer beside its pin
+  and then passed 3 to 12 hold buffers, also beside the pin, before the net split to the spare
+  register and to the head register's mux; behind the mux the head register's path had 130 to 160 ps
+  of hold slack, and carried the spare register's hold delay for nothing. The worst path
+  (``spare_data[94]``, -27.1 ps) crossed 100 um of the spine behind four BUFx2 hold buffers with 245 ps
+  of hold slack at SS and 141 ps at FF. The scan input into lane 2 (-8.1 ps) crossed 330 um behind
+  three wire buffers with 227 and 260 ps of slew at two of their inputs.
+- The clock pin slew (117 ps at TT) was one leaf of the head register's cluster c0 reaching two
+  registers 59 and 106 um from its buffer; the port skew at FF (70.0 ps) was the same two registers.
+  The rest of c0 stood 45.7 ps after the mean of all ``clk_core`` registers at FF in sign-off, so even
+  without them the FF port window (50 ps) held by 0.5 ps only; c0 was 11.8 ps after it at SS, where the
+  second round's trim had judged it.
+
+The third round (``flow/dfu/path_fix.tcl``, ``PATH_FIX``) decides everything on that extraction before
+any change: 71 load pins joined to an earlier net of their hold-buffer run (each keeping 10 ps of hold
+at each corner), 29 buffers left without load removed, 7 hold buffers on ``spare_data[94]``'s path made
+BUFx12f (each with its whole delay inside its hold slack), 3 BUFx12f repeaters on the scan input's
+wires, 4 clock leaves split (far registers to a sibling of the leaf buffer at their centre:
+``head_beat[34]`` and ``[29]``, 11 and 3 spare registers, 10 ``clk_apb`` registers), and the only delay
+buffer of c0's chain removed (42.3 ps late at FF on the flow's early derate), its input paths held to
+24 ps more setup slack. A first try gave the far registers a branch of two buffers from the net above
+the leaf's parent; on the extraction that branch clocked 10 ``clk_apb`` registers 32 ps before their
+old leaf (hold -9.5 ps at FF) and moved six leaf buffers of cluster c4 that shared a net with one
+register (hold -3.3 ps, setup -4.6 ps), so it was replaced by the sibling before any sign-off. On the
+third round's own extraction, setup was -9.5 ps on 2 endpoints (``head_beat[34]`` and ``[29]``, now
+clocked with their cluster) and hold -1.9 ps. The fourth round (the standard repair) resized 6 cells
+and added 56 hold buffers, and left setup -0.34 ps (``head_beat[34]``) and -0.15 ps (``spare_data[272]``)
+and hold +2.3 ps at SS on its extraction. Since sign-off read the spare register's hold 3 ps below the
+flow on dfu-12 (0.1 against 3.1 ps), the fifth round repeats the standard repair with a hold margin of
+8 ps (``FIX_HOLD_MARGIN``).
+
+Removing c0's delay buffer left the head gate's ICGx1 driving the wire to c0's first branch buffer,
+and the other clusters of the head gate came about 15 ps later against the mean at SS (5 ps at FF);
+the spare gate's cluster c4 did as much from its sibling's wire on its root net. On the flow's
+derated figures the latest cluster then stood 45.7 ps after the mean at SS (c6) and 39.8 ps at FF (c0).
+
+The fifth round (hold margin 8 ps) resized 16 cells and added 152 hold buffers, and routed 4,145 nets
+again with 0 violations. On its own extraction the flow then read setup +2.7 ps (``head_beat[72]``) and
+hold +3.0 ps at SS (``spare_data[86]``) and +3.2 ps at FF (``vis_tlast``), and no register clock pin over
+58 ps at SS except ``fill_valid[0]`` (75.3 ps at SS, 58.2 ps at TT in sign-off, on a net that also
+drives six leaf buffers).
+
+Sign-off of dfu-13 (``signoff run signoff/dfu.toml --record``), first run: every item of ``slack`` and
+``clocks`` on the design passed (setup +1.1 ps at SS on ``head_beat[72]``; hold +4.4 ps at SS on
+``spare_data[86]``, +10.1 ps at TT and +3.2 ps at FF; clock pin slew at most 58.2 ps at TT on
+``fill_valid[0]``; port skew 41.9 ps at SS, 39.8 ps at TT and 44.0 ps at FF over the mean of all 6,581
+``clk_core`` registers), and each check failed on one item only: the rows ``dfu:slack`` and
+``dfu:clocks`` of ``signoff/pending``, under which nothing failed any more (``fail pending/*: remove the
+row``, read in a ``--only slack,clocks`` run beside it). The rows were removed and the run was stopped
+during ``drc`` and started again; its ``layout``, ``parasitics`` and timing reports were kept for the
+flat timing below. The eco top's run beside it was killed by the kernel for memory after
+``parasitics`` (11.4 GB resident), beside the base run and the top's scan flush; it was started again
+after the base run's restart.
+
+Own checks on dfu-13's closed database: the scan flush passes (27 chains, 58,198 scan flops, 1,048 s),
+the floorplan check passes placed and closed, the SLVT share is 4.22% of the cells (3.32% of their
+area), and the NoC link has exactly two ``clk_noc`` stages on all 516 paths.
+
+Flat timing (``scripts/flat_timing.tcl``, sign-off's netlists and extractions of dfu-13's first run,
+lane-11 and fusion-7, every loaded driver annotated):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - mode, corner
+     - setup
+     - hold
+     - misses
+   * - func, SS
+     - +12.6 ps
+     - -5.5 ps
+     - 14 hold endpoints, all only flat: ``u_fusion/cfg_rdata[10]`` to ``fusion_config_rdata[10]``
+       (-5.5 ps, +8.7 ps in the top's own run), lane 3's ``buf_tag`` into its lane port (-5.4 ps,
+       +8.3 ps), ``fill_tdata[86]`` into the spare register (-4.7 ps, +4.4 ps)
+   * - shift, SS
+     - +6,057 ps
+     - -5.5 ps
+     - 13 hold endpoints, the same crossings
+   * - func, FF
+     - +173.3 ps
+     - -18.5 ps
+     - 66 hold endpoints, all only flat, from fusion's drain slots (``u_fusion/u_drain.slot_user`` and
+       ``slot_data``) into the visibility slice's spare register, -18.5 ps flat against +109.7 ps in the
+       top's own run
+   * - shift, FF
+     - +6,252 ps
+     - +4.7 ps
+     - none
+
+Setup passes flat at both corners (dfu-4: -53.7 ps). The hold misses are crossings out of a
+partition, which the top's own run reads from the partition's timing view: the view's arc from the
+clock to an output is the output's latest path, so the top's hold check sees that arrival and not the
+earliest one (fusion's drain slot to ``vis_tuser`` is 128 ps earlier flat than in the view). What to try
+next: write the views with the earliest arrival for the hold arcs (or a separate hold view), or give
+the top's capture registers of partition outputs a hold margin from the flat run, and repair them in
+the top's closure.

@@ -17,10 +17,10 @@ levels: the view lane `dfu_lane` (placed four times, eight 256x34 SRAMs each), t
 The closed lane (run lane-11): four face-to-face SRAM pairs, one per bank, on the west side, away from
 the pin edge (east). The closed fusion partition (run fusion-7): eight register files in two rows at
 the north and south edges, with its M5 straps over them, and pins on the east and west edges. The
-closed top (run dfu-12): lanes in the four corners, fusion between the two west
+closed top (run dfu-13): lanes in the four corners, fusion between the two west
 lanes, and the top's own logic in the spine between the columns.
 
-**Status: the lane, fusion and the eco lane are signed off; the top and the eco top are not.** Both
+**Status: the lane, fusion and the eco lane are signed off; the top and the eco top are not yet.** Both
 partitions were rebuilt from synthesis on the current flow and pass their whole sign-off runs: the
 lane with 28 checks (lane-11; setup +66.0 ps, hold +6.3 ps, port skew 41.7 ps, IR drop 0.49%), fusion
 with 28 (fusion-7; setup +24.6 ps, hold +5.4 ps, IR drop 0.51%), and both pass the release bars too
@@ -32,23 +32,26 @@ PASS, 29 checks: 7 cells added, 0 moved, frozen, equiv and rtl pass) and passes 
 The top was rebuilt from its placed database with a new clock structure (dfu-11): a branch per
 cluster of registers behind one shared delay chain, a branch per cluster below each gated slice's
 gate, and delay buffers counted on the placed estimate and corrected once legalized. It routed with 0
-violations, and its closure and first round of residual fixes left one layout whose sign-off run (the
-eco top's run on it) passes 22 checks, among them rtl (the register proof that dfu-4 missed), ir,
-lvs, grid, equiv, routing and gatesim, and fails three, all at the fill port: setup -65.5 ps and hold
--15.3 ps from `fill_tdata` into the port slice's head register, slew 0.389 ns on 7 of its pins, and
-port skew 114 ps with clock pin slew 122 ps, since the gated slices' branches run 30 to 70 ps late
-once routed. A second round of residual fixes first trims the clock on the extraction by whole delay buffers
-(dfu-12: 88 removed, 3 added). Its sign-off run, the last run of this session (killed for memory after 21 of its checks had
-reported; the eco top's run on the same layout went on), passes electrical and
-hold at every corner and port skew at SS, and leaves setup -26.6 ps at SS on 29 input paths from
-`fill_tdata` into the port slice, and one clock leaf of the slice's head register at 117 ps of pin
-slew at TT (15 pins; through it port skew 56.4 ps at TT and 70.0 ps at FF on 3 registers). The eco top's run on the same
-layout ends SIGNOFF FAIL with 27 checks passing (drc, lvs, ir, rtl and levels among them) and slack
-and clocks failing at the fill port; the IR split passes (VDD 1.45%, VSS 1.39% against 2.5%). The slice's
-registers lie in the 13 um margins around lane 1, so its input wires cross the die; the cure is a
-placement region beside the port's pins, which needs the top placed again. `runs/` gives each run, and `signoff/pending` each open check with its
-figure. RTL freeze is declared at commit 868d9af: later RTL changes need a reason from a report, a
-review or a failing test (the lane-port keep attribute has the top's register proof as its).
+violations; its closure and a first round of residual fixes left setup -65.5 ps and hold -15.3 ps at
+the fill port, and a second round trimmed the clock on the extraction by whole delay buffers (dfu-12:
+setup -26.6 ps on 29 input paths from `fill_tdata`, one clock leaf at 117 ps of pin slew at TT, port
+skew 70.0 ps at FF). Read path by path, those misses had one cause each: hold buffers that the spare
+register's hold needed sat ahead of the split to the head register, whose path then carried them, and
+one clock leaf reached two registers 59 and 106 um away. Three more rounds on the routed database
+(dfu-13) bypass such hold chains for the loads that keep 10 ps of hold, move far registers of slow
+clock leaves to a sibling leaf buffer, trim the one chain that stood late at FF, and repair hold and
+setup on the result's extraction. In the top's recorded sign-off run of dfu-13 every check reported so
+far passes, 25 of them, among them slack (setup +1.1 ps at SS, hold +4.4 ps at SS and +3.2 ps at FF),
+clocks (port skew at most 44.0 ps, clock pin slew at most 58.2 ps at TT), electrical, ir (VDD 0.94%,
+VSS 0.90%), lvs, routing, rtl and gatesim; its drc, mutants and levels checks, and the eco top's run,
+had not ended at this commit.
+The own checks pass on dfu-13 (scan flush of 27 chains, floorplan check, SLVT share 4.22%, NoC stages)
+except flat timing: setup passes flat (+12.6 ps), and hold misses flat only, by 5.5 ps at SS on 14
+crossings and by 18.5 ps at FF on 66 paths from fusion's drain slots into the visibility slice, where
+the partition's timing view gives one clock-to-output arc for both setup and hold. `runs/` gives each
+run, and `signoff/pending` each open check with its figure. RTL freeze is declared at commit 868d9af:
+later RTL changes need a reason from a report, a review or a failing test (the lane-port keep
+attribute has the top's register proof as its).
 
 ## Targets and measured figures
 
@@ -76,9 +79,9 @@ review or a failing test (the lane-port keep attribute has the top's register pr
 | fusion detailed routing | 0 violations | 0 (closure and residual fix) | fusion-7 |
 | top clk_core setup at placement | within 5% before repair | -15.6 ps (1.6%) | dfu-2 |
 | top die | follows the partitions | 401.76 x 511.92 um | dfu-2 |
-| channels between partitions | at most 12 um | 10.26 and 11.34 um; the floorplan check passes the top placed and closed, and both partitions | dfu-11, lane-11, fusion-7 |
+| channels between partitions | at most 12 um | 10.26 and 11.34 um; the floorplan check passes the top placed and closed, and both partitions | dfu-13, lane-11, fusion-7 |
 | SLVT share | at most 25% of cells | lane 5.58%, fusion 5.44% closed | lane-11, fusion-7, `scripts/slvt_share.tcl` |
-| NoC link stages | exactly two each way | 2 on all 516 paths of the closed top | dfu-11, `scripts/noc_stages.tcl` |
+| NoC link stages | exactly two each way | 2 on all 516 paths of the closed top | dfu-13, `scripts/noc_stages.tcl` |
 | fusion setup and hold, extracted | 0 ps | +24.6 ps and +5.4 ps | fusion-7 sign-off |
 | fusion port skew, clock skew | 50 ps at port registers | 26.5 ps; clock skew 56.3 ps, insertion 419.4 ps | fusion-7 sign-off |
 | fusion static IR drop | 1.0% | 0.51% | fusion-7 sign-off |
@@ -86,21 +89,21 @@ review or a failing test (the lane-port keep attribute has the top's register pr
 | fusion sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | fusion-7 (`runs/signoff.csv`); release bars: SIGNOFF PASS, 29 checks (this session) |
 | top clk_core after the tree and at global route | 0 ps | -18.1 ps after the tree (2 scan ports), +1.0 ps at global route (0 endpoints) | dfu-11 |
 | top detailed routing | 0 violations | 0 violations, 0 antenna violations | dfu-11 |
-| top setup and hold, extracted | 0 ps | setup -26.6 ps at SS (29 endpoints, all `fill_tdata` into the fill port slice), hold met at SS, TT and FF; dfu-11: setup -65.5 ps, hold -15.3 ps | dfu-12 sign-off (items reported before the run's end), dfu-11 |
-| top port skew, clock-pin slew | 50 ps, 60 ps at TT | port skew within 50 ps at SS, 56.4 ps at TT (1 register) and 70.0 ps at FF (3); clock pin slew 117.0 ps on 15 pins of one leaf; dfu-11: 114.0 ps on 391 registers | dfu-12 sign-off, dfu-11 |
-| top static IR drop | 1.5% per rail | VDD 0.94%, VSS 0.90% (each partition loaded with its own run's power) | dfu-12 (eco top run on its layout) |
-| top detailed routing after closure | 0 violations | 0 after the closure (14,824 nets routed again) and after each fix round | dfu-11, dfu-12 |
-| top DRC, LVS | clean | DRC pass (0 judged markers), LVS pass | dfu-12 (eco top run on its layout) |
-| top slew | 0.32 ns | pass (dfu-11: 7 pins up to 0.389 ns) | dfu-12 sign-off |
-| top SLVT share | at most 25% of cells | 3.82% | dfu-11, `scripts/slvt_share.tcl` |
-| top scan flush | every chain shifts | 27 chains pass | dfu-11, `scripts/scan_flush.py` |
-| top sign-off | SIGNOFF PASS | eco top on dfu-12's layout: SIGNOFF FAIL, 27 pass (drc, lvs, ir, rtl, levels among them), 2 fail (slack, clocks, both at the fill port); the base top's recorded run of it was killed for memory after 21 checks, with the same items | dfu-12 (`runs/signoff.csv`, row dfu_eco) |
+| top setup and hold, extracted | 0 ps | setup +1.1 ps at SS (`head_beat[72]` from `fill_tdata`), hold +4.4 ps at SS, +10.1 ps at TT and +3.2 ps at FF, both modes; dfu-12: setup -26.6 ps on 29 endpoints; dfu-11: setup -65.5 ps, hold -15.3 ps | dfu-13 sign-off (recorded run), dfu-12, dfu-11 |
+| top port skew, clock-pin slew | 50 ps, 60 ps at TT | port skew 41.9 ps at SS, 39.8 ps at TT, 44.0 ps at FF; clock pin slew at most 58.2 ps at TT (`fill_valid[0]`); dfu-12: 70.0 ps at FF and 117.0 ps of slew on one leaf | dfu-13 sign-off, dfu-12 |
+| top static IR drop | 1.5% per rail | VDD 0.94%, VSS 0.90% (each partition loaded with its own run's power) | dfu-13 sign-off |
+| top detailed routing after closure | 0 violations | 0 after the closure (14,824 nets routed again) and after each of the five fix rounds (439 to 4,145 nets routed again in dfu-13's three) | dfu-11, dfu-12, dfu-13 |
+| top DRC, LVS | clean | LVS pass (dfu-13); DRC pass, 0 judged markers, on dfu-12's layout (dfu-13's drc had not ended at this commit) | dfu-13 sign-off, dfu-12 (eco top run) |
+| top slew | 0.32 ns | pass (dfu-11: 7 pins up to 0.389 ns) | dfu-13 sign-off |
+| top SLVT share | at most 25% of cells | 4.22% of cells, 3.32% of their area | dfu-13, `scripts/slvt_share.tcl` |
+| top scan flush | every chain shifts | 27 chains, 58,198 scan flops, pass | dfu-13, `scripts/scan_flush.py` |
+| top sign-off | SIGNOFF PASS | dfu-13 recorded run: 25 checks passed and none failed when this was written, drc, mutants and levels still running; its first run failed slack and clocks only on the stale pending rows for them (nothing under them failed); dfu-12: slack and clocks failed | dfu-13, dfu-12 |
 | top planned clock, tree stage | branches within the port window | 84 balanced items within 758.3 to 786.9 ps of 769.4 ps at SS after repair (placed wire estimate) | dfu-11 |
 | top clock branches, dfu-8 tree stage | branch means at one latency | 21 branches within -9 to +11 ps of 712 ps at SS; the fill port's head register spread 703 to 959 ps once routed | dfu-8 |
 | top setup and hold before closure | 0 ps | setup -70.9 ps at SS (73 endpoints), hold -149.3 ps at SS and -133.2 ps at FF (278 endpoints), into the fill port's gated slices | dfu-8 partial run on the routed database |
 | top grid, estimate | 1.5% per rail, 0 grid DRC markers | VDD 1.01%, VSS 0.97% (sign-off's drop analysis on dfu-4's cells); 0 markers of the four rules on the grid alone | commit f0efd06 (grid stage run alone) |
 | IR split | at most 2.5% along the worst path | VDD 1.450% (top 0.940% + fusion 0.510%), VSS 1.392% (top 0.898% + lane 0.494%) | dfu-12 eco top run with lane-11, lane-eco-2, fusion-7 (`scripts/ir_split.py`) |
-| flat timing | 0 ps, every loaded net annotated | FAIL on the earlier databases: setup -53.7 ps, hold -48.7 ps at SS, 413 flat-only misses | lane-7, fusion-5, dfu-4 extractions |
+| flat timing | 0 ps, every loaded net annotated | FAIL: setup +12.6 ps at SS and +173.3 ps at FF (pass); hold -5.5 ps at SS (14 endpoints) and -18.5 ps at FF (66), all only flat, on crossings out of fusion and the lanes; shift at FF passes; dfu-4: setup -53.7 ps, 413 flat-only misses | dfu-13 first sign-off run with lane-11, fusion-7 (`scripts/flat_timing.tcl`) |
 | eco revision bench | passes on eco RTL, fails on base RTL and the reverse | lane 14/14 and 15/15, top 17/17; 11 of 12 runs fail across | RTL and bench of commit b6617d8 |
 | eco lane sign-off | SIGNOFF PASS, at most 300 cells added and moved | SIGNOFF PASS, 29 checks; 7 added, 0 moved, 1 removed; setup +63.1 ps, hold +6.2 ps; scan flush passes | lane-eco-2 (`runs/signoff.csv`); release bars: SIGNOFF PASS, 30 checks |
 | CI (`make -j 3 ci`) | about 20 minutes | passed in 18 min 13 s with an empty HOME, run here on commit 4290d4a beside the top's sign-off runs | local run of `.ci/run` |
@@ -123,16 +126,20 @@ and the utilization growth count, each shown to fail on a bad input in CI.
 Closed, by sign-off: the lane (lane-11, SIGNOFF PASS, 28 checks), fusion (fusion-7, SIGNOFF PASS,
 28 checks), both rebuilt from synthesis on the current flow and both passing the release bars, and
 the eco lane (lane-eco-2, SIGNOFF PASS, 29 checks, 7 cells against 300). On the top's closed layout
-(dfu-11): the register proof, supply drop, DRC, LVS, grid, routing and the levels check pass, and so
-do the own checks that need it: scan flush (27 chains), floorplan check, SLVT share (3.82%) and NoC
-stages. The closure scripts changed after lane-11 and fusion-7 (one copy of the routing-again sweep,
-the router restart and the legalization of changed cells, in `flow/reroute.tcl`; on lane-11's
-database the old and the new sweep mark the same 36,556 nets), so `make` will run the partitions'
-closures again from their routed databases; that rerun was not made, and their signed-off databases
-are those of commit 44d78b0's flow.
+(dfu-13): slack, clocks, electrical, the register proof, supply drop, LVS, grid, routing and gatesim
+pass, and so do the own checks that need it: scan flush (27 chains), floorplan check, SLVT share
+(4.22%) and NoC stages. The closure scripts changed after lane-11 and fusion-7 (one copy of the
+routing-again sweep, the router restart and the legalization of changed cells, in `flow/reroute.tcl`;
+on lane-11's database the old and the new sweep mark the same 36,556 nets), so `make` will run the
+partitions' closures again from their routed databases; that rerun was not made, and their
+signed-off databases are those of commit 44d78b0's flow. Likewise the top's closure and first two
+fix rounds ran with earlier copies of `flow/closure.tcl` and `flow/closure_fix.tcl`, whose behaviour
+for those rounds is unchanged.
 
-Open, each with its figure in `signoff/pending`: the top and the eco top, whose misses are all at the
-fill port (slack, clocks, electrical; see the table); flat timing, which reads the top's recorded run (not made on the final layout); the top's release runs; the measured clean-build time; and release 1.0, which waits for the top.
+Open, each with its figure in `signoff/pending`: flat timing (hold misses only flat, at the crossings
+out of the partitions, see the table); the top's and the eco top's sign-off verdicts (runs in
+progress at this commit); the IR split on the base top's recorded run; the top's release runs; the
+measured clean-build time; and release 1.0.
 
 ## Use
 
@@ -158,6 +165,8 @@ both revisions at every level (lane, fusion, dfu, eco lane, eco top) with their 
 own checks. `make release` then runs `signoff run --release` on each of the five, each in a run of its
 own, since the command compares a release run's figures with the record. Each level's closure runs in two steps: the repair on the routed database
 (`flow/closure.tcl`, results in `build/LEVEL/closure/round1`) and the residual fixes on that result's
-own extraction (`flow/closure_fix.tcl`). Other targets: `make synth`, `make place`, `make images`.
+own extraction (`flow/closure_fix.tcl`); the top's residual fixes run five times, each on the round
+before's extraction (the second with a clock trim, the third with the input chain bypasses, clock leaf
+siblings and late chain trim of `flow/dfu/path_fix.tcl`, the fifth with a hold margin of 8 ps). Other targets: `make synth`, `make place`, `make images`.
 `build/` holds every result and is rebuilt from the committed files; a stage is redone when the
 content of its inputs changes. `python3 tests/cases/generate.py` rewrites the bench vectors from the model.
