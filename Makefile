@@ -154,9 +154,9 @@ define closure_plain
 build/$(1)/closure/round1/6_final.odb: build/$(1)/closure/6_1_fill.odb
 $(call closure_final,$(1),build/$(1)/closure/6_1_fill.odb,build/$(1)/closure/6_1_fill.sdc,build/$(1)/closure/round1)
 ifneq ($(filter 2 3 5,$(FIX_ROUNDS_$(1))),)
-$(call fix_round,$(1),2,3,,CLOCK_TRIM=1,flow/dfu/clock_trim.tcl)
+$(call fix_round,$(1),2,3,,CLOCK_TRIM=1,flow/dfu/clock_trim.tcl flow/dfu/clock_chains.tcl)
 ifneq ($(filter 3 5,$(FIX_ROUNDS_$(1))),)
-$(call fix_round,$(1),3,4,2,PATH_FIX=1,flow/dfu/path_fix.tcl)
+$(call fix_round,$(1),3,4,2,PATH_FIX=1,flow/dfu/path_fix.tcl flow/dfu/clock_chains.tcl)
 ifeq ($(FIX_ROUNDS_$(1)),5)
 $(call fix_round,$(1),4,5,3,,)
 $(call fix_round,$(1),5,6,4,FIX_HOLD_MARGIN=8,)

@@ -18,49 +18,14 @@ set trim_step 24.0
 report_worst_slack -max
 set trim_half [expr {$trim_step / 2}]
 
-proc trim_registers {net registers_name} {
-  upvar $registers_name registers
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    if {[$master isBlock]} continue
-    set name [$master getName]
-    if {[string match ICG* $name]} {
-      trim_registers [[$inst findITerm GCLK] getNet] registers
-    } elseif {[$master isSequential]} {
-      lappend registers [$inst getName]/[[$iterm getMTerm] getName]
-    } elseif {[string match BUF* $name] || [string match INV* $name]} {
-      set output [$inst findITerm Y]
-      if {[$output getNet] ne "NULL"} {
-        trim_registers [$output getNet] registers
-      }
-    }
-  }
-}
+source flow/dfu/clock_chains.tcl
 
-# The chains: each delay buffer whose input is not driven by another one heads a chain; the chain ends
-# at the first cell that is not a delay buffer, whose registers it clocks.
+# The chains (clock_delay_chains): each ends at the cell whose registers it clocks, and only a chain
+# that ends on one cell, not a partition, is trimmed.
 set block [ord::get_db_block]
 set chains {}
-foreach inst [$block getInsts] {
-  if {![string match clk_core_delay_* [$inst getName]]} continue
-  set driver [[[$inst findITerm A] getNet] getFirstOutput]
-  if {$driver ne "NULL" && [string match clk_core_delay_* [[$driver getInst] getName]]} continue
-  set chain [list $inst]
-  set last $inst
-  while {1} {
-    set next ""
-    foreach iterm [[[$last findITerm Y] getNet] getITerms] {
-      if {[$iterm isInputSignal] && [string match clk_core_delay_* [[$iterm getInst] getName]]} {
-        set next [$iterm getInst]
-      }
-    }
-    if {$next eq ""} break
-    lappend chain $next
-    set last $next
-  }
-  set end_net [[$last findITerm Y] getNet]
+foreach chain [clock_delay_chains $block] {
+  set end_net [[[lindex $chain end] findITerm Y] getNet]
   set sinks {}
   foreach iterm [$end_net getITerms] {
     if {[$iterm isInputSignal]} {
@@ -69,7 +34,7 @@ foreach inst [$block getInsts] {
   }
   if {[llength $sinks] != 1 || [[[lindex $sinks 0] getMaster] isBlock]} continue
   set registers {}
-  trim_registers $end_net registers
+  clock_registers $end_net registers
   if {[llength $registers] == 0} continue
   lappend chains [list $chain $registers]
 }
@@ -139,16 +104,7 @@ foreach entry $chains {
   if {$count > 0} {
     # late: the buffers nearest the chain's end go, the head stays
     foreach inst [lrange [lreverse $chain] 0 [expr {$count - 1}]] {
-      set trim_input [[$inst findITerm A] getNet]
-      set trim_output [[$inst findITerm Y] getNet]
-      foreach iterm [$trim_output getITerms] {
-        if {![$iterm isOutputSignal]} {
-          $iterm disconnect
-          $iterm connect $trim_input
-        }
-      }
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $trim_output
+      set trim_input [clock_remove_buffer $inst]
       dict set ::trim_nets [$trim_input getName] $trim_input
       incr removed
     }

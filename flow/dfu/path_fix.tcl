@@ -37,6 +37,8 @@
 # Late chains at FF: see path_fix_late_chains. An input path into a register that so comes earlier is
 # held to 24 ps more setup slack above.
 
+source flow/dfu/clock_chains.tcl
+
 proc path_fix_points {text} {
   # data path points of one path: {pin time master} from the launch on, up to the arrival time
   set points {}
@@ -81,6 +83,19 @@ proc path_fix_hold {corner through from} {
   return [list $slack [expr {[dict get $times $through] - [dict get $times $from]}]]
 }
 
+# whether a pin keeps the margin of hold slack at both corners once the delay from an earlier pin on
+# its fastest path is taken off
+proc path_fix_hold_kept {through from margin} {
+  set ok 1
+  foreach corner {slow fast} {
+    lassign [path_fix_hold $corner $through $from] hold_slack hold_delay
+    if {$hold_slack - $hold_delay < $margin} {
+      set ok 0
+    }
+  }
+  return $ok
+}
+
 proc path_fix_is_buffer {master} {
   return [string match BUFx* $master]
 }
@@ -106,14 +121,7 @@ proc path_fix_repeaters {points margin} {
     if {[get_property $sta_pin direction] eq "output"} {
       if {![string match hold* [$inst getName]] || ![regexp {^BUFx[234]f?_} $master]} continue
       set in_pin [lindex $points [expr {$i - 1}] 0]
-      set ok 1
-      foreach corner {slow fast} {
-        lassign [path_fix_hold $corner $pin $in_pin] hold_slack hold_delay
-        if {$hold_slack - $hold_delay < $margin} {
-          set ok 0
-        }
-      }
-      if {!$ok} continue
+      if {![path_fix_hold_kept $pin $in_pin $margin]} continue
       $inst swapMaster $strong
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -214,14 +222,7 @@ proc path_fix_inputs {block early} {
         lassign [[$load_term getInst] getLocation] lx ly
         if {abs($sx - $lx) + abs($sy - $ly) > $reach} continue
         set gain [expr {$load_time - $source_time}]
-        set ok 1
-        foreach corner {slow fast} {
-          lassign [path_fix_hold $corner $load_pin $source_pin] hold_slack hold_delay
-          if {$hold_slack - $hold_delay < $margin} {
-            set ok 0
-          }
-        }
-        if {!$ok} continue
+        if {![path_fix_hold_kept $load_pin $source_pin $margin]} continue
         set candidate [list $gain $load_pin $source_pin]
         if {$best eq ""} {
           set best $candidate
@@ -369,25 +370,13 @@ proc path_fix_clock_leaves {block leaves} {
   return $nets
 }
 
-# registers below a clock net, through clock buffers and gates, as a dict of CLK pin names
+# registers below a clock net (clock_registers), as a dict of CLK pin names as timing reports print them
 proc path_fix_registers {net registers_name} {
   upvar $registers_name registers
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    if {[$master isBlock]} continue
-    set name [$master getName]
-    if {[string match ICG* $name]} {
-      path_fix_registers [[$inst findITerm GCLK] getNet] registers
-    } elseif {[$master isSequential]} {
-      dict set registers [string map {\\[ [ \\] ]} [$inst getName]]/[[$iterm getMTerm] getName] 1
-    } elseif {[string match BUF* $name] || [string match INV* $name]} {
-      set out [$inst findITerm Y]
-      if {[$out getNet] ne "NULL"} {
-        path_fix_registers [$out getNet] registers
-      }
-    }
+  set found {}
+  clock_registers $net found
+  foreach pin $found {
+    dict set registers [string map {\\[ [ \\] ]} $pin] 1
   }
 }
 
@@ -411,23 +400,8 @@ proc path_fix_late_chains {block} {
   puts [format "path fix: %d registers on clk_core, mean early arrival %.1f ps" [dict size $all] $mean]
   set chains {}
   set early {}
-  foreach inst [$block getInsts] {
-    if {![string match clk_core_delay_* [$inst getName]]} continue
-    set driver [[[$inst findITerm A] getNet] getFirstOutput]
-    if {$driver ne "NULL" && [string match clk_core_delay_* [[$driver getInst] getName]]} continue
-    set chain [list $inst]
-    set last $inst
-    while {1} {
-      set next ""
-      foreach iterm [[[$last findITerm Y] getNet] getITerms] {
-        if {[$iterm isInputSignal] && [string match clk_core_delay_* [[$iterm getInst] getName]]} {
-          set next [$iterm getInst]
-        }
-      }
-      if {$next eq ""} break
-      lappend chain $next
-      set last $next
-    }
+  foreach chain [clock_delay_chains $block] {
+    set last [lindex $chain end]
     set registers {}
     path_fix_registers [[$last findITerm Y] getNet] registers
     if {[dict size $registers] == 0} continue
@@ -449,17 +423,8 @@ proc path_fix_late_chains {block} {
 proc path_fix_trim {chains} {
   set nets {}
   foreach inst $chains {
-    set feed [[$inst findITerm A] getNet]
-    set gone [[$inst findITerm Y] getNet]
-    foreach iterm [$gone getITerms] {
-      if {![$iterm isOutputSignal]} {
-        $iterm disconnect
-        $iterm connect $feed
-      }
-    }
     puts "path fix: [$inst getName] removed"
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $gone
+    set feed [clock_remove_buffer $inst]
     dict set nets [$feed getName] $feed
   }
   return $nets
