@@ -156,7 +156,7 @@ top's 1.5% share.
        registers carry a keep attribute.
      - ``rtl`` on the synthesized, scan-swapped lane (6 of 6 items pass, commit a6c8f52); the
        lane's whole run (lane-11, ``rtl`` 6 of 6, SIGNOFF PASS); the top's recorded run (dfu-13,
-       ``rtl`` 7 of 7)
+       ``rtl`` 7 of 7, SIGNOFF PASS)
    * - DR-18
      - If the top's branches reach the partition pins and the spine's roots at equal delay, the
        spine's registers are clocked about 200 ps before the partition registers they feed, and the
@@ -175,7 +175,7 @@ top's 1.5% share.
      - high
      - The top's grid stage puts bands over the partitions' supply pins with via arrays at legal
        pitch, and loads each instance with its own run's power.
-     - the top's ``ir`` (dfu-13: VDD 0.94%, VSS 0.90%), ``drc`` (0 judged markers on dfu-12's layout)
+     - the top's ``ir`` (dfu-13: VDD 0.94%, VSS 0.90%), ``drc`` (dfu-13: 0 judged markers)
        and the IR split (dfu-12: VDD 1.450%, VSS 1.392%)
    * - DR-20
      - Keeping top wires out of a routing halo blocks M1 to M4 at a lane's edge, so no M4 pin would

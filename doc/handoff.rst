@@ -297,7 +297,7 @@ reaches the partition's pin earlier by that partition's own insertion delay.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - figure at SS
+   * - figure (at SS unless named)
      - value
      - run
    * - lane insertion delay, clock skew
@@ -318,6 +318,15 @@ reaches the partition's pin earlier by that partition's own insertion delay.
    * - fusion clock pin, by difference
      - 351.0 ps
      - dfu-11 less 419 ps, as above
+   * - top, all 6,581 ``clk_core`` registers, routed: mean arrival at SS, TT and FF
+     - 730.9, 544.4 and 436.8 ps
+     - dfu-13 sign-off (extracted, without derate)
+   * - top, port skew (latest register after the mean) at SS, TT and FF
+     - 41.9, 39.8 and 44.0 ps (limit 50)
+     - dfu-13 sign-off
+   * - top, earliest register before the mean at SS, TT and FF
+     - 43.7, 36.3 and 32.7 ps
+     - dfu-13 sign-off
 
 The top's flow takes the partitions' insertion delays as settings (``LANE_INSERTION`` and
 ``FUSION_INSERTION`` in the Makefile, 336 and 419 ps, from the sign-off runs lane-10 and fusion-6;
@@ -346,8 +355,9 @@ The following figures and views are estimates or are limited:
   the sign-off installation (``/opt/signoff/sdc.tcl``), which must be present to read them.
 - A partition's abstract blocks its layers over the whole outline, so the level above can route
   over a lane only on M6 and M7 and over fusion only on M7.
-- The folders are built whatever the verdict. The lane (lane-11) and fusion (fusion-7) have signed
-  off; the top has not, and the README lists what is open at each level.
+- The folders are built whatever the verdict. The lane (lane-11), fusion (fusion-7), the eco lane
+  (lane-eco-2) and the top (dfu-13) have signed off; the eco top has not, and the README lists what
+  is open at each level.
 - The eco revision's lane is the base lane's closed database with the ECO laid in (``make lane-eco``),
   and its top is the base top's layout with the eco lane's GDS in every lane (``make dfu-eco``); its
   hand-off folders are built from those by ``make views``.

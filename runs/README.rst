@@ -234,6 +234,16 @@ the one whose RTL the run used; the flow is that of the commit that added the ro
      - 0 judged markers
      - 29,232
      - 6,660 (cells of its own)
+   * - dfu-13
+     - 868d9af
+     - closed, sign-off
+     - +1.1
+     - 0
+     - +3.2
+     - 0 (router)
+     - 0 judged markers
+     - 29,232
+     - 6,677 (cells of its own)
    * - bench-1
      - b00049d
      - RTL bench

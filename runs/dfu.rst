@@ -683,3 +683,20 @@ earliest one (fusion's drain slot to ``vis_tuser`` is 128 ps earlier flat than i
 next: write the views with the earliest arrival for the hold arcs (or a separate hold view), or give
 the top's capture registers of partition outputs a hold margin from the flat run, and repair them in
 the top's closure.
+
+Sign-off of dfu-13, second run (``signoff run signoff/dfu.toml --record``, after the stale rows were
+removed): **SIGNOFF PASS, 29 checks** (not applicable: frozen, antenna, rebuilt, faults, record). Its
+figures are in ``runs/signoff.csv`` (row ``dfu``): setup +1.1 ps (SS, ``head_beat[72]`` from
+``fill_tdata``), hold +3.2 ps (FF, ``vis_tlast``), 34,600 timed endpoints, 6,677 um2 of the top's own
+cells, 353.2 mW on the workload at TT; ``drc`` passes with 0 judged markers (151 minutes), ``lvs``,
+``routing``, ``ir`` (VDD 0.94%, VSS 0.90%), ``rtl`` (7 of 7), ``equiv``, ``gatesim``, ``mutants`` and
+``levels`` pass. The IR split on its report with lane-11's and fusion-7's passes: VDD 1.450% (top
+0.940% + fusion 0.510%), VSS 1.392% (top 0.898% + lane 0.494%) against 2.5%.
+
+The eco top's run on the same layout (``signoff run signoff/dfu_eco.toml --record``, started 22
+minutes after it) passed 25 checks, slack (30 of 30), clocks (22 of 22), electrical, ir, lvs, routing
+and rtl among them, and was stopped during ``drc`` (109 of 427 windows), which would have ended after
+the session's time; it recorded nothing and is not signed off.
+
+What to try next: the eco top's whole run; hold arcs in the partitions' timing views from the
+earliest path, so that the top's own run sees the flat-only hold misses; the top's release runs.

@@ -20,7 +20,7 @@ the north and south edges, with its M5 straps over them, and pins on the east an
 closed top (run dfu-13): lanes in the four corners, fusion between the two west
 lanes, and the top's own logic in the spine between the columns.
 
-**Status: the lane, fusion and the eco lane are signed off; the top and the eco top are not yet.** Both
+**Status: the lane, fusion, the eco lane and the top are signed off; the eco top is not.** Both
 partitions were rebuilt from synthesis on the current flow and pass their whole sign-off runs: the
 lane with 28 checks (lane-11; setup +66.0 ps, hold +6.3 ps, port skew 41.7 ps, IR drop 0.49%), fusion
 with 28 (fusion-7; setup +24.6 ps, hold +5.4 ps, IR drop 0.51%), and both pass the release bars too
@@ -40,12 +40,14 @@ register's hold needed sat ahead of the split to the head register, whose path t
 one clock leaf reached two registers 59 and 106 um away. Three more rounds on the routed database
 (dfu-13) bypass such hold chains for the loads that keep 10 ps of hold, move far registers of slow
 clock leaves to a sibling leaf buffer, trim the one chain that stood late at FF, and repair hold and
-setup on the result's extraction. In the top's recorded sign-off run of dfu-13 every check reported so
-far passes, 25 of them, among them slack (setup +1.1 ps at SS, hold +4.4 ps at SS and +3.2 ps at FF),
-clocks (port skew at most 44.0 ps, clock pin slew at most 58.2 ps at TT), electrical, ir (VDD 0.94%,
-VSS 0.90%), lvs, routing, rtl and gatesim; its drc, mutants and levels checks, and the eco top's run,
-had not ended at this commit.
-The own checks pass on dfu-13 (scan flush of 27 chains, floorplan check, SLVT share 4.22%, NoC stages)
+setup on the result's extraction. The top's recorded sign-off run of dfu-13 ends SIGNOFF PASS with
+29 checks: setup +1.1 ps at SS, hold +3.2 ps at FF, port skew at most 44.0 ps and clock pin slew at
+most 58.2 ps at TT, IR drop VDD 0.94% and VSS 0.90%, DRC with 0 judged markers, LVS clean, and the
+register proof, equivalence, gate-level simulation and mutants passing. The eco top's run on the same
+layout passed 25 checks, slack, clocks, ir, lvs and routing among them, before it was stopped during
+drc for the session's time; it is not signed off.
+The own checks pass on dfu-13 (scan flush of 27 chains, floorplan check, SLVT share 4.22%, NoC stages,
+IR split 1.450% and 1.392% against 2.5%)
 except flat timing: setup passes flat (+12.6 ps), and hold misses flat only, by 5.5 ps at SS on 14
 crossings and by 18.5 ps at FF on 66 paths from fusion's drain slots into the visibility slice, where
 the partition's timing view gives one clock-to-output arc for both setup and hold. `runs/` gives each
@@ -63,7 +65,7 @@ attribute has the top's register proof as its).
 | mutants caught | 26 of 30, 14 of 20 control | lane 28/30 and 17/20 (lane-11), fusion 29/30 and 20/20 (fusion-7), top 29/30 and 19/20 (mutants-4) | lane-11, fusion-7, mutants-4 |
 | lane cells | 50,000 planned (75,000 allowed) | 67,575 | lane-11 sign-off |
 | fusion cells | 38,000 planned (57,000 allowed) | 52,198 | fusion-7 sign-off |
-| top cells of its own | 20,000 planned (30,000 allowed) | 29,232 synthesized | dfu-11 (eco top run on its layout) |
+| top cells of its own | 20,000 planned (30,000 allowed) | 29,232 synthesized; 6,677 um2 placed | dfu-13 sign-off |
 | lane utilization | 54%, within two points at placement and when closed | 53.6% placed, 55.05% closed; core 155.95 x 156.06 um | lane-11 |
 | fusion utilization | 52%, within two points at placement and when closed | 51.25% placed, 53.6% closed; core 137.48 x 137.70 um | fusion-7 |
 | lane setup, extracted, worst mode and corner | 0 ps | +66.0 ps | lane-11 sign-off |
@@ -93,16 +95,16 @@ attribute has the top's register proof as its).
 | top port skew, clock-pin slew | 50 ps, 60 ps at TT | port skew 41.9 ps at SS, 39.8 ps at TT, 44.0 ps at FF; clock pin slew at most 58.2 ps at TT (`fill_valid[0]`); dfu-12: 70.0 ps at FF and 117.0 ps of slew on one leaf | dfu-13 sign-off, dfu-12 |
 | top static IR drop | 1.5% per rail | VDD 0.94%, VSS 0.90% (each partition loaded with its own run's power) | dfu-13 sign-off |
 | top detailed routing after closure | 0 violations | 0 after the closure (14,824 nets routed again) and after each of the five fix rounds (439 to 4,145 nets routed again in dfu-13's three) | dfu-11, dfu-12, dfu-13 |
-| top DRC, LVS | clean | LVS pass (dfu-13); DRC pass, 0 judged markers, on dfu-12's layout (dfu-13's drc had not ended at this commit) | dfu-13 sign-off, dfu-12 (eco top run) |
+| top DRC, LVS | clean | DRC pass (0 judged markers), LVS pass | dfu-13 sign-off |
 | top slew | 0.32 ns | pass (dfu-11: 7 pins up to 0.389 ns) | dfu-13 sign-off |
 | top SLVT share | at most 25% of cells | 4.22% of cells, 3.32% of their area | dfu-13, `scripts/slvt_share.tcl` |
 | top scan flush | every chain shifts | 27 chains, 58,198 scan flops, pass | dfu-13, `scripts/scan_flush.py` |
-| top sign-off | SIGNOFF PASS | dfu-13 recorded run: 25 checks passed and none failed when this was written, drc, mutants and levels still running; its first run failed slack and clocks only on the stale pending rows for them (nothing under them failed); dfu-12: slack and clocks failed | dfu-13, dfu-12 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; its first run failed slack and clocks only on the stale pending rows for them; dfu-12: slack and clocks failed | dfu-13 (`runs/signoff.csv`, row dfu), flow of commits f7e27d2 and ce538f1 |
 | top planned clock, tree stage | branches within the port window | 84 balanced items within 758.3 to 786.9 ps of 769.4 ps at SS after repair (placed wire estimate) | dfu-11 |
 | top clock branches, dfu-8 tree stage | branch means at one latency | 21 branches within -9 to +11 ps of 712 ps at SS; the fill port's head register spread 703 to 959 ps once routed | dfu-8 |
 | top setup and hold before closure | 0 ps | setup -70.9 ps at SS (73 endpoints), hold -149.3 ps at SS and -133.2 ps at FF (278 endpoints), into the fill port's gated slices | dfu-8 partial run on the routed database |
 | top grid, estimate | 1.5% per rail, 0 grid DRC markers | VDD 1.01%, VSS 0.97% (sign-off's drop analysis on dfu-4's cells); 0 markers of the four rules on the grid alone | commit f0efd06 (grid stage run alone) |
-| IR split | at most 2.5% along the worst path | VDD 1.450% (top 0.940% + fusion 0.510%), VSS 1.392% (top 0.898% + lane 0.494%) | dfu-12 eco top run with lane-11, lane-eco-2, fusion-7 (`scripts/ir_split.py`) |
+| IR split | at most 2.5% along the worst path | VDD 1.450% (top 0.940% + fusion 0.510%), VSS 1.392% (top 0.898% + lane 0.494%) | dfu-13 recorded run with lane-11, fusion-7 (`scripts/ir_split.py`) |
 | flat timing | 0 ps, every loaded net annotated | FAIL: setup +12.6 ps at SS and +173.3 ps at FF (pass); hold -5.5 ps at SS (14 endpoints) and -18.5 ps at FF (66), all only flat, on crossings out of fusion and the lanes; shift at FF passes; dfu-4: setup -53.7 ps, 413 flat-only misses | dfu-13 first sign-off run with lane-11, fusion-7 (`scripts/flat_timing.tcl`) |
 | eco revision bench | passes on eco RTL, fails on base RTL and the reverse | lane 14/14 and 15/15, top 17/17; 11 of 12 runs fail across | RTL and bench of commit b6617d8 |
 | eco lane sign-off | SIGNOFF PASS, at most 300 cells added and moved | SIGNOFF PASS, 29 checks; 7 added, 0 moved, 1 removed; setup +63.1 ps, hold +6.2 ps; scan flush passes | lane-eco-2 (`runs/signoff.csv`); release bars: SIGNOFF PASS, 30 checks |
@@ -126,8 +128,7 @@ and the utilization growth count, each shown to fail on a bad input in CI.
 Closed, by sign-off: the lane (lane-11, SIGNOFF PASS, 28 checks), fusion (fusion-7, SIGNOFF PASS,
 28 checks), both rebuilt from synthesis on the current flow and both passing the release bars, and
 the eco lane (lane-eco-2, SIGNOFF PASS, 29 checks, 7 cells against 300). On the top's closed layout
-(dfu-13): slack, clocks, electrical, the register proof, supply drop, LVS, grid, routing and gatesim
-pass, and so do the own checks that need it: scan flush (27 chains), floorplan check, SLVT share
+(dfu-13) every check passes, and so do the own checks that need it: scan flush (27 chains), floorplan check, SLVT share
 (4.22%) and NoC stages. The closure scripts changed after lane-11 and fusion-7 (one copy of the
 routing-again sweep, the router restart and the legalization of changed cells, in `flow/reroute.tcl`;
 on lane-11's database the old and the new sweep mark the same 36,556 nets), so `make` will run the
@@ -136,9 +137,11 @@ signed-off databases are those of commit 44d78b0's flow. Likewise the top's clos
 fix rounds ran with earlier copies of `flow/closure.tcl` and `flow/closure_fix.tcl`, whose behaviour
 for those rounds is unchanged.
 
-Open, each with its figure in `signoff/pending`: flat timing (hold misses only flat, at the crossings
-out of the partitions, see the table); the top's and the eco top's sign-off verdicts (runs in
-progress at this commit); the IR split on the base top's recorded run; the top's release runs; the
+Closed, by sign-off, as well: the top (dfu-13, SIGNOFF PASS, 29 checks).
+
+Open, each with its figure in `signoff/pending` where it has one: flat timing (hold misses only flat,
+at the crossings out of the partitions, see the table); the eco top's sign-off (its run on dfu-13
+passed 25 checks and was stopped during drc for time); the top's and the eco top's release runs; the
 measured clean-build time; and release 1.0.
 
 ## Use
