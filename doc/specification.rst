@@ -915,7 +915,8 @@ the leaf's number of levels and its latency budget. A delay chain whose register
 stands more than 38 ps after the mean of all ``clk_core`` registers (on the flow's early derate)
 loses its last delay buffer, so that its port registers stay inside the 50 ps port window at FF as
 well as at SS. The fourth round repairs the hold and setup paths that these moves shift, on the
-third round's extraction.
+third round's extraction, and the fifth does so again with a hold margin of 8 ps, since sign-off read
+the fill port's hold 3 ps below the flow's extraction.
 
 Known risks
 ~~~~~~~~~~~
