@@ -118,11 +118,12 @@ routed_views = $(foreach corner,$(VIEW_CORNERS),build/$(1)/views/routed/$(2)_$(c
 dfu_orfs_settings = TOP_PARTITION_VIEWS=routed CTS_BUF_DISTANCE=60 PRE_CTS_TCL=$(CURDIR)/flow/dfu/pre_cts.tcl \
   POST_CTS_TCL=$(CURDIR)/flow/dfu/post_cts.tcl LANE_INSERTION=336 FUSION_INSERTION=419
 dfu_closure_env = PARTITION_VIEWS=routed
-# The top's residual fixes run five times: the second with its clock trim on the extraction (dfu-11),
+# The top's residual fixes run six times: the second with its clock trim on the extraction (dfu-11),
 # the third with only the input chain bypasses, clock leaf siblings and late chain trims of
 # flow/dfu/path_fix.tcl, the fourth as the first on the third's extraction, and the fifth again with a
-# hold margin of 8 ps (dfu-13).
-FIX_ROUNDS_dfu = 5
+# hold margin of 8 ps (dfu-13); the sixth with only the hold buffers that flat timing of the fifth's
+# result asks for (flow/dfu/flat_hold.tcl, dfu-14).
+FIX_ROUNDS_dfu = 6
 dfu_cts_inputs = $(call routed_views,lane,dfu_lane) $(call routed_views,fusion,dfu_fusion) flow/dfu/pre_cts.tcl \
   flow/dfu/post_cts.tcl
 stage_hooks = flow/route.mk flow/pre_cts.tcl flow/post_cts.tcl flow/pre_global_route.tcl flow/final_report.tcl
@@ -143,9 +144,37 @@ define fix_round
 build/$(1)/closure/round$(2)/6_final.odb: build/$(1)/closure/6_$(2)_fix.odb
 $(call closure_final,$(1),build/$(1)/closure/6_$(2)_fix.odb,build/$(1)/closure/6_$(2)_fix.sdc,build/$(1)/closure/round$(2))
 build/$(1)/.7_fix$(2).hash: build/$(1)/.7_fix$(4).hash flow/closure_fix.tcl flow/reroute.tcl $(6) FORCE
-	$$(call update_hash,$$@,build/$(1)/.7_fix$(4).hash flow/closure_fix.tcl flow/reroute.tcl $(6) flow/open.tcl,closure fix$(2) threads=$(ROUTE_THREADS) $($(1)_closure_env))
+	$$(call update_hash,$$@,build/$(1)/.7_fix$(4).hash flow/closure_fix.tcl flow/reroute.tcl $(6) flow/open.tcl,closure fix$(2) threads=$(ROUTE_THREADS) $($(1)_closure_env) $(5))
 build/$(1)/closure/6_$(3)_fix.odb: build/$(1)/.7_fix$(2).hash | build/$(1)/closure/round$(2)/6_final.odb
 	$(route_lock) env LEVEL=$(1) $($(1)_closure_env) FIX_INPUT=round$(2) FIX_OUTPUT=6_$(3)_fix $(5) openroad -exit -no_init -threads $(ROUTE_THREADS) -log build/$(1)/closure/fix$(2).log flow/closure_fix.tcl > build/$(1)/closure/fix$(2).out 2>&1 || (tail -20 build/$(1)/closure/fix$(2).log build/$(1)/closure/fix$(2).out; false)
+endef
+
+# The top's flat hold round reads a flat run of the round before's result (its netlist and ORFS's
+# extraction, with the partitions' closed netlists and extractions), func and shift at SS and FF: each
+# run lists the endpoints under 15 ps of flat hold slack (HOLD_TABLE). A run that finds hold misses ends
+# with FLAT FAIL, as expected here; the table is written only once every input has been read, linked and
+# annotated, so a run that stops earlier leaves none, and the rule fails. ORFS's extractions name the
+# netlists' flat nets, which hold '/' (u_gather/_01479_), under a hierarchy divider of '/', so each is read
+# from a copy whose header gives the divider as '|', as sign-off's extractions do. Level, round.
+flat_hold_runs = func:slow shift:slow func:fast shift:fast
+flat_hold_files = $(foreach run,$(flat_hold_runs),build/$(1)/closure/round$(2)/flat/hold_$(subst :,_,$(run)).tsv)
+flat_hold_entries = $(foreach run,$(flat_hold_runs),$(lastword $(subst :, ,$(run)))=build/$(1)/closure/round$(2)/flat/hold_$(subst :,_,$(run)).tsv)
+define flat_hold_tables
+build/$(1)/closure/round$(2)/flat/hold_%.tsv: build/$(1)/closure/round$(2)/6_final.odb scripts/flat_timing.tcl \
+    scripts/stitch_spef.py constraints/dfu_func.sdc constraints/dfu_shift.sdc build/lane/closure/6_final.v \
+    build/lane/closure/6_final.spef build/fusion/closure/6_final.v build/fusion/closure/6_final.spef
+	mkdir -p $$(dir $$@)
+	rm -f $$@
+	for pair in top:build/$(1)/closure/round$(2) lane:build/lane/closure fusion:build/fusion/closure; do \
+	  sed '1,20s/^\*DIVIDER \/$$$$/*DIVIDER |/' $$$${pair#*:}/6_final.spef > $$(dir $$@)$$$${pair%%:*}_$$*.spef; \
+	  grep -q '^\*DIVIDER |$$$$' $$(dir $$@)$$$${pair%%:*}_$$*.spef || exit 1; done
+	run=$$*; TOP_NETLIST=build/$(1)/closure/round$(2)/6_final.v TOP_SPEF=$$(dir $$@)top_$$*.spef \
+	  TOP_TIMING=none LANE_NETLIST=build/lane/closure/6_final.v FUSION_NETLIST=build/fusion/closure/6_final.v \
+	  LANE_SPEF=$$(dir $$@)lane_$$*.spef FUSION_SPEF=$$(dir $$@)fusion_$$*.spef \
+	  OUT=$$(dir $$@) MODE=$$$${run%_*} CORNER=$$$${run#*_} HOLD_TABLE=$$@ sta -no_init -no_splash -threads $(NUM_CORES) \
+	  -exit scripts/flat_timing.tcl > $$(dir $$@)$$*.log 2>&1 || true
+	rm -f $$(dir $$@)top_$$*.spef $$(dir $$@)lane_$$*.spef $$(dir $$@)fusion_$$*.spef
+	test -s $$@ || (tail -5 $$(dir $$@)$$*.log; false)
 endef
 
 # The closure's repair gives the first closed database (closure/round1); the residual fixes on its
@@ -153,15 +182,22 @@ endef
 define closure_plain
 build/$(1)/closure/round1/6_final.odb: build/$(1)/closure/6_1_fill.odb
 $(call closure_final,$(1),build/$(1)/closure/6_1_fill.odb,build/$(1)/closure/6_1_fill.sdc,build/$(1)/closure/round1)
-ifneq ($(filter 2 3 5,$(FIX_ROUNDS_$(1))),)
+ifneq ($(filter 2 3 5 6,$(FIX_ROUNDS_$(1))),)
 $(call fix_round,$(1),2,3,,CLOCK_TRIM=1,flow/dfu/clock_trim.tcl flow/dfu/clock_chains.tcl)
-ifneq ($(filter 3 5,$(FIX_ROUNDS_$(1))),)
+ifneq ($(filter 3 5 6,$(FIX_ROUNDS_$(1))),)
 $(call fix_round,$(1),3,4,2,PATH_FIX=1,flow/dfu/path_fix.tcl flow/dfu/clock_chains.tcl)
-ifeq ($(FIX_ROUNDS_$(1)),5)
+ifneq ($(filter 5 6,$(FIX_ROUNDS_$(1))),)
 $(call fix_round,$(1),4,5,3,,)
 $(call fix_round,$(1),5,6,4,FIX_HOLD_MARGIN=8,)
+ifeq ($(FIX_ROUNDS_$(1)),6)
+$(call flat_hold_tables,$(1),6)
+$(call fix_round,$(1),6,7,5,FLAT_HOLD=1 FLAT_HOLD_TABLES='$(call flat_hold_entries,$(1),6)',flow/dfu/flat_hold.tcl $(call flat_hold_files,$(1),6))
+build/$(1)/closure/6_final.odb: build/$(1)/closure/6_7_fix.odb
+$(call closure_final,$(1),build/$(1)/closure/6_7_fix.odb,build/$(1)/closure/6_7_fix.sdc,build/$(1)/closure)
+else
 build/$(1)/closure/6_final.odb: build/$(1)/closure/6_6_fix.odb
 $(call closure_final,$(1),build/$(1)/closure/6_6_fix.odb,build/$(1)/closure/6_6_fix.sdc,build/$(1)/closure)
+endif
 else
 build/$(1)/closure/6_final.odb: build/$(1)/closure/6_4_fix.odb
 $(call closure_final,$(1),build/$(1)/closure/6_4_fix.odb,build/$(1)/closure/6_4_fix.sdc,build/$(1)/closure)

@@ -918,6 +918,17 @@ well as at SS. The fourth round repairs the hold and setup paths that these move
 third round's extraction, and the fifth does so again with a hold margin of 8 ps, since sign-off read
 the fill port's hold 3 ps below the flow's extraction.
 
+The sixth round holds the top to hold as the flat design times it. A partition's timing view gives
+each output one clock-to-output arc, taken from the latest path to the pin, and the top reads it for
+hold too; and an input port's budget counts from the mean clock arrival of every level's registers
+when timed flat, of the top's alone in the top's own run. So a flat run of the fifth round's result
+(its netlist and extraction with the partitions' closed netlists and extractions, func and shift at SS
+and FF) lists every endpoint with less than 15 ps of flat hold slack. Each top endpoint under 8 ps at
+either corner gets whole BUFx2 buffers in series ahead of its pin, the fewest that bring its flat hold
+slack to 8 ps at both corners, on the least BUFx2 delay measured at each corner; setup after the
+change, flat and in the top's own timing, keeps 10 ps at both corners on the most measured delay, or
+the count is cut and the endpoint listed. Endpoints inside a partition are listed, not changed.
+
 Known risks
 ~~~~~~~~~~~
 

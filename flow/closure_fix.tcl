@@ -11,7 +11,7 @@
 # Only new and resized cells may move, and the nets around them are routed again (flow/reroute.tcl).
 # A later round (the top's) reads the round before's result and writes its own (FIX_INPUT, FIX_OUTPUT),
 # and may trim the top's clock first (CLOCK_TRIM, flow/dfu/clock_trim.tcl) or make only the changes of
-# flow/dfu/path_fix.tcl (PATH_FIX).
+# flow/dfu/path_fix.tcl (PATH_FIX) or of flow/dfu/flat_hold.tcl (FLAT_HOLD).
 source flow/open.tcl
 set dir build/$level/closure
 set input [expr {[info exists ::env(FIX_INPUT)] ? $::env(FIX_INPUT) : "round1"}]
@@ -41,6 +41,10 @@ if {[info exists ::env(CLOCK_TRIM)]} {
 if {[info exists ::env(PATH_FIX)]} {
   source flow/dfu/path_fix.tcl
   destroy_wires $::path_fix_nets
+} elseif {[info exists ::env(FLAT_HOLD)]} {
+  # The top's sixth round (FLAT_HOLD) makes only the hold changes of flow/dfu/flat_hold.tcl, decided on
+  # the extraction and on a flat run of the fifth round's result.
+  source flow/dfu/flat_hold.tcl
 } else {
   # slew on the extracted wires
   # The limit is tightened to 95% for this search only; the constraints written with the result are the

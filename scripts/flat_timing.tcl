@@ -59,8 +59,13 @@ set process [dict get {slow SS fast FF} $corner]
 # each level's own sign-off slacks at this mode and corner, to tell the misses that only the flat run finds
 set own_files {}
 if {$with_parasitics} {
+  # A level's timing folder given as none is not compared (the top's flat hold round reads a flat run
+  # of a database that has no sign-off run yet).
   foreach {level name} {dfu TOP_TIMING lane LANE_TIMING fusion FUSION_TIMING} {
-    dict set own_files $level [file join [setting $name build/signoff/$level/timing] $mode $process sta.tsv]
+    set folder [setting $name build/signoff/$level/timing]
+    if {$folder ne "none"} {
+      dict set own_files $level [file join $folder $mode $process sta.tsv]
+    }
   }
 }
 foreach file [concat [dict values $netlists] [dict values $spefs] [list $sdc]] {
@@ -345,8 +350,8 @@ if {[array exists ::clock_arrival::chosen]} {
   foreach name [lsort [array names ::clock_arrival::chosen]] {
     lassign [split $name ,] clock pin
     set line [format "budget %-10s mean arrival %6.1f ps, reference %s" $clock [mean_clock_arrival $clock] $pin]
-    set top_file [dict get $own_files dfu]
-    if {[dict exists $own_references $top_file $clock]} {
+    set top_file [expr {[dict exists $own_files dfu] ? [dict get $own_files dfu] : ""}]
+    if {$top_file ne "" && [dict exists $own_references $top_file $clock]} {
       lassign [dict get $own_references $top_file $clock] own_pin own_latency
       append line [format ", own run %s at %.1f ps" $own_pin [expr {$own_latency * 1000}]]
     }
@@ -415,7 +420,8 @@ foreach {check delay} {setup max hold min} {
       incr known
       continue
     }
-    set own_slack [expr {[dict exists $own $level $key] ? [format "%.1f ps" [dict get $own $level $key]] : "not timed"}]
+    set own_slack [expr {[dict exists $own $level $key] ? [format "%.1f ps" [dict get $own $level $key]] : \
+      [expr {[dict exists $own_files $level] ? "not timed" : "not compared"}]}]
     lappend flat_only "$check only flat [describe $path] (own run $own_slack)"
     lappend flat_paths [full_path $path]
   }
@@ -427,6 +433,38 @@ foreach {check delay} {setup max hold min} {
   dict set missed $check $misses
 }
 lappend figures only_flat [llength $flat_only]
+
+# endpoints near a hold miss, for the top's flat hold round (flow/dfu/flat_hold.tcl): each endpoint
+# whose flat hold slack is under HOLD_TABLE_SLACK, with the level that holds it and its flat setup slack
+set table_file [setting HOLD_TABLE ""]
+if {$table_file ne ""} {
+  if {!$with_parasitics} {
+    fail "HOLD_TABLE asks for a run with parasitics"
+  }
+  set table_slack [setting HOLD_TABLE_SLACK 15]
+  set near [find_timing_paths -path_delay min -group_path_count 100000000 -endpoint_path_count 1 \
+    -slack_max $table_slack -sort_by_slack]
+  set channel [open $table_file w]
+  puts $channel "# $mode mode, $process corner: flat endpoints with hold slack under $table_slack ps:\
+    endpoint, level instance, hold slack, setup slack (ps); written by scripts/flat_timing.tcl"
+  # A later find_timing_paths frees the paths of the one before, so the endpoints and slacks are taken
+  # first.
+  set endpoints {}
+  foreach path $near {
+    lappend endpoints [list [get_property $path endpoint] [get_property $path slack]]
+  }
+  set rows 0
+  foreach entry $endpoints {
+    lassign $entry pin slack
+    set name [get_full_name $pin]
+    set setup_paths [find_timing_paths -path_delay max -to $pin -group_path_count 1 -endpoint_path_count 1]
+    set setup [expr {[llength $setup_paths] ? [format %.1f [get_property [lindex $setup_paths 0] slack]] : "none"}]
+    puts $channel [join [list $name [lindex [place $name] 0] [format %.1f $slack] $setup] \t]
+    incr rows
+  }
+  close $channel
+  say "hold table  $rows endpoints under $table_slack ps ($table_file)"
+}
 
 # misses that only the flat run finds, each with its path
 foreach line $flat_only {
