@@ -118,12 +118,14 @@ routed_views = $(foreach corner,$(VIEW_CORNERS),build/$(1)/views/routed/$(2)_$(c
 dfu_orfs_settings = TOP_PARTITION_VIEWS=routed CTS_BUF_DISTANCE=60 PRE_CTS_TCL=$(CURDIR)/flow/dfu/pre_cts.tcl \
   POST_CTS_TCL=$(CURDIR)/flow/dfu/post_cts.tcl LANE_INSERTION=336 FUSION_INSERTION=419
 dfu_closure_env = PARTITION_VIEWS=routed
-# The top's residual fixes run six times: the second with its clock trim on the extraction (dfu-11),
+# The top's residual fixes run seven times: the second with its clock trim on the extraction (dfu-11),
 # the third with only the input chain bypasses, clock leaf siblings and late chain trims of
 # flow/dfu/path_fix.tcl, the fourth as the first on the third's extraction, and the fifth again with a
 # hold margin of 8 ps (dfu-13); the sixth with only the hold buffers that flat timing of the fifth's
-# result asks for (flow/dfu/flat_hold.tcl, dfu-14).
-FIX_ROUNDS_dfu = 6
+# result asks for (flow/dfu/flat_hold.tcl, dfu-14); the seventh with only the input chain bypasses of
+# flow/dfu/path_fix.tcl, at a hold margin of 20 ps (dfu-14: the fifth round's hold buffers on a fill
+# input ahead of its split left the head register 1.5 ps short of setup at SS in sign-off).
+FIX_ROUNDS_dfu = 7
 dfu_cts_inputs = $(call routed_views,lane,dfu_lane) $(call routed_views,fusion,dfu_fusion) flow/dfu/pre_cts.tcl \
   flow/dfu/post_cts.tcl
 stage_hooks = flow/route.mk flow/pre_cts.tcl flow/post_cts.tcl flow/pre_global_route.tcl flow/final_report.tcl
@@ -182,18 +184,24 @@ endef
 define closure_plain
 build/$(1)/closure/round1/6_final.odb: build/$(1)/closure/6_1_fill.odb
 $(call closure_final,$(1),build/$(1)/closure/6_1_fill.odb,build/$(1)/closure/6_1_fill.sdc,build/$(1)/closure/round1)
-ifneq ($(filter 2 3 5 6,$(FIX_ROUNDS_$(1))),)
+ifneq ($(filter 2 3 5 6 7,$(FIX_ROUNDS_$(1))),)
 $(call fix_round,$(1),2,3,,CLOCK_TRIM=1,flow/dfu/clock_trim.tcl flow/dfu/clock_chains.tcl)
-ifneq ($(filter 3 5 6,$(FIX_ROUNDS_$(1))),)
+ifneq ($(filter 3 5 6 7,$(FIX_ROUNDS_$(1))),)
 $(call fix_round,$(1),3,4,2,PATH_FIX=1,flow/dfu/path_fix.tcl flow/dfu/clock_chains.tcl)
-ifneq ($(filter 5 6,$(FIX_ROUNDS_$(1))),)
+ifneq ($(filter 5 6 7,$(FIX_ROUNDS_$(1))),)
 $(call fix_round,$(1),4,5,3,,)
 $(call fix_round,$(1),5,6,4,FIX_HOLD_MARGIN=8,)
-ifeq ($(FIX_ROUNDS_$(1)),6)
+ifneq ($(filter 6 7,$(FIX_ROUNDS_$(1))),)
 $(call flat_hold_tables,$(1),6)
 $(call fix_round,$(1),6,7,5,FLAT_HOLD=1 FLAT_HOLD_TABLES='$(call flat_hold_entries,$(1),6)',flow/dfu/flat_hold.tcl $(call flat_hold_files,$(1),6))
+ifeq ($(FIX_ROUNDS_$(1)),7)
+$(call fix_round,$(1),7,8,6,PATH_FIX=1 PATH_FIX_INPUTS_ONLY=1 PATH_FIX_HOLD_MARGIN=20,flow/dfu/path_fix.tcl flow/dfu/clock_chains.tcl)
+build/$(1)/closure/6_final.odb: build/$(1)/closure/6_8_fix.odb
+$(call closure_final,$(1),build/$(1)/closure/6_8_fix.odb,build/$(1)/closure/6_8_fix.sdc,build/$(1)/closure)
+else
 build/$(1)/closure/6_final.odb: build/$(1)/closure/6_7_fix.odb
 $(call closure_final,$(1),build/$(1)/closure/6_7_fix.odb,build/$(1)/closure/6_7_fix.sdc,build/$(1)/closure)
+endif
 else
 build/$(1)/closure/6_final.odb: build/$(1)/closure/6_6_fix.odb
 $(call closure_final,$(1),build/$(1)/closure/6_6_fix.odb,build/$(1)/closure/6_6_fix.sdc,build/$(1)/closure)

@@ -38,9 +38,11 @@ if {[info exists ::env(CLOCK_TRIM)]} {
 
 # The top's third round (PATH_FIX) makes only the changes of flow/dfu/path_fix.tcl, decided on the
 # extraction before any change; the other rounds repair slew, setup and hold as follows.
+set destroyed 0
 if {[info exists ::env(PATH_FIX)]} {
   source flow/dfu/path_fix.tcl
   destroy_wires $::path_fix_nets
+  set destroyed [dict size $::path_fix_nets]
 } elseif {[info exists ::env(FLAT_HOLD)]} {
   # The top's sixth round (FLAT_HOLD) makes only the hold changes of flow/dfu/flat_hold.tcl, decided on
   # the extraction and on a flat run of the fifth round's result.
@@ -120,7 +122,8 @@ if {[info exists ::env(CLOSURE_DRY_RUN)]} {
   exit
 }
 global_route -end_incremental
-if {$rerouted > 0} {
+# Nets whose loads moved to another net (PATH_FIX) are routed again too, even where no cell changed.
+if {$rerouted + $destroyed > 0} {
   route_retrying $block $dir/${output}_drc.rpt "closure fix"
 }
 

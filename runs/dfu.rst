@@ -700,3 +700,46 @@ the session's time; it recorded nothing and is not signed off.
 
 What to try next: the eco top's whole run; hold arcs in the partitions' timing views from the
 earliest path, so that the top's own run sees the flat-only hold misses; the top's release runs.
+
+dfu-14 (a sixth round for flat hold, a seventh for the fill port's setup)
+------------------------------------------------------------------------
+
+dfu-13's flat-only hold misses have two causes, both read on its flat reports. A partition's timing
+view gives each output one clock-to-output arc, taken from the latest path to that pin, and the top
+reads it for hold too: fusion's drain slot registers reach the visibility slice's registers 128 ps
+earlier flat than the view says (``u_fusion/u_drain.slot_user[2][14]`` to ``spare_data[78]``, -18.5 ps
+flat against +109.7 ps in the top's own run at FF), and the configuration read data and lane 3's
+buffer tag do so by 13 to 14 ps at SS. And an input port's budget counts from the mean clock arrival
+of every level's registers when timed flat (719.7 ps at SS) but of the top's alone in its own run
+(730.9 ps), so ``fill_tdata[86]`` into the port slice's spare register held 4.4 ps in sign-off and
+-4.7 ps flat.
+
+The sixth round (``flow/dfu/flat_hold.tcl``, ``FLAT_HOLD``) works from a flat run of the fifth round's
+result on the flow's extractions (``scripts/flat_timing.tcl`` with ``HOLD_TABLE``; ORFS writes its
+extractions with a divider of '/' on net names that hold '/', so the runs read copies whose header
+gives '|'). That run equals the sign-off extraction's flat figures of dfu-13 to 0.1 ps (setup +12.6 ps
+at SS, hold -5.5 ps at SS and -18.5 ps at FF), and lists 29,171 endpoints under 15 ps of flat hold at
+FF in func, 93 at SS. Of the top's endpoints, 230 were under 8 ps at either corner; each got whole
+BUFx2 buffers ahead of its pin, counted on the least BUFx2 delay measured on the extraction (9.6 ps at
+FF, 16.6 ps at SS, over 24 buffers that drive one register pin nearby), with setup after the change,
+flat and own, held to 10 ps on the most measured delay (34.1 and 51.6 ps): 174 endpoints took one
+buffer, 46 two and 10 three, 296 in all, none was cut short. The 375 endpoints inside the partitions
+under 8 ps flat (none under 0) were left to their own closure. The round routed 2,410 nets again with
+0 violations. Flat timing of its result on the flow's extractions passed in every mode and corner:
+func SS setup +10.3 ps and hold +5.3 ps, func FF hold +4.1 ps, shift SS hold +5.3 ps and FF +5.4 ps.
+
+Its sign-off run (``signoff run signoff/dfu.toml --record``) failed ``slack`` on setup at SS: -1.5 ps
+on ``fill_tuser[12]`` into ``u_fill_distribution.head_beat[284]`` (2 endpoints, -1.8 ps in all). The
+path carries four hold buffers (``hold23564``, ``hold23450``, ``hold20244``, ``hold19984``, about 100 ps
+at SS) ahead of the split between the spare and the head register: the fifth round's hold repair for
+the spare register put them there, as dfu-12's repair had before the third round's bypasses. The run
+was then killed by the kernel for memory (13.4 GB resident) beside the eco top's run and the top's
+scan flush, the second time that these three together overran the 47 GB; the eco top's run was
+stopped. The scan flush of the sixth round's netlist passed (27 chains, 58,198 scan flops, 1,321 s).
+
+The seventh round makes only the third round's input chain bypasses (``PATH_FIX_INPUTS_ONLY``), at a
+hold margin of 20 ps in place of 10 (``PATH_FIX_HOLD_MARGIN``), so that a bypassed fill input keeps its
+hold flat as well, 11 ps below the top's own at SS. On the sixth round's extraction it joined 11 head
+register loads to an earlier net of their hold-buffer run (``head_beat[284]``: -0.8 ps in the flow,
+55.8 ps of buffers bypassed) and removed one buffer left without load; ``head_beat[84]`` (+9.5 ps) and
+one point unit register (+13.3 ps) had no run to bypass and were left.

@@ -17,6 +17,10 @@
 #   fastest path at that corner is taken off (report_checks -path_delay min -through the pin);
 # - of the runs that qualify, the shortest one that brings the setup slack to 15 ps is taken, else the
 #   longest.
+# The seventh round gives the hold test a margin of 20 ps (PATH_FIX_HOLD_MARGIN): an input port's budget
+# counts from the mean clock arrival of every level's registers when timed flat, 11 ps earlier at SS
+# than the top's own (dfu-13), so a fill port path with 10 ps of hold in the top's own timing holds
+# about -1 ps flat.
 # Buffers left with no load are removed. A missing path with no such run gets stronger hold buffers
 # or a repeater on its long wires (path_fix_repeaters). A path that crosses a net changed earlier is
 # left for the next extraction.
@@ -156,7 +160,7 @@ set ::path_fix_splits 0
 proc path_fix_inputs {block early} {
   set base_target 15.0
   set trim_step 24.0
-  set margin 10.0
+  set margin [expr {[info exists ::env(PATH_FIX_HOLD_MARGIN)] ? $::env(PATH_FIX_HOLD_MARGIN) : 10.0}]
   set reach [ord::microns_to_dbu 25.0]
   sta::redirect_string_begin
   report_checks -path_delay max -corner slow -group_path_count 1000 -endpoint_path_count 1 \
@@ -430,8 +434,16 @@ proc path_fix_trim {chains} {
   return $nets
 }
 
-set ::path_fix_leaves [path_fix_slow_leaves]
-lassign [path_fix_late_chains [ord::get_db_block]] ::path_fix_chains ::path_fix_early
+# The top's seventh round (PATH_FIX_INPUTS_ONLY) makes only the input chain bypasses, with the hold
+# margin that PATH_FIX_HOLD_MARGIN gives.
+if {[info exists ::env(PATH_FIX_INPUTS_ONLY)]} {
+  set ::path_fix_leaves {}
+  set ::path_fix_chains {}
+  set ::path_fix_early {}
+} else {
+  set ::path_fix_leaves [path_fix_slow_leaves]
+  lassign [path_fix_late_chains [ord::get_db_block]] ::path_fix_chains ::path_fix_early
+}
 set ::path_fix_nets [path_fix_inputs [ord::get_db_block] $::path_fix_early]
 set ::path_fix_nets [dict merge $::path_fix_nets [path_fix_clock_leaves [ord::get_db_block] $::path_fix_leaves]]
 set ::path_fix_nets [dict merge $::path_fix_nets [path_fix_trim $::path_fix_chains]]

@@ -169,8 +169,10 @@ both revisions at every level (lane, fusion, dfu, eco lane, eco top) with their 
 own checks. `make release` then runs `signoff run --release` on each of the five, each in a run of its
 own, since the command compares a release run's figures with the record. Each level's closure runs in two steps: the repair on the routed database
 (`flow/closure.tcl`, results in `build/LEVEL/closure/round1`) and the residual fixes on that result's
-own extraction (`flow/closure_fix.tcl`); the top's residual fixes run five times, each on the round
+own extraction (`flow/closure_fix.tcl`); the top's residual fixes run seven times, each on the round
 before's extraction (the second with a clock trim, the third with the input chain bypasses, clock leaf
-siblings and late chain trim of `flow/dfu/path_fix.tcl`, the fifth with a hold margin of 8 ps). Other targets: `make synth`, `make place`, `make images`.
+siblings and late chain trim of `flow/dfu/path_fix.tcl`, the fifth with a hold margin of 8 ps, the
+sixth with the hold buffers that a flat run of the fifth's result asks for, `flow/dfu/flat_hold.tcl`,
+and the seventh with the input chain bypasses alone, at a hold margin of 20 ps). Other targets: `make synth`, `make place`, `make images`.
 `build/` holds every result and is rebuilt from the committed files; a stage is redone when the
 content of its inputs changes. `python3 tests/cases/generate.py` rewrites the bench vectors from the model.
