@@ -166,17 +166,17 @@ top's 1.5% share.
        own insertion delay, and each branch and gated slice is set by whole delay buffers (Top clock
        in the specification).
      - the top's tree stage (dfu-11: 84 items within 758.3 to 786.9 ps of 769.4 ps at SS on the
-       placed top); the top's recorded run (dfu-13: ``slack`` and ``clocks`` pass, port skew at most
-       44.0 ps, hold at least +3.2 ps); flat timing on dfu-13 passes setup and misses hold only flat
-       at the crossings out of the partitions (-18.5 ps at FF), an open item
+       placed top); the top's recorded run (dfu-14: ``slack`` and ``clocks`` pass, port skew at most
+       44.1 ps, hold at least +7.2 ps); flat timing on dfu-14 passes (hold +4.2 ps at FF, +5.3 ps at
+       SS; dfu-13 missed hold only flat by 18.5 ps at FF at the crossings out of fusion)
    * - DR-19
      - The check draws each partition pin's share of current at the pin's centre, so 3.2 mA runs
        3.2 um along a 0.12 um M5 pin before its first via, and the top reads 6.64% against 1.5%.
      - high
      - The top's grid stage puts bands over the partitions' supply pins with via arrays at legal
        pitch, and loads each instance with its own run's power.
-     - the top's ``ir`` (dfu-13: VDD 0.94%, VSS 0.90%), ``drc`` (dfu-13: 0 judged markers)
-       and the IR split (dfu-12: VDD 1.450%, VSS 1.392%)
+     - the top's ``ir`` (dfu-14: VDD 0.94%, VSS 0.90%), ``drc`` (dfu-14: 0 judged markers)
+       and the IR split (dfu-14: VDD 1.450%, VSS 1.392%)
    * - DR-20
      - Keeping top wires out of a routing halo blocks M1 to M4 at a lane's edge, so no M4 pin would
        have an access point.
@@ -184,7 +184,7 @@ top's 1.5% share.
      - Each abstract blocks the whole outline on the partition's layers, as the layout may use it to
        the edge, and the placement halo (six rows) covers the strip under a lane's lower edge where
        two top cells were wired into the lane in dfu-4. Routing stays free beside the pin edges.
-     - the top's ``lvs`` and ``routing`` (pass in dfu-11, dfu-12 and dfu-13)
+     - the top's ``lvs`` and ``routing`` (pass in dfu-11, dfu-12, dfu-13 and dfu-14)
    * - DR-21
      - Copying the eco edge guard's changed registers' whole fan-in cones duplicates the unchanged
        interpolation sum and spread subtraction, a few hundred cells against 300 a lane, and removing

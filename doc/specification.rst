@@ -928,6 +928,10 @@ either corner gets whole BUFx2 buffers in series ahead of its pin, the fewest th
 slack to 8 ps at both corners, on the least BUFx2 delay measured at each corner; setup after the
 change, flat and in the top's own timing, keeps 10 ps at both corners on the most measured delay, or
 the count is cut and the endpoint listed. Endpoints inside a partition are listed, not changed.
+The seventh round repeats only the third round's input chain bypasses, with a hold margin of 20 ps
+in place of 10: the fifth round's hold buffers for a spare register sat ahead of the split to the head
+register again (dfu-14: -1.5 ps of setup at SS on ``head_beat[284]``), and a bypassed fill input must
+keep its hold flat, where its port budget counts 11 ps earlier at SS.
 
 Known risks
 ~~~~~~~~~~~

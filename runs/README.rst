@@ -244,6 +244,16 @@ the one whose RTL the run used; the flow is that of the commit that added the ro
      - 0 judged markers
      - 29,232
      - 6,677 (cells of its own)
+   * - dfu-14
+     - 868d9af
+     - closed, sign-off
+     - +9.0
+     - 0
+     - +7.2
+     - 0 (router)
+     - 0 judged markers
+     - 29,232
+     - 6,699 (cells of its own)
    * - bench-1
      - b00049d
      - RTL bench

@@ -3,19 +3,19 @@ dfu,bench_cycles,12542
 dfu,bench_cycles_per_pixel,2
 dfu,bench_workload_end_ns,23982.5
 dfu,bench_workload_start_ns,11099.5
-dfu,cell_area_um2,6677.28
+dfu,cell_area_um2,6698.78
 dfu,core_area_um2,201741
 dfu,die_area_um2,205669
 dfu,excepted_endpoints,264
 dfu,exceptions,18
-dfu,hold_slack_ns,0.003199
+dfu,hold_slack_ns,0.007175
 dfu,max_delays_ns,11
 dfu,period_ns,1
-dfu,power_mw,353.163
-dfu,setup_slack_ns,0.001086
+dfu,power_mw,353.166
+dfu,setup_slack_ns,0.008975
 dfu,synth_cells,29232
 dfu,timed_endpoints,34600
-dfu,wire_length_um,937590
+dfu,wire_length_um,937838
 dfu_eco,bench_cycles,12542
 dfu_eco,bench_cycles_per_pixel,2
 dfu_eco,bench_workload_end_ns,23982.5
