@@ -20,19 +20,19 @@ dfu_eco,bench_cycles,12542
 dfu_eco,bench_cycles_per_pixel,2
 dfu_eco,bench_workload_end_ns,23982.5
 dfu_eco,bench_workload_start_ns,11099.5
-dfu_eco,cell_area_um2,6660.26
+dfu_eco,cell_area_um2,6698.78
 dfu_eco,core_area_um2,201741
 dfu_eco,die_area_um2,205669
 dfu_eco,excepted_endpoints,264
 dfu_eco,exceptions,18
-dfu_eco,hold_slack_ns,0.000135
+dfu_eco,hold_slack_ns,0.007175
 dfu_eco,max_delays_ns,11
 dfu_eco,period_ns,1
-dfu_eco,power_mw,353.144
-dfu_eco,setup_slack_ns,-0.026554
+dfu_eco,power_mw,353.171
+dfu_eco,setup_slack_ns,0.008975
 dfu_eco,synth_cells,29232
 dfu_eco,timed_endpoints,34600
-dfu_eco,wire_length_um,936580
+dfu_eco,wire_length_um,937838
 fusion,bench_cycles,12542
 fusion,bench_cycles_per_pixel,2
 fusion,bench_workload_end_ns,23982.5

@@ -20,7 +20,7 @@ the north and south edges, with its M5 straps over them, and pins on the east an
 closed top (run dfu-14): lanes in the four corners, fusion between the two west
 lanes, and the top's own logic in the spine between the columns.
 
-**Status: the lane, fusion, the eco lane and the top are signed off; the eco top is not.** Both
+**Status: every level of both revisions is signed off: the lane, fusion, the eco lane, the top and the eco top.** Both
 partitions were rebuilt from synthesis on the current flow and pass their whole sign-off runs: the
 lane with 28 checks (lane-11; setup +66.0 ps, hold +6.3 ps, port skew 41.7 ps, IR drop 0.49%), fusion
 with 28 (fusion-7; setup +24.6 ps, hold +5.4 ps, IR drop 0.51%), and both pass the release bars too
@@ -76,7 +76,7 @@ attribute has the top's register proof as its).
 | lane register proof (`rtl`) | pass | pass (lane-7: 2,829 RTL registers unpaired) | lane-11 sign-off |
 | lane static IR drop | 1.0% | 0.49% | lane-11 sign-off |
 | lane DRC and LVS | clean | 0 judged markers; LVS pass | lane-11 sign-off |
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | lane-11 (`runs/signoff.csv`); release bars: SIGNOFF PASS, 29 checks (this session) |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | lane-11 (`runs/signoff.csv`); release bars: SIGNOFF PASS, 29 checks (a `--release` run, not recorded) |
 | lane detailed routing | 0 violations | 0 (closure and residual fix) | lane-11 |
 | fusion detailed routing | 0 violations | 0 (closure and residual fix) | fusion-7 |
 | top clk_core setup at placement | within 5% before repair | -15.6 ps (1.6%) | dfu-2 |
@@ -88,7 +88,7 @@ attribute has the top's register proof as its).
 | fusion port skew, clock skew | 50 ps at port registers | 26.5 ps; clock skew 56.3 ps, insertion 419.4 ps | fusion-7 sign-off |
 | fusion static IR drop | 1.0% | 0.51% | fusion-7 sign-off |
 | fusion DRC, LVS, equiv, rtl, gatesim | pass | pass | fusion-7 sign-off |
-| fusion sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | fusion-7 (`runs/signoff.csv`); release bars: SIGNOFF PASS, 29 checks (this session) |
+| fusion sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | fusion-7 (`runs/signoff.csv`); release bars: SIGNOFF PASS, 29 checks (a `--release` run, not recorded) |
 | top clk_core after the tree and at global route | 0 ps | -18.1 ps after the tree (2 scan ports), +1.0 ps at global route (0 endpoints) | dfu-11 |
 | top detailed routing | 0 violations | 0 violations, 0 antenna violations | dfu-11 |
 | top setup and hold, extracted | 0 ps | setup +9.0 ps at SS (`head_beat[84]` from `fill_tdata`), +123.8 ps at TT, +180.7 ps at FF; hold +10.5 ps at SS, +12.1 ps at TT and +7.2 ps at FF, both modes; dfu-14's sixth round alone: setup -1.5 ps at SS on 2 endpoints; dfu-13: setup +1.1 ps, hold +3.2 ps; dfu-12: setup -26.6 ps on 29 endpoints; dfu-11: setup -65.5 ps, hold -15.3 ps | dfu-14 sign-off (recorded run), dfu-13, dfu-12, dfu-11 |
@@ -108,7 +108,7 @@ attribute has the top's register proof as its).
 | flat timing | 0 ps, every loaded net annotated | PASS in func and shift at SS and FF: setup +13.3 ps at SS and +173.6 ps at FF, hold +5.3 ps at SS and +4.2 ps at FF (func; shift +5.3 and +5.4 ps), 0 misses; dfu-13: hold -5.5 ps at SS and -18.5 ps at FF, 80 endpoints, all only flat; dfu-4: setup -53.7 ps, 413 flat-only misses | dfu-14 recorded sign-off run with lane-11, fusion-7 (`scripts/flat_timing.tcl`) |
 | eco revision bench | passes on eco RTL, fails on base RTL and the reverse | lane 14/14 and 15/15, top 17/17; 11 of 12 runs fail across | RTL and bench of commit b6617d8 |
 | eco lane sign-off | SIGNOFF PASS, at most 300 cells added and moved | SIGNOFF PASS, 29 checks; 7 added, 0 moved, 1 removed; setup +63.1 ps, hold +6.2 ps; scan flush passes | lane-eco-2 (`runs/signoff.csv`); release bars: SIGNOFF PASS, 30 checks |
-| eco top sign-off | SIGNOFF PASS | not signed off at this commit: its first run on dfu-14's layout was killed by the kernel for memory beside the base top's run and a CI run; its second run had passed 26 checks (slack, clocks, ir, lvs, routing, rtl, mutants among them, none failed) and was in drc; dfu-13: 25 checks passed before a stop during drc; dfu-12: SIGNOFF FAIL (slack, clocks) | dfu-14 (running), dfu-13, dfu-12 |
+| eco top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, on dfu-14's layout with the eco lane (setup +9.0 ps at SS, hold +7.2 ps at FF, levels reads the eco lane's run); its first run was killed by the kernel for memory beside the base top's run and a CI run; dfu-13: 25 checks passed before a stop during drc; dfu-12: SIGNOFF FAIL (slack, clocks) | dfu-14 (`runs/signoff.csv`, row dfu_eco) |
 | CI (`make -j 3 ci`) | about 20 minutes | passed in 27 min 36 s with an empty HOME, run here on commit 2821fd0 (18 min 13 s on 4290d4a beside the top's sign-off runs) | local run of `.ci/run` |
 | build time, clean `make signoff` | under 6 hours | not measured; lane alone about 2 hours to its closed database | lane-8 |
 
@@ -141,10 +141,12 @@ written again for the current files by hand, with the Makefile's formula, so `ma
 results. One change is not of that kind: the fix stage now routes nets whose loads moved to another
 net even where no cell changed, which the third round, with new cells, did anyway.
 
-Closed, by sign-off, as well: the top (dfu-14, SIGNOFF PASS, 29 checks; flat timing passes).
+Closed, by sign-off, as well: the top (dfu-14, SIGNOFF PASS, 29 checks; flat timing passes) and the
+eco top (dfu-14 with the eco lane, SIGNOFF PASS, 29 checks).
 
-Open: the eco top's sign-off (its run on dfu-14 is going, see the table); the top's and the eco top's
-release runs; the measured clean-build time; and release 1.0. `signoff/pending` holds no row.
+Open: the top's and the eco top's release runs (`signoff run --release`, about 2.5 hours each, not
+made); the measured clean-build time (a clean `make signoff` was not run); and release 1.0.
+`signoff/pending` holds no row.
 
 ## Use
 
