@@ -205,4 +205,5 @@ top's 1.5% share.
        pinned thread counts chosen with the memory (routing stages on twelve threads, one at a time),
        partitions built side by side, and fusion's strap pairs laid at the floorplan.
      - lane-10 and lane-11 (13,634 and 133 nets routed again, no DRT-1231, 0 violations); fusion-7;
-       a clean ``make signoff``, timed, not yet made
+       a clean ``make signoff`` not run as one timed build: from the stage times of the signed-off
+       runs it comes to about 13 to 14 hours against 6 (runs record "Build time"), open

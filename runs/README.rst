@@ -306,6 +306,6 @@ the one whose RTL the run used; the flow is that of the commit that added the ro
      -
 
 Records: `lane <lane.rst>`_, `fusion <fusion.rst>`_, `top <dfu.rst>`_, `lane ECO <lane_eco.rst>`_,
-`bench, mutants and own simulations <function.rst>`_. Layout pictures are in ``images/``.
+`bench, mutants and own simulations <function.rst>`_, `build time <build_time.rst>`_. Layout pictures are in ``images/``.
 ``signoff.csv`` holds the figures of the last recorded sign-off run of each level, which the
 command's ``record`` check compares.

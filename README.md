@@ -110,7 +110,7 @@ attribute has the top's register proof as its).
 | eco lane sign-off | SIGNOFF PASS, at most 300 cells added and moved | SIGNOFF PASS, 29 checks; 7 added, 0 moved, 1 removed; setup +63.1 ps, hold +6.2 ps; scan flush passes | lane-eco-2 (`runs/signoff.csv`); release bars: SIGNOFF PASS, 30 checks |
 | eco top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, on dfu-14's layout with the eco lane (setup +9.0 ps at SS, hold +7.2 ps at FF, levels reads the eco lane's run); its first run was killed by the kernel for memory beside the base top's run and a CI run; dfu-13: 25 checks passed before a stop during drc; dfu-12: SIGNOFF FAIL (slack, clocks) | dfu-14 (`runs/signoff.csv`, row dfu_eco) |
 | CI (`make -j 3 ci`) | about 20 minutes | passed in 29 min 12 s with an empty HOME and an empty build folder, run here on commit 5f4dad6 beside the eco top's sign-off run (27 min 36 s on 2821fd0) | local run of `.ci/run` |
-| build time, clean `make signoff` | under 6 hours | not measured; lane alone about 2 hours to its closed database | lane-8 |
+| build time, clean `make signoff` | under 6 hours | not met: about 13 to 14 hours, estimated from the stage times of the signed-off runs (the top's seven fix rounds about 4.5 hours, detailed routing one level at a time under the lock); not measured as one clean build | `runs/build_time.rst` (lane-10, lane-11, fusion-6, fusion-7, dfu-11 to dfu-14) |
 
 The SRAM and register-file views are typical only, so every timing figure that involves them is an
 estimate with a 10% derate, and so is power. `runs/` holds the run table, a record of each run and
