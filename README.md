@@ -20,7 +20,7 @@ the north and south edges, with its M5 straps over them, and pins on the east an
 closed top (run dfu-14): lanes in the four corners, fusion between the two west
 lanes, and the top's own logic in the spine between the columns.
 
-**Status: every level of both revisions is signed off: the lane, fusion, the eco lane, the top and the eco top.** Both
+**Status: release 1.0 (tag `v1.0`). Every level of both revisions is signed off and passes the release bars: the lane, fusion, the eco lane, the top and the eco top. Open: the build time (a clean `make signoff` comes to about 13 to 14 hours against 6, by estimate).** Both
 partitions were rebuilt from synthesis on the current flow and pass their whole sign-off runs: the
 lane with 28 checks (lane-11; setup +66.0 ps, hold +6.3 ps, port skew 41.7 ps, IR drop 0.49%), fusion
 with 28 (fusion-7; setup +24.6 ps, hold +5.4 ps, IR drop 0.51%), and both pass the release bars too
@@ -55,6 +55,14 @@ timing (setup +13.3 ps at SS and hold +4.2 ps at FF, flat, with every loaded net
 later RTL changes need a reason from a report, a review or a failing test (the lane-port keep
 attribute has the top's register proof as its).
 
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. Its layouts are lane-11, fusion-7, lane-eco-2 and dfu-14 (the
+base and the eco top), each signed off by a recorded run (`runs/signoff.csv`) and by a release run
+(`signoff run --release`, SIGNOFF PASS). `.ci/run` passed on commit 5f4dad6 (29 min 12 s, empty HOME
+and build folder); the commits after it change records and documents only. Open at the release: the
+build time (above). The DRC deck judges a fifth of each die's 10 um windows, as the command draws them.
+
 ## Targets and measured figures
 
 | target | specification | measured | run |
@@ -75,7 +83,7 @@ attribute has the top's register proof as its).
 | lane slew | 0.32 ns | pass (lane-10: 0.352 ns on one net, fixed by the residual-fix stage) | lane-11 sign-off |
 | lane register proof (`rtl`) | pass | pass (lane-7: 2,829 RTL registers unpaired) | lane-11 sign-off |
 | lane static IR drop | 1.0% | 0.49% | lane-11 sign-off |
-| lane DRC and LVS | clean | 0 judged markers; LVS pass | lane-11 sign-off |
+| lane DRC and LVS | clean | 0 judged markers on the 58 of 289 windows of 10 um that the command draws (a fifth, by its design); LVS pass | lane-11 sign-off |
 | lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | lane-11 (`runs/signoff.csv`); release bars: SIGNOFF PASS, 29 checks (a `--release` run, not recorded) |
 | lane detailed routing | 0 violations | 0 (closure and residual fix) | lane-11 |
 | fusion detailed routing | 0 violations | 0 (closure and residual fix) | fusion-7 |
@@ -87,7 +95,7 @@ attribute has the top's register proof as its).
 | fusion setup and hold, extracted | 0 ps | +24.6 ps and +5.4 ps | fusion-7 sign-off |
 | fusion port skew, clock skew | 50 ps at port registers | 26.5 ps; clock skew 56.3 ps, insertion 419.4 ps | fusion-7 sign-off |
 | fusion static IR drop | 1.0% | 0.51% | fusion-7 sign-off |
-| fusion DRC, LVS, equiv, rtl, gatesim | pass | pass | fusion-7 sign-off |
+| fusion DRC, LVS, equiv, rtl, gatesim | pass | pass; DRC on the 45 of 225 windows that the command draws | fusion-7 sign-off |
 | fusion sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | fusion-7 (`runs/signoff.csv`); release bars: SIGNOFF PASS, 29 checks (a `--release` run, not recorded) |
 | top clk_core after the tree and at global route | 0 ps | -18.1 ps after the tree (2 scan ports), +1.0 ps at global route (0 endpoints) | dfu-11 |
 | top detailed routing | 0 violations | 0 violations, 0 antenna violations | dfu-11 |
@@ -95,11 +103,11 @@ attribute has the top's register proof as its).
 | top port skew, clock-pin slew | 50 ps, 60 ps at TT | port skew 41.8 ps at SS, 39.9 ps at TT, 44.1 ps at FF; clock pin slew at most 58.7 ps at TT (`fill_valid[0]`); dfu-12: 70.0 ps at FF and 117.0 ps of slew on one leaf | dfu-14 sign-off, dfu-12 |
 | top static IR drop | 1.5% per rail | VDD 0.94%, VSS 0.90% (each partition loaded with its own run's power) | dfu-14 sign-off |
 | top detailed routing after closure | 0 violations | 0 after the closure (14,824 nets routed again) and after each of the seven fix rounds (439 to 4,145 nets routed again in dfu-13's three, 2,410 in the sixth) | dfu-11, dfu-12, dfu-13, dfu-14 |
-| top DRC, LVS | clean | DRC pass (0 judged markers; 144,922 markers in the 16 rules that stock blocks break too, not judged), LVS pass | dfu-14 sign-off |
+| top DRC, LVS | clean | DRC pass (0 judged markers on the 427 of 2,132 windows of 10 um that the command draws, a fifth by its design, so the other windows were not checked by the deck; 144,922 markers in the 16 rules that stock blocks break too, not judged), LVS pass | dfu-14 sign-off |
 | top slew | 0.32 ns | pass (dfu-11: 7 pins up to 0.389 ns) | dfu-14 sign-off |
 | top SLVT share | at most 25% of cells | 4.19% of cells, 3.31% of their area | dfu-14, `scripts/slvt_share.tcl` |
 | top scan flush | every chain shifts | 27 chains, 58,198 scan flops, pass (1,125 s) | dfu-14, `scripts/scan_flush.py` |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (drc 130 minutes at 5 cores); dfu-13: SIGNOFF PASS, 29 checks; dfu-12: slack and clocks failed | dfu-14 (`runs/signoff.csv`, row dfu), flow of commits 96f101a and 2e6cbb3 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (drc 130 minutes at 5 cores); dfu-13: SIGNOFF PASS, 29 checks; dfu-12: slack and clocks failed | dfu-14 (`runs/signoff.csv`, row dfu), flow of commits 96f101a and 2e6cbb3; release bars: SIGNOFF PASS, 30 checks (a `--release` run, 2 h 01 min, excerpt `runs/excerpts/dfu-14_release.txt`) |
 | top planned clock, tree stage | branches within the port window | 84 balanced items within 758.3 to 786.9 ps of 769.4 ps at SS after repair (placed wire estimate) | dfu-11 |
 | top clock branches, dfu-8 tree stage | branch means at one latency | 21 branches within -9 to +11 ps of 712 ps at SS; the fill port's head register spread 703 to 959 ps once routed | dfu-8 |
 | top setup and hold before closure | 0 ps | setup -70.9 ps at SS (73 endpoints), hold -149.3 ps at SS and -133.2 ps at FF (278 endpoints), into the fill port's gated slices | dfu-8 partial run on the routed database |
@@ -108,7 +116,7 @@ attribute has the top's register proof as its).
 | flat timing | 0 ps, every loaded net annotated | PASS in func and shift at SS and FF: setup +13.3 ps at SS and +173.6 ps at FF, hold +5.3 ps at SS and +4.2 ps at FF (func; shift +5.3 and +5.4 ps), 0 misses; dfu-13: hold -5.5 ps at SS and -18.5 ps at FF, 80 endpoints, all only flat; dfu-4: setup -53.7 ps, 413 flat-only misses | dfu-14 recorded sign-off run with lane-11, fusion-7 (`scripts/flat_timing.tcl`) |
 | eco revision bench | passes on eco RTL, fails on base RTL and the reverse | lane 14/14 and 15/15, top 17/17; 11 of 12 runs fail across | RTL and bench of commit b6617d8 |
 | eco lane sign-off | SIGNOFF PASS, at most 300 cells added and moved | SIGNOFF PASS, 29 checks; 7 added, 0 moved, 1 removed; setup +63.1 ps, hold +6.2 ps; scan flush passes | lane-eco-2 (`runs/signoff.csv`); release bars: SIGNOFF PASS, 30 checks |
-| eco top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, on dfu-14's layout with the eco lane (setup +9.0 ps at SS, hold +7.2 ps at FF, levels reads the eco lane's run); its first run was killed by the kernel for memory beside the base top's run and a CI run; dfu-13: 25 checks passed before a stop during drc; dfu-12: SIGNOFF FAIL (slack, clocks) | dfu-14 (`runs/signoff.csv`, row dfu_eco) |
+| eco top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, on dfu-14's layout with the eco lane (setup +9.0 ps at SS, hold +7.2 ps at FF, levels reads the eco lane's run); its first run was killed by the kernel for memory beside the base top's run and a CI run; dfu-13: 25 checks passed before a stop during drc; dfu-12: SIGNOFF FAIL (slack, clocks) | dfu-14 (`runs/signoff.csv`, row dfu_eco); release bars: SIGNOFF PASS, 30 checks (a `--release` run, 2 h 05 min, excerpt `runs/excerpts/dfu-14_eco_release.txt`) |
 | CI (`make -j 3 ci`) | about 20 minutes | passed in 29 min 12 s with an empty HOME and an empty build folder, run here on commit 5f4dad6 beside the eco top's sign-off run (27 min 36 s on 2821fd0) | local run of `.ci/run` |
 | build time, clean `make signoff` | under 6 hours | not met: about 13 to 14 hours, estimated from the stage times of the signed-off runs (the top's seven fix rounds about 4.5 hours, detailed routing one level at a time under the lock); not measured as one clean build | `runs/build_time.rst` (lane-10, lane-11, fusion-6, fusion-7, dfu-11 to dfu-14) |
 
@@ -144,8 +152,15 @@ net even where no cell changed, which the third round, with new cells, did anywa
 Closed, by sign-off, as well: the top (dfu-14, SIGNOFF PASS, 29 checks; flat timing passes) and the
 eco top (dfu-14 with the eco lane, SIGNOFF PASS, 29 checks).
 
-Open: the top's and the eco top's release runs (`signoff run --release`, about 2.5 hours each, not
-made); the measured clean-build time (a clean `make signoff` was not run); and release 1.0.
+Closed, by the release bars: `signoff run --release` gives SIGNOFF PASS on every level of both
+revisions, lane-11, fusion-7 and lane-eco-2 with 29, 29 and 30 checks, the top and the eco top
+(dfu-14) with 30 each, `record` comparing each run's figures with `runs/signoff.csv`.
+
+Open: the build time. A clean `make signoff` was not run as one timed build; from the stage times
+of the signed-off runs it comes to about 13 to 14 hours against the 6-hour target
+(`runs/build_time.rst`): detailed routing runs one level at a time under a lock, since one takes 23
+to 30 GB, and the top's seven fix rounds take about 4.5 hours with their reports. A rebuild on fewer
+fix rounds is a new top closure and sign-off, not tried.
 `signoff/pending` holds no row.
 
 ## Use
