@@ -396,3 +396,17 @@ coefficient's default, and a bank address reset stuck at 1 in the fill writer's 
 the 20 control mutants, as in lane-8. The utilization growth after placement (53.6%) is 1.45 points:
 the tree of 20-sink clusters (0.53 points), the hold buffers of the closure (637) and of the fix (1),
 and the slew and clock delay buffers.
+
+lane-11 rebuilt by the current closure scripts
+----------------------------------------------
+
+The closure scripts changed after lane-11 (one copy of the routing-again sweep, the router restart
+and the legalization of changed cells in ``flow/reroute.tcl``; the fix stage routing nets whose loads
+moved). In a scratch checkout of commit 65c8cb4, with a copy of the lane's build folder up to its
+routed database (every stage hash up to ORFS's final report computed equal to the kept ones), ``make
+lane-closure`` ran the closure (``flow/closure.tcl``, 58 minutes at low priority beside a top
+sign-off run), the residual fix (``flow/closure_fix.tcl``) and ORFS's final reports, all on twelve
+threads. The results equal lane-11's: the closure's ``6_1_fill.odb``, the fix's ``6_2_fix.odb`` and the
+closed ``6_final.odb``, ``.def``, ``.v`` and ``.sdc`` are identical to the byte; the extraction differs
+only in its ``*DATE`` line and the GDS only in its library and structure dates (compared record by
+record with those dates left out). So the committed flow rebuilds the signed-off lane.

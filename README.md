@@ -140,9 +140,14 @@ the eco lane (lane-eco-2, SIGNOFF PASS, 29 checks, 7 cells against 300). On the 
 (dfu-14) every check passes, and so do the own checks that need it: scan flush (27 chains), floorplan
 check, SLVT share (4.19%), NoC stages, IR split and flat timing. The closure scripts changed after lane-11 and fusion-7 (one copy of the
 routing-again sweep, the router restart and the legalization of changed cells, in `flow/reroute.tcl`;
-on lane-11's database the old and the new sweep mark the same 36,556 nets), so `make` will run the
-partitions' closures again from their routed databases; that rerun was not made, and their
-signed-off databases are those of commit 44d78b0's flow. Likewise the top's closure and its earlier
+on lane-11's database the old and the new sweep mark the same 36,556 nets), so `make` runs the
+partitions' closures again from their routed databases. That rerun was made for the lane, in a
+scratch checkout of commit 65c8cb4 with a copy of lane-10's routed database (`make lane-closure`,
+twelve threads): the closure, the residual fix and ORFS's final report gave lane-11's closed database
+to the byte (ODB, DEF, netlist and constraints identical; extraction and GDS differ only in their
+dates). Fusion's rerun did not finish before this release (run for memory beside the top's release
+runs, it was stopped twice to keep their memory), so fusion-7's closed database remains that of
+commit 44d78b0's flow, not shown to be rebuilt by the current one. Likewise the top's closure and its earlier
 fix rounds ran with earlier copies of `flow/closure.tcl`, `flow/closure_fix.tcl` and
 `flow/dfu/path_fix.tcl`, whose behaviour for those rounds is unchanged; their stage hashes were
 written again for the current files by hand, with the Makefile's formula, so `make` keeps their
