@@ -206,4 +206,4 @@ top's 1.5% share.
        partitions built side by side, and fusion's strap pairs laid at the floorplan.
      - lane-10 and lane-11 (13,634 and 133 nets routed again, no DRT-1231, 0 violations); fusion-7;
        a clean ``make signoff`` not run as one timed build: from the stage times of the signed-off
-       runs it comes to about 13 to 14 hours against 6 (runs record "Build time"), open
+       runs it comes to about 13 to 15 hours against 6 (runs record "Build time"), open

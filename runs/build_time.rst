@@ -5,7 +5,7 @@ The specification's closure plan asks for a clean ``make signoff`` under 6 hours
 cores, 47 GB). A clean ``make signoff`` has not been run as one timed build: the stages below were
 timed one by one in the runs that made the signed-off databases (lane-10 and lane-11, fusion-6 and
 fusion-7, dfu-11 to dfu-14), in several sessions. The sum along the build's critical path is an
-estimate from those times, not a measurement, and it stands at about 14 hours, so the target is open.
+estimate from those times, not a measurement, and it stands at about 13 to 15 hours, so the target is open.
 
 Sources: ORFS's logs (``Elapsed time`` and ``Peak memory`` lines of ``4_1_cts``, ``5_1_grt``,
 ``5_2_route``, ``6_report``), the write times of each stage's database for the project's own OpenROAD
@@ -60,10 +60,10 @@ Stage times
      - 7.2 min
      - database write times
    * - closure (repair on the routed database)
-     - 39 min
-     - not recorded
+     - 39 min (58 min at low priority beside a top sign-off run, in the rebuild of this session)
+     - 98 min at low priority beside a top sign-off run (rebuild of this session); alone not recorded
      - 45 min
-     - lane-10, dfu-11 records
+     - lane-10, dfu-11 records; the partitions' rebuilds (lane and fusion records)
    * - residual fix rounds and their final reports
      - about 20 min (one round)
      - about 5 min (one round, nothing to repair)
@@ -96,14 +96,14 @@ closures.
 
 - Partitions to their routed views, routing serialised: about 25 min to the lane's global route, then
   detailed routing of the lane (35 min) and fusion (72 min), the lane's closure (39 min) and fusion's
-  (taken as about 40 min), and the two residual fix rounds (about 25 min): about 4 h.
+  (40 to 98 min), and the two residual fix rounds (about 25 min): about 4 to 5 h.
 - The top from its clock tree to its closed database: clock tree, global and detailed route and final
   report (87 min), closure (45 min), the first fix round and its report (41 min), six more rounds
   (about 3.5 h with their reports and the flat hold tables): about 6.5 to 7 h.
 - The top's and the eco top's sign-off runs side by side (about 2.2 h), then the own checks that need
   them (flat timing about 8 min, scan flushes about 20 min, IR split): about 2.5 h.
 
-Sum: about 13 to 14 hours, more than twice the target.
+Sum: about 13 to 15 hours, more than twice the target.
 
 What would cut it, not tried
 ----------------------------

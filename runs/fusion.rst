@@ -229,3 +229,15 @@ The ``rtl`` check passed with one of 30,587 compare points (``u_drain.pending_ta
 20,000 random cycles rather than a proof, as its note says. The one surviving mutant inverts a bit of
 the configuration matrix store's read-back. The utilization growth after placement (51.25%) is 2.35
 points: the tree and its repair, the hold buffers of the two closure passes, and 28 slew buffers.
+
+fusion-7 rebuilt by the current closure scripts
+-----------------------------------------------
+
+As for the lane (lane record, "lane-11 rebuilt by the current closure scripts"): in a scratch checkout
+of commit 65c8cb4 with a copy of fusion's build folder up to its routed database, ``make
+fusion-closure`` ran the closure (98 minutes at low priority, beside the top's release run; two earlier
+tries were stopped to keep that run's memory), the residual fix and ORFS's final reports on twelve
+threads. The closure's ``6_1_fill.odb``, the fix's ``6_2_fix.odb`` and the closed ``6_final.odb``,
+``.def``, ``.v`` and ``.sdc`` are identical to fusion-7's to the byte; the extraction differs only in
+its ``*DATE`` line and the GDS only in its dates. So the committed flow rebuilds the signed-off
+fusion partition.

@@ -20,7 +20,7 @@ the north and south edges, with its M5 straps over them, and pins on the east an
 closed top (run dfu-14): lanes in the four corners, fusion between the two west
 lanes, and the top's own logic in the spine between the columns.
 
-**Status: release 1.0 (tag `v1.0`). Every level of both revisions is signed off and passes the release bars: the lane, fusion, the eco lane, the top and the eco top. Open: the build time (a clean `make signoff` comes to about 13 to 14 hours against 6, by estimate).** Both
+**Status: release 1.0 (tag `v1.0`). Every level of both revisions is signed off and passes the release bars: the lane, fusion, the eco lane, the top and the eco top. Open: the build time (a clean `make signoff` comes to about 13 to 15 hours against 6, by estimate).** Both
 partitions were rebuilt from synthesis on the current flow and pass their whole sign-off runs: the
 lane with 28 checks (lane-11; setup +66.0 ps, hold +6.3 ps, port skew 41.7 ps, IR drop 0.49%), fusion
 with 28 (fusion-7; setup +24.6 ps, hold +5.4 ps, IR drop 0.51%), and both pass the release bars too
@@ -118,7 +118,7 @@ build time (above). The DRC deck judges a fifth of each die's 10 um windows, as 
 | eco lane sign-off | SIGNOFF PASS, at most 300 cells added and moved | SIGNOFF PASS, 29 checks; 7 added, 0 moved, 1 removed; setup +63.1 ps, hold +6.2 ps; scan flush passes | lane-eco-2 (`runs/signoff.csv`); release bars: SIGNOFF PASS, 30 checks |
 | eco top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, on dfu-14's layout with the eco lane (setup +9.0 ps at SS, hold +7.2 ps at FF, levels reads the eco lane's run); its first run was killed by the kernel for memory beside the base top's run and a CI run; dfu-13: 25 checks passed before a stop during drc; dfu-12: SIGNOFF FAIL (slack, clocks) | dfu-14 (`runs/signoff.csv`, row dfu_eco); release bars: SIGNOFF PASS, 30 checks (a `--release` run, 2 h 05 min, excerpt `runs/excerpts/dfu-14_eco_release.txt`) |
 | CI (`make -j 3 ci`) | about 20 minutes | passed in 29 min 12 s with an empty HOME and an empty build folder, run here on commit 5f4dad6 beside the eco top's sign-off run (27 min 36 s on 2821fd0) | local run of `.ci/run` |
-| build time, clean `make signoff` | under 6 hours | not met: about 13 to 14 hours, estimated from the stage times of the signed-off runs (the top's seven fix rounds about 4.5 hours, detailed routing one level at a time under the lock); not measured as one clean build | `runs/build_time.rst` (lane-10, lane-11, fusion-6, fusion-7, dfu-11 to dfu-14) |
+| build time, clean `make signoff` | under 6 hours | not met: about 13 to 15 hours, estimated from the stage times of the signed-off runs (the top's seven fix rounds about 4.5 hours, detailed routing one level at a time under the lock); not measured as one clean build | `runs/build_time.rst` (lane-10, lane-11, fusion-6, fusion-7, dfu-11 to dfu-14) |
 
 The SRAM and register-file views are typical only, so every timing figure that involves them is an
 estimate with a 10% derate, and so is power. `runs/` holds the run table, a record of each run and
@@ -141,13 +141,11 @@ the eco lane (lane-eco-2, SIGNOFF PASS, 29 checks, 7 cells against 300). On the 
 check, SLVT share (4.19%), NoC stages, IR split and flat timing. The closure scripts changed after lane-11 and fusion-7 (one copy of the
 routing-again sweep, the router restart and the legalization of changed cells, in `flow/reroute.tcl`;
 on lane-11's database the old and the new sweep mark the same 36,556 nets), so `make` runs the
-partitions' closures again from their routed databases. That rerun was made for the lane, in a
-scratch checkout of commit 65c8cb4 with a copy of lane-10's routed database (`make lane-closure`,
-twelve threads): the closure, the residual fix and ORFS's final report gave lane-11's closed database
-to the byte (ODB, DEF, netlist and constraints identical; extraction and GDS differ only in their
-dates). Fusion's rerun did not finish before this release (run for memory beside the top's release
-runs, it was stopped twice to keep their memory), so fusion-7's closed database remains that of
-commit 44d78b0's flow, not shown to be rebuilt by the current one. Likewise the top's closure and its earlier
+partitions' closures again from their routed databases. That rerun was made for both, in a
+scratch checkout of commit 65c8cb4 with copies of their routed databases (`make lane-closure
+fusion-closure`, twelve threads): the closure, the residual fix and ORFS's final report gave lane-11's
+and fusion-7's closed databases to the byte (ODB, DEF, netlist and constraints identical; extraction
+and GDS differ only in their dates), so the committed flow rebuilds both signed-off partitions. Likewise the top's closure and its earlier
 fix rounds ran with earlier copies of `flow/closure.tcl`, `flow/closure_fix.tcl` and
 `flow/dfu/path_fix.tcl`, whose behaviour for those rounds is unchanged; their stage hashes were
 written again for the current files by hand, with the Makefile's formula, so `make` keeps their
@@ -162,7 +160,7 @@ revisions, lane-11, fusion-7 and lane-eco-2 with 29, 29 and 30 checks, the top a
 (dfu-14) with 30 each, `record` comparing each run's figures with `runs/signoff.csv`.
 
 Open: the build time. A clean `make signoff` was not run as one timed build; from the stage times
-of the signed-off runs it comes to about 13 to 14 hours against the 6-hour target
+of the signed-off runs it comes to about 13 to 15 hours against the 6-hour target
 (`runs/build_time.rst`): detailed routing runs one level at a time under a lock, since one takes 23
 to 30 GB, and the top's seven fix rounds take about 4.5 hours with their reports. A rebuild on fewer
 fix rounds is a new top closure and sign-off, not tried.
