@@ -59,8 +59,8 @@ attribute has the top's register proof as its).
 
 Release 1.0 is the commit tagged `v1.0`. Its layouts are lane-11, fusion-7, lane-eco-2 and dfu-14 (the
 base and the eco top), each signed off by a recorded run (`runs/signoff.csv`) and by a release run
-(`signoff run --release`, SIGNOFF PASS). `.ci/run` passed on commit 5f4dad6 (29 min 12 s, empty HOME
-and build folder); the commits after it change records and documents only. Open at the release: the
+(`signoff run --release`, SIGNOFF PASS). `.ci/run` passed on commit 4ebf280 (23 min 27 s, empty HOME
+and build folder, run here), whose tree differs from the release commit in this README only. Open at the release: the
 build time (above). The DRC deck judges a fifth of each die's 10 um windows, as the command draws them.
 
 ## Targets and measured figures
@@ -117,7 +117,7 @@ build time (above). The DRC deck judges a fifth of each die's 10 um windows, as 
 | eco revision bench | passes on eco RTL, fails on base RTL and the reverse | lane 14/14 and 15/15, top 17/17; 11 of 12 runs fail across | RTL and bench of commit b6617d8 |
 | eco lane sign-off | SIGNOFF PASS, at most 300 cells added and moved | SIGNOFF PASS, 29 checks; 7 added, 0 moved, 1 removed; setup +63.1 ps, hold +6.2 ps; scan flush passes | lane-eco-2 (`runs/signoff.csv`); release bars: SIGNOFF PASS, 30 checks |
 | eco top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, on dfu-14's layout with the eco lane (setup +9.0 ps at SS, hold +7.2 ps at FF, levels reads the eco lane's run); its first run was killed by the kernel for memory beside the base top's run and a CI run; dfu-13: 25 checks passed before a stop during drc; dfu-12: SIGNOFF FAIL (slack, clocks) | dfu-14 (`runs/signoff.csv`, row dfu_eco); release bars: SIGNOFF PASS, 30 checks (a `--release` run, 2 h 05 min, excerpt `runs/excerpts/dfu-14_eco_release.txt`) |
-| CI (`make -j 3 ci`) | about 20 minutes | passed in 29 min 12 s with an empty HOME and an empty build folder, run here on commit 5f4dad6 beside the eco top's sign-off run (27 min 36 s on 2821fd0) | local run of `.ci/run` |
+| CI (`make -j 3 ci`) | about 20 minutes | passed in 23 min 27 s with an empty HOME and an empty build folder, run here on commit 4ebf280 alone (29 min 12 s on 5f4dad6 beside the eco top's sign-off run) | local run of `.ci/run` |
 | build time, clean `make signoff` | under 6 hours | not met: about 13 to 15 hours, estimated from the stage times of the signed-off runs (the top's seven fix rounds about 4.5 hours, detailed routing one level at a time under the lock); not measured as one clean build | `runs/build_time.rst` (lane-10, lane-11, fusion-6, fusion-7, dfu-11 to dfu-14) |
 
 The SRAM and register-file views are typical only, so every timing figure that involves them is an
