@@ -139,12 +139,24 @@ define closure_final
 	$(call orfs,$(1),$($(1)_orfs_settings)) do-6_final.sdc do-6_report do-gds > $(4)/final.log 2>&1 || (tail -30 $(4)/final.log; false)
 	$(foreach result,6_final.sdc 6_final.v 6_final.spef 6_final.def 6_final.gds 6_final.odb,cp $(call orfs_results,$(1))/$(result) $(4)/$(result);)
 endef
+# The same for a round that a later round reads: ORFS's final report without its drop analysis (the
+# supply lists emptied) and without the GDS, which only the level's last result needs. On the top's
+# seventh round this wrote the same database, netlist, DEF, constraints and extraction (apart from the
+# extraction's date) as the whole report, in 68 s in place of 327 s and 22 s for the GDS
+# (runs/build_time.rst). Level, database, its constraints, folder for the results.
+define closure_round
+	mkdir -p $(4)
+	cp $(2) $(call orfs_results,$(1))/6_1_fill.odb
+	cp $(3) $(call orfs_results,$(1))/6_1_fill.sdc
+	$(call orfs,$(1),$($(1)_orfs_settings) PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES=) do-6_final.sdc do-6_report > $(4)/final.log 2>&1 || (tail -30 $(4)/final.log; false)
+	$(foreach result,6_final.sdc 6_final.v 6_final.spef 6_final.def 6_final.odb,cp $(call orfs_results,$(1))/$(result) $(4)/$(result);)
+endef
 # A later round of residual fixes: level, round, the number of its result (closure/6_N_fix), the round
 # before (empty for the first), its settings and its own script. Round N reads the round before's result
 # as ORFS wrote it with its extraction (closure/roundN) and writes closure/6_N+1_fix.
 define fix_round
 build/$(1)/closure/round$(2)/6_final.odb: build/$(1)/closure/6_$(2)_fix.odb
-$(call closure_final,$(1),build/$(1)/closure/6_$(2)_fix.odb,build/$(1)/closure/6_$(2)_fix.sdc,build/$(1)/closure/round$(2))
+$(call closure_round,$(1),build/$(1)/closure/6_$(2)_fix.odb,build/$(1)/closure/6_$(2)_fix.sdc,build/$(1)/closure/round$(2))
 build/$(1)/.7_fix$(2).hash: build/$(1)/.7_fix$(4).hash flow/closure_fix.tcl flow/reroute.tcl $(6) FORCE
 	$$(call update_hash,$$@,build/$(1)/.7_fix$(4).hash flow/closure_fix.tcl flow/reroute.tcl $(6) flow/open.tcl,closure fix$(2) threads=$(ROUTE_THREADS) $($(1)_closure_env) $(5))
 build/$(1)/closure/6_$(3)_fix.odb: build/$(1)/.7_fix$(2).hash | build/$(1)/closure/round$(2)/6_final.odb
@@ -183,7 +195,7 @@ endef
 # extraction give the level's closed database (closure/6_final.*).
 define closure_plain
 build/$(1)/closure/round1/6_final.odb: build/$(1)/closure/6_1_fill.odb
-$(call closure_final,$(1),build/$(1)/closure/6_1_fill.odb,build/$(1)/closure/6_1_fill.sdc,build/$(1)/closure/round1)
+$(call closure_round,$(1),build/$(1)/closure/6_1_fill.odb,build/$(1)/closure/6_1_fill.sdc,build/$(1)/closure/round1)
 ifneq ($(filter 2 3 5 6 7,$(FIX_ROUNDS_$(1))),)
 $(call fix_round,$(1),2,3,,CLOCK_TRIM=1,flow/dfu/clock_trim.tcl flow/dfu/clock_chains.tcl)
 ifneq ($(filter 3 5 6 7,$(FIX_ROUNDS_$(1))),)
@@ -298,35 +310,37 @@ build/%/final.png: build/%/closure/6_final.odb flow/image.tcl
 
 # sign-off
 # Each level's run writes build/signoff/LEVEL, and the top's levels check reads the partitions' reports,
-# so they run first. Every level runs whatever the verdicts before it, and the target fails at the end if
+# so they run first. One rule a level runs the command (flow/handoff.mk), so that make -j never starts two
+# runs into one folder; a level's run is made again when its layout or a partition's report is newer
+# than its report. Every level runs whatever the verdicts before it, and the target fails at the end if
 # any level is not signed off.
 .PHONY: signoff
-signoff: build/signoff/lane.status build/signoff/fusion.status build/signoff/dfu.status build/signoff/lane_eco/report.json \
-  build/signoff/dfu_eco/report.json
+signoff: $(foreach level,lane fusion dfu lane_eco dfu_eco,build/signoff/$(level)/report.json)
 	$(MAKE) --no-print-directory -k checks; echo $$? > build/signoff/checks.status
 	@for level in lane fusion dfu lane_eco dfu_eco; do echo "$$level: $$(tail -1 build/signoff/$$level.log)"; done
 	@echo "own checks: exit $$(cat build/signoff/checks.status)"
 	@for level in lane fusion dfu lane_eco dfu_eco; do grep -q '^SIGNOFF PASS' build/signoff/$$level.log || exit 1; done
 	@test "$$(cat build/signoff/checks.status)" = 0
 
+# sign-off runs, one at a time
+# Two top runs side by side took more than the machine's 47 GB in their routing checks, and the kernel
+# stopped one, so every run holds one lock. The partitions' runs go beside the top's stages on
+# NUM_CORES jobs; the top's two runs come last on the build's critical path, when nothing else runs, so
+# they take TOP_SIGNOFF_JOBS (runs/build_time.rst). The job count changes no figure of a run.
+signoff_lock = flock build/.signoff.lock
+TOP_SIGNOFF_JOBS = 12
+signoff_jobs = $(if $(filter dfu dfu_eco,$(1)),$(TOP_SIGNOFF_JOBS),$(NUM_CORES))
+
 # release: every level of both revisions under the release bars (an open item fails), each in a run of
-# its own after the recorded ones
+# its own after the recorded ones, since signoff compares a release run's figures with the record
 RELEASE_LEVELS = lane fusion dfu lane_eco dfu_eco
 .PHONY: release
 release: signoff
 	mkdir -p build/signoff/release
-	for level in $(RELEASE_LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(NUM_CORES) --release --out build/signoff/release/$$level \
-	    > build/signoff/release/$$level.log 2>&1; echo "$$level: $$(tail -1 build/signoff/release/$$level.log)"; done
+	$(foreach level,$(RELEASE_LEVELS),$(signoff_lock) signoff run signoff/$(level).toml -j $(call signoff_jobs,$(level)) \
+	  --release --out build/signoff/release/$(level) > build/signoff/release/$(level).log 2>&1; \
+	  echo "$(level): $$(tail -1 build/signoff/release/$(level).log)";)
 	@for level in $(RELEASE_LEVELS); do grep -q '^SIGNOFF PASS' build/signoff/release/$$level.log || exit 1; done
-
-# Each level's run records its figures; the release bars are a run of their own (make release), since
-# signoff compares a release run's figures with the record.
-build/signoff/%.status: build/%/closure/6_final.odb build/%/closure/6_final.gds FORCE
-	mkdir -p build/signoff
-	signoff run signoff/$*.toml -j $(NUM_CORES) --record --out build/signoff/$* > build/signoff/$*.log 2>&1; echo $$? > $@
-	tail -4 build/signoff/$*.log
-build/signoff/dfu.status: build/signoff/lane.status build/signoff/fusion.status
 
 # own checks
 # The targets that sign-off does not measure. Each script is also run once on a deliberately bad input
@@ -350,7 +364,7 @@ reset-sim:
 flat_inputs = TOP_NETLIST=build/signoff/dfu/layout/final.v LANE_NETLIST=build/signoff/lane/layout/final.v \
   FUSION_NETLIST=build/signoff/fusion/layout/final.v TOP_SPEF=build/signoff/dfu/parasitics/$$extraction.spef \
   LANE_SPEF=build/signoff/lane/parasitics/$$extraction.spef FUSION_SPEF=build/signoff/fusion/parasitics/$$extraction.spef
-flat-timing: build/signoff/dfu.status
+flat-timing: build/signoff/dfu/report.json
 	status=0; for run in func:slow shift:slow func:fast shift:fast; do mode=$${run%:*}; corner=$${run#*:}; \
 	  extraction=$$(case $$corner in slow) echo SS;; fast) echo FF;; esac); \
 	  $(flat_inputs) OUT=build/signoff/flat MODE=$$mode CORNER=$$corner sta -no_init -no_splash -threads $(NUM_CORES) \
@@ -360,7 +374,7 @@ flat-timing: build/signoff/dfu.status
 slvt-share: build/lane/closure/6_final.odb build/fusion/closure/6_final.odb build/dfu/closure/6_final.odb
 	for level in $(LEVELS); do LEVEL=$$level CHECK_DB=build/$$level/closure/6_final.odb openroad -exit -no_init scripts/slvt_share.tcl || exit 1; done
 
-ir-split: build/signoff/dfu.status
+ir-split: build/signoff/dfu/report.json
 	python3 scripts/ir_split.py
 
 noc-stages: build/dfu/closure/6_final.v

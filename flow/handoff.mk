@@ -51,8 +51,10 @@ build/handoff/$(1)/%.sdc: constraints/%.sdc
 # sign-off
 # The flow extracts at one corner only, so the parasitics are sign-off's own, one file a corner. The run
 # is made again when the final database is newer than its report, and the top's when a partition's
-# report is, since its levels check reads them. A verdict of FAIL still hands off its report, but a run
-# that could not read its configuration (exit 2) leaves none, so it stops the build.
+# report is, since its levels check reads them; delete build/signoff/LEVEL/report.json to run it again
+# on an unchanged layout, after a change to its configuration. Every run holds the sign-off lock and
+# takes the level's job count (Makefile, signoff_jobs). A verdict of FAIL still hands off its report,
+# but a run that could not read its configuration (exit 2) leaves none, so it stops the build.
 build/handoff/$(1)/$(3)_%.spef: build/signoff/$(1)/parasitics/%.spef
 	$$(copy_file)
 build/handoff/$(1)/report.json: build/signoff/$(1)/report.json
@@ -62,7 +64,7 @@ build/handoff/$(1)/signoff.log: build/signoff/$(1).log
 
 build/signoff/$(1)/report.json: $(4)/6_final.odb $(4)/6_final.gds $(foreach partition,$(5),build/signoff/$(partition)/report.json)
 	mkdir -p build/signoff
-	signoff run signoff/$(1).toml -j $(NUM_CORES) --record --out build/signoff/$(1) > build/signoff/$(1).log 2>&1; \
+	$(signoff_lock) signoff run signoff/$(1).toml -j $(call signoff_jobs,$(1)) --record --out build/signoff/$(1) > build/signoff/$(1).log 2>&1; \
 	  status=$$$$?; echo $$$$status > build/signoff/$(1).status; test $$$$status -lt 2 || (tail -4 build/signoff/$(1).log; false)
 build/signoff/$(1).log $(foreach corner,$(HANDOFF_CORNERS),build/signoff/$(1)/parasitics/$(corner).spef): build/signoff/$(1)/report.json
 endef
