@@ -206,4 +206,7 @@ top's 1.5% share.
        partitions built side by side, and fusion's strap pairs laid at the floorplan.
      - lane-10 and lane-11 (13,634 and 133 nets routed again, no DRT-1231, 0 violations); fusion-7;
        a clean ``make signoff`` not run as one timed build: from the stage times of the signed-off
-       runs it comes to about 13 to 15 hours against 6 (runs record "Build time"), open
+       runs it comes to about 12.5 to 14 hours against 6 (runs record "Build time"), open. Of the
+       three measured attempts, partitions routed side by side at six threads each ran 2.4 times
+       slower a level on almost the memory of twelve threads (rejected); light reports between rounds
+       and the top's sign-off runs at 12 jobs, one at a time, are in the flow

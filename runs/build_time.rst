@@ -5,7 +5,11 @@ The specification's closure plan asks for a clean ``make signoff`` under 6 hours
 cores, 47 GB). A clean ``make signoff`` has not been run as one timed build: the stages below were
 timed one by one in the runs that made the signed-off databases (lane-10 and lane-11, fusion-6 and
 fusion-7, dfu-11 to dfu-14), in several sessions. The sum along the build's critical path is an
-estimate from those times, not a measurement, and it stands at about 13 to 15 hours, so the target is open.
+estimate from those times, not a measurement. Three attempts on its causes were measured (section
+"Attempts"); two are in the flow, and with them the estimate stands at about 12.5 to 14 hours, so the
+target is open. Without them, and with the two top sign-off runs one after the other (two side by side
+do not fit in the memory), it was about 15 to 16.5 hours; the earlier figure of 13 to 15 hours took
+those two runs side by side.
 
 Sources: ORFS's logs (``Elapsed time`` and ``Peak memory`` lines of ``4_1_cts``, ``5_1_grt``,
 ``5_2_route``, ``6_report``), the write times of each stage's database for the project's own OpenROAD
@@ -79,11 +83,17 @@ Stage times
      - about 50 min (229 min of checks)
      - about 130 min (555 min of checks; ``drc`` 130 min)
      - report.json of lane-11, fusion-7, dfu-14
+   * - ``signoff run`` at 12 jobs, nothing else running
+     - not run
+     - not run
+     - 1 h 00 min (247 min of checks; ``drc`` 60 min), at most 29 GB in use
+     - dfu-14 trial run (Attempts)
 
 The eco lane's layout stage and final report take a few minutes and its sign-off about 1 h (284
-minutes of checks); the eco top's GDS about 1 minute and its sign-off run about 2 h 15 min (575
-minutes of checks). Both run beside the
-top's work, off the critical path except the eco top's sign-off, which can run beside the base top's.
+minutes of checks); the eco top's GDS about 1 minute and its sign-off run about 2 h 15 min at 5 jobs
+(575 minutes of checks). The eco lane's work runs beside the top's; the eco top's sign-off is on the
+critical path after the base top's, since two top runs side by side took more than 47 GB (the kernel
+stopped one in its routing check, dfu-14 release runs).
 
 Critical path
 -------------
@@ -99,21 +109,54 @@ closures.
   (40 to 98 min), and the two residual fix rounds (about 25 min): about 4 to 5 h.
 - The top from its clock tree to its closed database: clock tree, global and detailed route and final
   report (87 min), closure (45 min), the first fix round and its report (41 min), six more rounds
-  (about 3.5 h with their reports and the flat hold tables): about 6.5 to 7 h.
-- The top's and the eco top's sign-off runs side by side (about 2.2 h), then the own checks that need
-  them (flat timing about 8 min, scan flushes about 20 min, IR split): about 2.5 h.
+  (about 3.5 h with their reports and the flat hold tables): about 6.5 to 7 h, of which the seven
+  intermediate reports (rounds 1 to 7) took about 41 minutes. With the light reports of attempt 2,
+  about 6 to 6.5 h.
+- The top's and the eco top's sign-off runs, one after the other: about 4.2 h at 5 jobs, about 2 h at
+  12 jobs (attempt 3; the eco top's run at 12 jobs not measured, taken as the base top's), then the own
+  checks that need them (flat timing about 8 min, scan flushes about 20 min, IR split): about 2.5 h.
 
-Sum: about 13 to 15 hours, more than twice the target.
+Sum: about 12.5 to 14 hours with attempts 2 and 3 in the flow (15 to 16.5 hours without them), more
+than twice the target.
 
-What would cut it, not tried
-----------------------------
+Attempts
+--------
 
-- Fewer top fix rounds. Each round pays a detailed routing start on the whole top (about 15 minutes
-  before its first net) and an ORFS final report (8 minutes). The seven rounds were added one by one as
-  causes were found (clock trim, input chain bypasses, flat hold); a clean build can run their fixes in
-  two or three rounds, which is a new closure and a new sign-off of the top.
-- The round's extraction alone in place of ORFS's whole final report between rounds.
-- Two detailed routings side by side at six threads each, if their peak memory falls with the thread
-  count; not measured.
-- Sign-off's ``drc`` check is 130 of the top run's 555 check minutes; more cores for the top's run
-  (``-j``) where the partitions' runs are already done.
+1. Partitions' detailed routing side by side. The lane and fusion were routed at the same time on six
+   threads each, from the global-route databases of the signed-off runs (scratch run of 2026-12-26,
+   19:33 to 20:04 UTC, stopped after the lane's first iteration). The lane's pin access took 4 min 9 s
+   (1 min 55 s on twelve threads alone) and its iteration 0 took 19 min 27 s (7 min 58 s alone), with
+   the same 20,261 violations; its peak was 22.2 GB against 23.1 GB alone, and fusion held 17 GB, so
+   available memory fell from 46 GB to 7 GB. The router's memory hardly falls with its threads, and each
+   level ran about 2.4 times slower, so the pair would take longer than the two runs one after the other
+   on twelve threads (35 and 72 minutes), and leave no memory for the top's placement beside them.
+   Not adopted: routing stays one level at a time under the lock.
+2. Light reports between the closure's rounds. A round that a later round reads needs ORFS's database,
+   netlist, constraints and extraction, not its drop analysis or GDS. ORFS's final report with its
+   supply lists emptied and without the GDS, on the input of the top's seventh round (scratch run of
+   2026-12-26), wrote the same ODB, netlist, DEF and constraints to the byte, and the same extraction
+   apart from its date line, in 68 s against 327 s for the whole report and 22 s for the GDS. The
+   Makefile uses it for round 1 of every level and for the top's rounds 2 to 7 (``closure_round``);
+   since the files are the same, the signed-off results stand. Gain: about 33 minutes on the top's
+   path (seven reports), a few minutes on each partition's.
+3. The top's sign-off runs on more jobs, one at a time. ``signoff run signoff/dfu.toml -j 12`` on
+   dfu-14, with nothing else running, took 1 h 00 min against 2 h 01 min at 5 jobs (release run), with
+   SIGNOFF PASS on 30 checks, the figures and DRC markers of the release run, and ``record`` passing
+   (excerpt ``excerpts/dfu-14_signoff_j12.txt``). ``drc`` went from 121 to 60 minutes, and at most about
+   29 GB of the machine's memory was in use (18 GB available at the lowest; the largest process 21.3
+   GB). The Makefile gives the two top runs 12 jobs (``TOP_SIGNOFF_JOBS``), and every sign-off run
+   holds one lock (``build/.signoff.lock``), so that ``make -j`` never starts two top runs side by
+   side; one rule a level now runs the command, where a clean ``make -j signoff`` could start fusion's
+   run twice into one folder. Gain: about 2.2 hours over both top runs.
+
+Still open, and why: what remains is the top's seven fix rounds (about 3.5 hours, each with a detailed
+routing start on the whole top, about 15 minutes before its first net), and detailed routing one level
+at a time (23 to 30 GB each). Running the top's fixes in two or three rounds (the clock trim, the input
+chain bypasses and the flat hold buffers were each found on the round before's result) is a new top
+closure and two new top sign-off runs, about 6 hours of machine time, and was not tried; a session is
+8 hours. Next would be that rebuild, with the rounds' fixes decided together on one extraction, and a
+clean ``make -j signoff`` timed across it.
+
+A clean build of both partitions from an empty build folder (``make -j 4 lane-views fusion-views`` in a
+scratch checkout) was started after attempt 3 to measure their part of the path; its figures are in
+section "Clean partition build".

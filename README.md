@@ -20,7 +20,7 @@ the north and south edges, with its M5 straps over them, and pins on the east an
 closed top (run dfu-14): lanes in the four corners, fusion between the two west
 lanes, and the top's own logic in the spine between the columns.
 
-**Status: release 1.0 (tag `v1.0`). Every level of both revisions is signed off and passes the release bars: the lane, fusion, the eco lane, the top and the eco top. Open: the build time (a clean `make signoff` comes to about 13 to 15 hours against 6, by estimate).** Both
+**Status: release 1.0 (tag `v1.0`). Every level of both revisions is signed off and passes the release bars: the lane, fusion, the eco lane, the top and the eco top. Open: the build time (a clean `make signoff` comes to about 12.5 to 14 hours against 6, by estimate; listed in `signoff/pending`).** Both
 partitions were rebuilt from synthesis on the current flow and pass their whole sign-off runs: the
 lane with 28 checks (lane-11; setup +66.0 ps, hold +6.3 ps, port skew 41.7 ps, IR drop 0.49%), fusion
 with 28 (fusion-7; setup +24.6 ps, hold +5.4 ps, IR drop 0.51%), and both pass the release bars too
@@ -61,7 +61,8 @@ Release 1.0 is the commit tagged `v1.0`. Its layouts are lane-11, fusion-7, lane
 base and the eco top), each signed off by a recorded run (`runs/signoff.csv`) and by a release run
 (`signoff run --release`, SIGNOFF PASS). `.ci/run` passed on commit 4ebf280 (23 min 27 s, empty HOME
 and build folder, run here), whose tree differs from the release commit in this README only. Open at the release: the
-build time (above). The DRC deck judges a fifth of each die's 10 um windows, as the command draws them.
+build time (above), which `signoff/pending` lists from a commit after the release on, so a release
+run on a later commit meets that row. The DRC deck judges a fifth of each die's 10 um windows, as the command draws them.
 
 ## Targets and measured figures
 
@@ -118,7 +119,7 @@ build time (above). The DRC deck judges a fifth of each die's 10 um windows, as 
 | eco lane sign-off | SIGNOFF PASS, at most 300 cells added and moved | SIGNOFF PASS, 29 checks; 7 added, 0 moved, 1 removed; setup +63.1 ps, hold +6.2 ps; scan flush passes | lane-eco-2 (`runs/signoff.csv`); release bars: SIGNOFF PASS, 30 checks |
 | eco top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, on dfu-14's layout with the eco lane (setup +9.0 ps at SS, hold +7.2 ps at FF, levels reads the eco lane's run); its first run was killed by the kernel for memory beside the base top's run and a CI run; dfu-13: 25 checks passed before a stop during drc; dfu-12: SIGNOFF FAIL (slack, clocks) | dfu-14 (`runs/signoff.csv`, row dfu_eco); release bars: SIGNOFF PASS, 30 checks (a `--release` run, 2 h 05 min, excerpt `runs/excerpts/dfu-14_eco_release.txt`) |
 | CI (`make -j 3 ci`) | about 20 minutes | passed in 23 min 27 s with an empty HOME and an empty build folder, run here on commit 4ebf280 alone (29 min 12 s on 5f4dad6 beside the eco top's sign-off run) | local run of `.ci/run` |
-| build time, clean `make signoff` | under 6 hours | not met: about 13 to 15 hours, estimated from the stage times of the signed-off runs (the top's seven fix rounds about 4.5 hours, detailed routing one level at a time under the lock); not measured as one clean build | `runs/build_time.rst` (lane-10, lane-11, fusion-6, fusion-7, dfu-11 to dfu-14) |
+| build time, clean `make signoff` | under 6 hours | not met: about 12.5 to 14 hours, estimated from the stage times of the signed-off runs with the two measured gains of commit ba8137c (light reports between rounds: 68 s against 349 s a round, same files; the top's sign-off at 12 jobs: 1 h 00 min against 2 h 01 min, same verdict and figures); routing side by side at six threads each was measured and rejected (2.4 times slower a level, 22 GB against 23 GB); the top's seven fix rounds (about 3.5 hours) and routing one level at a time remain; not measured as one clean build | `runs/build_time.rst` (lane-10, lane-11, fusion-6, fusion-7, dfu-11 to dfu-14, dfu-14 trial at 12 jobs) |
 
 The SRAM and register-file views are typical only, so every timing figure that involves them is an
 estimate with a 10% derate, and so is power. `runs/` holds the run table, a record of each run and
@@ -160,11 +161,15 @@ revisions, lane-11, fusion-7 and lane-eco-2 with 29, 29 and 30 checks, the top a
 (dfu-14) with 30 each, `record` comparing each run's figures with `runs/signoff.csv`.
 
 Open: the build time. A clean `make signoff` was not run as one timed build; from the stage times
-of the signed-off runs it comes to about 13 to 15 hours against the 6-hour target
-(`runs/build_time.rst`): detailed routing runs one level at a time under a lock, since one takes 23
-to 30 GB, and the top's seven fix rounds take about 4.5 hours with their reports. A rebuild on fewer
-fix rounds is a new top closure and sign-off, not tried.
-`signoff/pending` holds no row.
+of the signed-off runs it comes to about 12.5 to 14 hours against the 6-hour target
+(`runs/build_time.rst`). Three attempts were measured: partitions routed side by side at six threads
+each (each level 2.4 times slower, with almost the memory of twelve threads: rejected), light reports
+between closure rounds (same files, 68 s against 349 s a round: in the flow), and the top's sign-off
+runs at 12 jobs, one at a time under a lock (1 h 00 min against 2 h 01 min, same verdict and
+figures: in the flow). What remains is the top's seven fix rounds (about 3.5 hours) and detailed
+routing one level at a time, since one takes 23 to 30 GB; a rebuild on fewer fix rounds is a new top
+closure and two top sign-off runs, not tried. `signoff/pending` holds this one row (`build_time`), the
+project's own; no check of the command is pending.
 
 ## Use
 
@@ -179,7 +184,9 @@ It runs `signoff run signoff/dfu.toml --only lock,design,bench,coverage,mutants`
 through placement and holds it to the placement, floorplan and scan-chain checks, runs the scan flush,
 the reset simulation and the SLVT, NoC-stage, IR-split and flat-timing scripts (each of which is also
 shown to fail on a broken copy), and runs `signoff run --early` on every level. `make` builds every
-level to its final GDS; `make signoff` runs `signoff run --record` on each level and then the
+level to its final GDS; `make signoff` runs `signoff run --record` on each level whose layout, or a
+partition's report, is newer than its report (delete `build/signoff/LEVEL/report.json` to run one
+again), one run at a time under a lock, the partitions at 4 jobs and the two tops at 12, and then the
 project's own checks (`make checks`). `make views` builds each level's hand-off folder under
 `build/handoff` (GDS, netlist, DEF, abstract, Liberty and extraction at SS, TT and FF, constraints and
 sign-off report), and `make eco-rtl` the eco revision's RTL. `make lane-eco` lays the eco revision
