@@ -258,7 +258,8 @@ build/$(1)/closure/6_2_fix.odb: build/$(1)/.7_fix.hash | build/$(1)/closure/roun
 	$(route_lock) env LEVEL=$(1) $($(1)_closure_env) openroad -exit -no_init -threads $(ROUTE_THREADS) -log build/$(1)/closure/fix.log flow/closure_fix.tcl > /dev/null || (tail -20 build/$(1)/closure/fix.log; false)
 
 $(call closure_plain,$(1))
-build/$(1)/closure/6_final.gds build/$(1)/closure/6_final.v build/$(1)/closure/6_final.spef: build/$(1)/closure/6_final.odb
+build/$(1)/closure/6_final.gds build/$(1)/closure/6_final.v build/$(1)/closure/6_final.spef build/$(1)/closure/6_final.def \
+  build/$(1)/closure/6_final.sdc: build/$(1)/closure/6_final.odb
 $(1)-closure: build/$(1)/closure/6_final.odb
 
 build/$(1)/4_cts.sdc build/$(1)/5_1_grt.sdc build/$(1)/5_route.sdc: build/$(1)/%.sdc: build/$(1)/%.odb

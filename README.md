@@ -20,7 +20,7 @@ the north and south edges, with its M5 straps over them, and pins on the east an
 closed top (run dfu-14): lanes in the four corners, fusion between the two west
 lanes, and the top's own logic in the spine between the columns.
 
-**Status: release 1.0 (tag `v1.0`). Every level of both revisions is signed off and passes the release bars: the lane, fusion, the eco lane, the top and the eco top. Open: the build time (a clean `make signoff` comes to about 12.5 to 14 hours against 6, by estimate; listed in `signoff/pending`).** Both
+**Status: release 1.0 (tag `v1.0`). Every level of both revisions has SIGNOFF PASS from its recorded run and passes the release bars: the lane, fusion, the eco lane, the top and the eco top. The design is not signed off as the specification defines it: the build-time target is missed (a clean `make signoff` comes to about 12.5 to 14 hours against 6, by estimate, after three measured attempts; listed in `signoff/pending`), and no single clean `make signoff` has run to its end.** Both
 partitions were rebuilt from synthesis on the current flow and pass their whole sign-off runs: the
 lane with 28 checks (lane-11; setup +66.0 ps, hold +6.3 ps, port skew 41.7 ps, IR drop 0.49%), fusion
 with 28 (fusion-7; setup +24.6 ps, hold +5.4 ps, IR drop 0.51%), and both pass the release bars too
