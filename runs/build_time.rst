@@ -5,7 +5,9 @@ The specification's closure plan asks for a clean ``make signoff`` under 6 hours
 cores, 47 GB). A clean ``make signoff`` has not been run as one timed build: the stages below were
 timed one by one in the runs that made the signed-off databases (lane-10 and lane-11, fusion-6 and
 fusion-7, dfu-11 to dfu-14), in several sessions. The sum along the build's critical path is an
-estimate from those times, not a measurement. Three attempts on its causes were measured (section
+estimate from those times, not a measurement; a clean build started on commit 90ad1cb had reached the
+partitions' closures, with every database the same as the signed-off runs', when it was left running
+(section "Clean build, first part"). Three attempts on its causes were measured (section
 "Attempts"); two are in the flow, and with them the estimate stands at about 12.5 to 14 hours, so the
 target is open. Without them, and with the two top sign-off runs one after the other (two side by side
 do not fit in the memory), it was about 15 to 16.5 hours; the earlier figure of 13 to 15 hours took
@@ -157,6 +159,60 @@ closure and two new top sign-off runs, about 6 hours of machine time, and was no
 8 hours. Next would be that rebuild, with the rounds' fixes decided together on one extraction, and a
 clean ``make -j signoff`` timed across it.
 
-A clean build of both partitions from an empty build folder (``make -j 4 lane-views fusion-views`` in a
-scratch checkout) was started after attempt 3 to measure their part of the path; its figures are in
-section "Clean partition build".
+Clean build, first part
+-----------------------
+
+A clean ``make -j 3 signoff`` started at 21:21:24 UTC on 2026-12-26 in a scratch checkout of commit
+90ad1cb with an empty build folder (a first try on ba8137c stopped at once: the Makefile had no rule
+for the closed top's DEF that the eco top reads, fixed in 90ad1cb). CI ran beside it from 21:23 to
+21:49. Its stage ends, from the write times of each stage's database and ORFS's logs, as read at 00:10
+UTC while fusion's closure ran:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 23 23 24
+
+   * - stage done
+     - lane
+     - fusion
+     - top
+   * - synthesis
+     - 21:26:21
+     - 21:23:38
+     - 21:22:26
+   * - floorplan with grid
+     - 21:27:10
+     - 21:25:38
+     - 21:44:29 (after the lane's placed views)
+   * - placement
+     - 21:37:25
+     - 21:31:34
+     - 22:00:55
+   * - clock tree
+     - 21:39:27
+     - 21:33:30
+     - waits for the partitions' routed views
+   * - global route
+     - 21:52:45
+     - 21:40:38
+     -
+   * - detailed route, twelve threads
+     - 23:43:44 (37 min 45 s, 27.0 GB peak, after 73 minutes' wait for the lock)
+     - 23:05:49 (85 min 0 s, 24.4 GB peak, beside CI and the top's placement)
+     -
+   * - final report and GDS
+     - 23:47:21
+     - 23:09:01
+     -
+   * - closure
+     - waits for the lock
+     - running from 23:43
+     -
+
+Every database so far is the same to the byte as the signed-off runs' (synthesized netlists of all
+three levels; the partitions' floorplans, placements, trees, global and detailed routes and final
+databases, netlists, DEFs and constraints; the top's floorplan and placement), so the build is on
+course to rebuild lane-11, fusion-7 and, from their routed views, dfu-14. Available memory stayed at
+20 GB or more. The partitions reached their routed databases 2 h 26 min after the start, against
+about 2 h 10 min in the estimate, fusion's routing being slower beside the other work. The build was
+left running at the end of the session and is not finished; the rest of its times are not measured.

@@ -168,8 +168,12 @@ between closure rounds (same files, 68 s against 349 s a round: in the flow), an
 runs at 12 jobs, one at a time under a lock (1 h 00 min against 2 h 01 min, same verdict and
 figures: in the flow). What remains is the top's seven fix rounds (about 3.5 hours) and detailed
 routing one level at a time, since one takes 23 to 30 GB; a rebuild on fewer fix rounds is a new top
-closure and two top sign-off runs, not tried. `signoff/pending` holds this one row (`build_time`), the
-project's own; no check of the command is pending.
+closure and two top sign-off runs, not tried. A clean `make -j 3 signoff` started on commit 90ad1cb
+(scratch checkout, empty build folder) gave every database to the byte as the signed-off runs did, up
+to both partitions' routed and final databases (2 h 26 min from the start) and the top's placement,
+and was left running in fusion's closure, unfinished (`runs/build_time.rst`, "Clean build, first
+part"). `signoff/pending` holds this one row (`build_time`), the project's own; no check of the
+command is pending.
 
 ## Use
 
