@@ -165,7 +165,7 @@ Clean build, first part
 A clean ``make -j 3 signoff`` started at 21:21:24 UTC on 2026-12-26 in a scratch checkout of commit
 90ad1cb with an empty build folder (a first try on ba8137c stopped at once: the Makefile had no rule
 for the closed top's DEF that the eco top reads, fixed in 90ad1cb). CI ran beside it from 21:23 to
-21:49. Its stage ends, from the write times of each stage's database and ORFS's logs, as read at 00:10
+21:49. Its stage ends, from the write times of each stage's database and ORFS's logs, as read at 00:56
 UTC while fusion's closure ran:
 
 .. list-table::
@@ -206,7 +206,8 @@ UTC while fusion's closure ran:
      -
    * - closure
      - waits for the lock
-     - running from 23:43
+     - running from 23:43, in detailed routing at 00:56 (73 minutes; 98 in the rebuild of the session
+       before, beside a top sign-off run)
      -
 
 Every database so far is the same to the byte as the signed-off runs' (synthesized netlists of all

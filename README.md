@@ -171,7 +171,7 @@ routing one level at a time, since one takes 23 to 30 GB; a rebuild on fewer fix
 closure and two top sign-off runs, not tried. A clean `make -j 3 signoff` started on commit 90ad1cb
 (scratch checkout, empty build folder) gave every database to the byte as the signed-off runs did, up
 to both partitions' routed and final databases (2 h 26 min from the start) and the top's placement,
-and was left running in fusion's closure, unfinished (`runs/build_time.rst`, "Clean build, first
+and was left running in fusion's closure (73 minutes in at 00:56 UTC), unfinished (`runs/build_time.rst`, "Clean build, first
 part"). `signoff/pending` holds this one row (`build_time`), the project's own; no check of the
 command is pending.
 
