@@ -226,8 +226,10 @@ The four streams are AXI4-Stream on ``clk_core``. A beat is transferred at a ris
 ``tvalid`` and ``tready`` are both 1. A sender keeps ``tvalid``, data and sideband stable from the cycle
 it raises ``tvalid`` until the beat is taken, and ``tvalid`` never waits for ``tready``. The block keeps
 these rules on its outputs except across a core reset, which withdraws ``tvalid``. The top decides
-admission from the tile start and tag of the beat that is waiting, so the input rules are needed. The
-timing of ``tready`` is not fixed beyond the rules below, and a sender must accept any pattern.
+admission from the tile start and tag of the beat that is waiting, so the input rules are needed. A
+``ref_tready`` handshake does not mark an admission, because the reference port holds up to two beats
+ahead of admission. The timing of ``tready`` is not fixed beyond the rules below, and a sender must
+accept any pattern.
 
 Reference stream
 ~~~~~~~~~~~~~~~~
@@ -425,7 +427,8 @@ resets to 0 on a core reset, and ``rst_apb_n`` does not change any register.
    * - ``STATUS`` bits
      - meaning
    * - [0]
-     - busy, set while any admitted pixel's record has not left the queue
+     - busy, set while any admitted pixel's record has not left the queue. Up to two records that have
+       left the queue can still wait at the fused port.
    * - [1]
      - the clear sweep is running
    * - [7:2]
@@ -500,8 +503,10 @@ Where requests meet
    * - a first fill beat for a buffer whose tile is still being read
      - The beat waits in the lane's holding register until the last pixel of that tile has read its
        samples and the top has released the buffer. No sample of the tile being read changes. While the
-       beat waits, the lane takes no other beat, and the fill stream may stall until the beat is
-       written. No beat is lost or reordered.
+       beat waits, the lane takes no other beat. The fill port still takes up to three later beats for
+       that lane, one into the lane's register in the fill distribution and two into the fill port
+       register. Then ``fill_tready`` falls, and the fill stream stalls until the beat is written. No
+       beat is lost or reordered.
    * - a gather read and a fill write in one buffer
      - Never happen, because a lane fills only an empty or filling buffer and reads only a full one.
    * - the drain of a tile and increments
@@ -529,8 +534,9 @@ Resets at the ports
 -------------------
 
 The effect of each reset on each port, including in the middle of a transfer, is below. A core reset
-is seen at the ports a few ``clk_core`` cycles after the pin falls, through the synchronizer and the
-registers before each partition.
+is seen at the ports through the synchronizer and the port registers.
+``ref_tready``, ``fill_tready``, ``fused_tvalid`` and ``vis_tvalid`` are 0 from the fourth
+``clk_core`` edge after the pin falls, or from the fifth when the pin falls close to an edge.
 
 .. list-table::
    :header-rows: 1
@@ -540,9 +546,10 @@ registers before each partition.
      - ``rst_core_n`` alone
      - ``rst_apb_n`` alone
    * - ``ref_*``
-     - ``ref_tready`` is 0 during the reset and until the clear sweep has ended (64 cycles after the
-       core leaves reset). A beat offered meanwhile is not taken. From then on, beats are taken and
-       dropped until one with tile start.
+     - ``ref_tready`` is 0 during the reset and until the clear sweep has ended. The first beat can be
+       taken at the 71st ``clk_core`` edge after the pin rises, or at the 72nd when the pin rises close
+       to an edge. A beat offered meanwhile is not taken. From then on, beats are taken and dropped
+       until one with tile start.
      - no effect
    * - ``fill_*``
      - ``fill_tready`` is 0 during the reset. A beat offered is not taken until the core has left
@@ -561,10 +568,12 @@ registers before each partition.
    * - ``apb_*``
      - Every access ends with ``apb_pslverr`` at 1 and no effect while the APB side sees the core in
        reset, including one already waiting for the core. A write that the core performed just before
-       the reset is undone by it, since every configuration register resets to 0. An access that starts
-       within three ``clk_apb`` cycles after the pin rises may still end with the error, and any later
-       one is performed. In every case ``apb_pslverr`` at 0 means that the write took effect.
-     - ``apb_pready`` and ``apb_pslverr`` are 0 and an access in progress is abandoned. A write that
+       the reset is undone by it, since every configuration register resets to 0. An access whose
+       ``apb_psel`` is first sampled high at or before the third ``clk_apb`` edge after the pin rises
+       may still end with the error, and a later one is performed. In every case ``apb_pslverr`` at 0
+       means that the write took effect.
+     - ``apb_pready`` and ``apb_pslverr`` are 0 and an access in progress is abandoned. The master
+       drops that access (``apb_psel`` at 0) when the pin falls. A write that
        was in progress may or may not have taken effect, and every write completed before the reset
        has. No access is performed after the reset that was not started after it. An access that
        starts in the first cycle after the pin rises waits until the APB side leaves reset (two or

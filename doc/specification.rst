@@ -345,8 +345,7 @@ The head beat of the reference input is admitted in a slot's first cycle when al
   buffer of parity T[0] is clean.
 
 A beat that is not a tile start and arrives outside a tile (after a ``ref_tlast``, or after a core
-reset) is accepted and discarded. Such beats are dropped at up to one a cycle, independent of the
-slot.
+reset) is accepted and discarded. Such beats are dropped at one a cycle, independent of the slot.
 
 Lane tile buffers
 ~~~~~~~~~~~~~~~~~
@@ -383,6 +382,10 @@ from admission to the returned credit is at most 80 cycles. The round trip is ab
 the top before the lanes, 42 in a lane, then result routing, fusion and the returned credit), so 32
 records, the first size chosen, held the workload to 2.19 cycles a pixel and 40 leave a margin of
 four pixels.
+
+A record that leaves the queue waits in the fused port's two-record output register until it is
+taken. With the two beats of the reference port register, up to 44 pixels can be taken at the
+reference port and not yet taken at the fused port.
 
 Throughput
 ~~~~~~~~~~
@@ -452,9 +455,9 @@ Clocks, resets and modes
      - 300 ps, 10 ps
      - the APB3 slave and its end of the crossing
 
-The three clocks are mutually asynchronous. Setup is timed at SS (0.63 V, 100 C) and hold at SS and
-FF, with 5% OCV on cells and nets. Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``dfu_clock_gate``,
-with the SE pin on ``test_mode``.
+The three clocks are mutually asynchronous. ``clk_apb`` may run slower than 100 MHz, with a period of
+10 to 45 ns. Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV on cells and nets.
+Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``dfu_clock_gate``, with the SE pin on ``test_mode``.
 
 APB reaches the core over a request and acknowledge toggle pair, each toggle through a two-flop
 synchronizer (``dfu_sync_2ff``), with address and data held stable in the APB domain until the
@@ -505,13 +508,13 @@ and every pipeline behind it is cleared. A reset shorter than that is outside th
      - minimum low time
      - what it must cover
    * - ``rst_core_n``
-     - 8 ``clk_apb`` cycles (80 ns)
+     - 8 ``clk_apb`` cycles, and at least 80 ns
      - The APB side's two-flop synchronizer of the core reset needs the pin low across at least three
        ``clk_apb`` edges. The 80 ns are also 80 ``clk_core`` cycles, far more than the core needs to
        pass the reset through its synchronizer and the two registers before each partition and to clear
        every valid bit.
    * - ``rst_apb_n``
-     - 8 ``clk_apb`` cycles (80 ns)
+     - 8 ``clk_apb`` cycles, and at least 80 ns
      - The APB slave's own synchronizer and the core end's synchronized copy, which needs only a few
        ``clk_core`` cycles.
 
