@@ -65,9 +65,13 @@ foreach {first last clock} [list 0 23 $core_clock 24 25 $noc_clock 26 26 $apb_cl
 }
 
 # asynchronous resets
-# Both reset pins are asynchronous and enter only their two-flop reset synchronizers, so each is bounded
-# to one core period instead of timed against a clock, and has no hold check.
+# Both reset pins are asynchronous, so each is bounded to one core period instead of timed against a
+# clock, and has no hold check. rst_core_n enters only its two-flop reset synchronizer. rst_apb_n enters
+# its synchronizer and also stops the APB slave at once, as a synchronous reset of its registers and
+# through a gate on apb_pready and apb_pslverr. That gate gets one core period inside the block on top
+# of the outputs' 4 ns budget.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_apb_n}]
+set_max_delay 5000 -from [get_ports rst_apb_n] -to [get_ports {apb_pready apb_pslverr}]
 set_false_path -hold -from [get_ports {rst_core_n rst_apb_n}]
 
 # apb to core crossing

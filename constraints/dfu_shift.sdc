@@ -51,8 +51,9 @@ foreach {first last clock} [list 0 23 $core_clock 24 25 $noc_clock 26 26 $apb_cl
 }
 
 # asynchronous resets
-# Both reset pins are asynchronous and enter only their two-flop reset synchronizers, so each is bounded
-# to one shift period instead of timed against a clock, and has no hold check.
+# Both reset pins are asynchronous, so each is bounded to one shift period instead of timed against a
+# clock, and has no hold check. rst_apb_n also reaches the APB slave's registers and its two handshake
+# outputs directly, as in functional mode.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_core_n rst_apb_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_apb_n}]
 

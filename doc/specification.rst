@@ -473,8 +473,18 @@ Both resets are active low and asynchronous at their pins. No ASAP7 scan flop ha
 reset, so each reset is sampled by a two-flop synchronizer (``dfu_reset_sync``) in its own domain and
 all logic resets synchronously. The synchronized core reset is registered once more in the top next to
 each partition and once inside each partition at its input. While the core is in reset its stream
-ports take nothing (``tready`` low, no ``tvalid``) and APB answers with ``PSLVERR``. While the APB
-side is in reset, APB holds ``PREADY`` low.
+ports take nothing (``tready`` low, no ``tvalid``) and APB answers with ``PSLVERR``.
+
+The APB slave also takes ``rst_apb_n`` directly. Its registers are reset while the pin is low or the
+synchronizer still holds the APB side in reset, and ``apb_pready`` and ``apb_pslverr`` are gated by the
+pin, so both are 0 from the fall. The release is synchronous, through the synchronizer. No request
+toggle leaves while the pin is low. ``link_run`` falls one ``clk_apb`` edge after the synchronized reset,
+which is at least two edges after the first edge that sees the pin low, so the last request before an
+APB reset leaves at least two ``clk_apb`` cycles before ``link_run`` falls, and the core end sees it
+first although its two synchronizers are bounded only to one core period each. The request's address
+and data load on every edge at which a request could leave, whatever the pin, so when the pin falls
+close to an edge the toggle and its fields load together or the toggle does not load. On that one edge
+an access that was in progress may still be issued, as a write that may or may not take effect.
 
 .. list-table::
    :header-rows: 1
@@ -490,9 +500,10 @@ side is in reset, APB holds ``PREADY`` low.
        release, fusion runs the clear sweep and the streams resynchronise as described above. The NoC
        link is not affected.
    * - ``rst_apb_n``
-     - Returns the APB slave to idle and holds both ends of the crossing in reset. An access in progress
-       is abandoned. The core's datapath, configuration registers, streams and the NoC link are not
-       affected.
+     - Returns the APB slave to idle from the pin's fall and holds both ends of the crossing in reset. An
+       access in progress is abandoned, and an access that starts during the reset is neither answered
+       nor issued to the core until the APB side has left reset. The core's datapath, configuration
+       registers, streams and the NoC link are not affected.
    * - none (NoC)
      - The NoC link has no reset, because a credit link cannot drop a flit or a credit. Its stages
        follow their inputs, and two ``clk_noc`` edges with quiet inputs flush them.
@@ -1024,7 +1035,12 @@ offered and unchanged until it is taken or a core reset. The sign-off gate-level
 ones. A four-state simulation in Icarus (``tests/reset``) starts every flop unknown, holds both
 resets for 80 ns with all clocks running and the inputs quiet, and checks that no stream valid or
 ready, ``PREADY`` or ``PSLVERR`` is unknown after reset, that ``PRDATA`` is known whenever ``PREADY``
-is 1, and that the link outputs are known from the second ``clk_noc`` edge on. Icarus cannot read the
+is 1, and that the link outputs are known from the second ``clk_noc`` edge on. Every run of the
+testbench checks that ``PREADY`` and ``PSLVERR`` are 0 at each ``clk_apb`` edge while ``rst_apb_n`` is
+low and 100 ps after each fall of the pin. A simulation of the APB slave and the core end of the link
+with wire delays (``tests/reset/run_link_skew.py``) sweeps the phase between the clocks, the delay of
+each crossing wire up to 1000 ps and the point where ``rst_apb_n`` falls, and checks that no write
+strobe rises during an APB reset for an access that was not in progress at the fall. Icarus cannot read the
 RTL's unpacked arrays of packed vectors, so slang elaborates the RTL and Yosys writes it as plain
 Verilog for the simulation. A scan shift simulation (``scripts/scan_flush.py``) traces every chain of
 a netlist from its ``scan_in`` to its ``scan_out``, shifts a pseudo-random sequence through all chains
@@ -1061,7 +1077,9 @@ parity.
        above, a full drain after the reset, accesses in the first cycle after it
    * - ``+test=reset_apb``
      - APB reset alone mid-transfer and after a completed transfer, an access in the first cycle after
-       it
+       it, 16 resets placed at random while a read waits for the core with the next access started in
+       the first cycle of the reset, and a write started in the first cycles of a reset while pixels
+       are admitted and busy, which must end with ``PSLVERR`` after the reset and change nothing
    * - ``+test=reset_min``
      - both resets at their minimum lengths, alone and together, from a random start
    * - ``+test=reset_crossing``

@@ -1,10 +1,11 @@
 # continuous integration
 # The bench, its mutants and coverage run on the RTL; the lane, the main partition, goes through global
 # placement and is held to the placement and floorplan checks, each also run once on a deliberately bad
-# input that it must fail; every level gets the early sign-off run.
-.PHONY: ci ci-function ci-lane ci-early ci-floorplan ci-checks
+# input that it must fail; every level of both revisions gets the early sign-off run.
+.PHONY: ci ci-function ci-lane ci-early ci-floorplan ci-checks ci-eco-function ci-lane-eco-function ci-eco-early \
+  ci-lane-eco-early
 
-ci: ci-function ci-lane ci-early ci-floorplan ci-checks
+ci: ci-function ci-lane ci-early ci-floorplan ci-checks ci-lane-eco-early ci-eco-function ci-lane-eco-function ci-eco-early
 
 ci-function:
 	signoff run signoff/dfu.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/dfu.function
@@ -23,6 +24,21 @@ ci-early: build/lane/3_place.odb build/fusion/1_synth.v build/dfu/1_synth.v
 	signoff run signoff/lane.toml --early build/lane/3_place.odb
 	signoff run signoff/fusion.toml --early build/fusion/1_synth.v
 	signoff run signoff/dfu.toml --early build/dfu/1_synth.v
+
+# eco revision
+# The patched RTL's bench runs at both levels, each run in a folder of its own. The eco lane's early run
+# takes its synthesized netlist; the eco top's takes the base top's, since the lanes are black boxes there.
+ci-eco-function: build/eco/rtl/.patched
+	signoff run signoff/dfu_eco.toml --only lock,design,bench -j $(NUM_CORES) --out build/signoff/dfu_eco.function
+
+ci-lane-eco-function: build/eco/rtl/.patched
+	signoff run signoff/lane_eco.toml --only lock,design,bench -j $(NUM_CORES) --out build/signoff/lane_eco.function
+
+ci-eco-early: build/eco/rtl/.patched build/dfu/1_synth.v
+	signoff run signoff/dfu_eco.toml --early build/dfu/1_synth.v --out build/signoff/dfu_eco.early
+
+ci-lane-eco-early: build/eco/lane/1_synth.v
+	signoff run signoff/lane_eco.toml --early build/eco/lane/1_synth.v --out build/signoff/lane_eco.early
 
 # the check must pass on the placed lane and fail on a deliberately broken copy of it
 ci-floorplan: build/lane/3_place.odb
@@ -47,6 +63,13 @@ ci-checks: build/lane/3_place.odb build/dfu/1_synth.v build/fusion/1_synth.v
 	python3 tests/faults/break_reset.py build/ci/reset_fault/dfu_apb_slave.sv --fault apb-error
 	! python3 tests/reset/run_reset.py --out build/ci/reset_fault --replace rtl/dfu_apb_slave.sv=build/ci/reset_fault/dfu_apb_slave.sv > build/ci/reset_fault.log 2>&1
 	grep 'RESET ERROR' build/ci/reset_fault.log
+	python3 tests/reset/run_link_skew.py --out build/ci/link_skew
+	mkdir -p build/ci/link_skew_fault
+	sed 's/^  assign issue = load && slave_run;$$/  assign issue = load;/' rtl/dfu_apb_slave.sv > build/ci/link_skew_fault/dfu_apb_slave.sv
+	grep -q '^  assign issue = load;$$' build/ci/link_skew_fault/dfu_apb_slave.sv
+	! python3 tests/reset/run_link_skew.py --out build/ci/link_skew_fault --replace rtl/dfu_apb_slave.sv=build/ci/link_skew_fault/dfu_apb_slave.sv \
+	  --case 'phase=80 request=0 run=100' > build/ci/link_skew_fault.log 2>&1
+	grep 'is performed during the APB reset' build/ci/link_skew_fault.log
 	LEVEL=lane CHECK_DB=build/lane/3_place.odb openroad -exit -no_init scripts/slvt_share.tcl
 	LEVEL=lane CHECK_DB=build/lane/3_place.odb BAD_DB=build/ci/bad_slvt.odb openroad -exit -no_init tests/faults/slvt_swap.tcl > build/ci/slvt_swap.log 2>&1
 	! LEVEL=lane CHECK_DB=build/ci/bad_slvt.odb openroad -exit -no_init scripts/slvt_share.tcl

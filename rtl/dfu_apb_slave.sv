@@ -1,5 +1,6 @@
 module dfu_apb_slave (
   input  logic        clk_apb,
+  input  logic        apb_reset_pin_n,
   input  logic        apb_reset_n,
   input  logic        core_reset_n,
 
@@ -89,26 +90,48 @@ module dfu_apb_slave (
     end
   end
 
+  // The slave runs while the reset pin is high and its synchronizer has released the APB side. The pin
+  // stops it at once: from the fall on no access is answered or issued to the core, and the two
+  // handshake outputs are 0 while the pin is low. The release is synchronous, through the synchronizer.
+  // No scan flop has an asynchronous reset, so the pin is a synchronous reset of the slave's registers,
+  // bounded to one core period by the constraints. On the one edge at which the pin falls within a
+  // register's setup and hold window, those registers may take either value:
+  // - the request's fields load whenever a request could be issued, from the pin alone, so the toggle and
+  //   its fields load together or the toggle does not load,
+  // - `waiting` and the handshake registers are reset on the next edge, since the pin stays low for at
+  //   least eight clk_apb cycles, and the outputs are gated by the pin in the meantime.
+  logic slave_run;
+
+  assign slave_run = apb_reset_pin_n && apb_reset_n;
+
   // A transfer is taken up in any cycle while PSEL is high, so one whose setup cycle fell in the
   // APB reset is still performed. While the core is up and the link is not yet running it waits.
+  // A request leaves only while the pin is high and the APB side is out of reset. `link_run` falls on
+  // the edge after `apb_reset_n` has fallen, two edges after the pin was first seen low; so the last
+  // request before an APB reset leaves at least two clk_apb cycles before `link_run` falls, and the
+  // core end, whose two synchronizers are each bounded to one core period, sees it first.
   logic start;
+  logic load;
   logic issue;
   logic waiting;
+  logic ready;
+  logic error;
 
-  assign start = apb_psel && !waiting && !apb_pready;
-  assign issue = start && address_valid && core_up && link_run;
+  assign start = apb_psel && !waiting && !ready;
+  assign load = start && address_valid && core_up && link_run;
+  assign issue = load && slave_run;
 
   always_ff @(posedge clk_apb) begin
-    if (!apb_reset_n) begin
+    if (!slave_run) begin
       waiting <= 1'b0;
-      apb_pready <= 1'b0;
-      apb_pslverr <= 1'b0;
+      ready <= 1'b0;
+      error <= 1'b0;
       apb_prdata <= '0;
     end else begin
-      apb_pready <= 1'b0;
+      ready <= 1'b0;
       if (start && (!address_valid || !core_up)) begin
-        apb_pready <= 1'b1;
-        apb_pslverr <= 1'b1;
+        ready <= 1'b1;
+        error <= 1'b1;
         apb_prdata <= '0;
       end
       if (issue) begin
@@ -117,18 +140,21 @@ module dfu_apb_slave (
       if (waiting) begin
         if (!core_up) begin
           waiting <= 1'b0;
-          apb_pready <= 1'b1;
-          apb_pslverr <= 1'b1;
+          ready <= 1'b1;
+          error <= 1'b1;
           apb_prdata <= '0;
         end else if (acknowledge_seen == request) begin
           waiting <= 1'b0;
-          apb_pready <= 1'b1;
-          apb_pslverr <= response_error;
+          ready <= 1'b1;
+          error <= response_error;
           apb_prdata <= response_data;
         end
       end
     end
   end
+
+  assign apb_pready = ready && apb_reset_pin_n;
+  assign apb_pslverr = error && apb_reset_pin_n;
 
   // request toggle, with address and data held until the next request
   always_ff @(posedge clk_apb) begin
@@ -139,8 +165,12 @@ module dfu_apb_slave (
     end
   end
 
+  // The fields also load when the pin stops a request, and the core end does not read them then: it
+  // takes a request's fields within four core cycles of its toggle (each crossing bounded to one core
+  // period, then two synchronizer stages), and the slave takes no new transfer until the acknowledge has
+  // returned or the pin has cleared `waiting`, at least one clk_apb cycle after the toggle.
   always_ff @(posedge clk_apb) begin
-    if (issue) begin
+    if (load) begin
       request_write <= apb_pwrite;
       request_address <= word_address;
       request_data <= apb_pwdata[23:0];

@@ -683,6 +683,7 @@ module dfu_top
 
   dfu_apb_slave u_apb_slave (
     .clk_apb         (clk_apb),
+    .apb_reset_pin_n (rst_apb_n),
     .apb_reset_n     (apb_reset_n),
     .core_reset_n    (core_reset_n),
     .apb_paddr       (apb_paddr),

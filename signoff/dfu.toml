@@ -57,11 +57,21 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops and are stitched into chains after synthesis; scan_en and test_mode are 0 in functional operation"
 
+# The APB reset pin stops the slave at once, so it is also a synchronous reset of the slave's registers
+# and gates apb_pready and apb_pslverr. The bench checks both outputs at 0 while the pin is low, and that
+# no access is answered or issued to the core from the fall until the APB side has left reset.
+[[crossing]]
+scheme = "other"
+from = ["rst_apb_n"]
+to = ["u_apb_slave.*"]
+modes = ["func"]
+reason = "the APB reset pin resets the APB slave's registers synchronously from its fall, and its synchronizer releases them; the request's fields load whatever the pin, so on an edge close to the fall the request toggle and its fields load together or the toggle does not, and the other registers are reset on the next edge"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_apb_n"]
 modes = ["func"]
-reason = "both reset pins are asynchronous and reach only their two-flop reset synchronizers"
+reason = "both reset pins are asynchronous and each enters its two-flop reset synchronizer"
 
 # configuration link between the APB and core clocks
 [[crossing]]

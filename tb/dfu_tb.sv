@@ -257,7 +257,8 @@ module dfu_tb;
   bit apb_result_aborted;
   real apb_start_ns;
   real apb_result_start_ns;
-  int apb_reset_edges;
+  bit apb_master_in_reset;
+  longint apb_reset_checks;
 
   // noc link inputs driven at the last four clk_noc edges
   logic [256:0] noc_forward_history [4];
@@ -825,17 +826,44 @@ module dfu_tb;
     apb_lock = 1'b0;
   endtask
 
-  // the pins are driven from a clocked process; a request made during an APB reset starts in the first cycle after it
-  always @(posedge clk_apb) begin
+  // handshake outputs during an APB reset
+  // The pin clears apb_pready and apb_pslverr without a clock, and the constraints only bound that path, so both
+  // are checked at both clk_apb edges while the pin is low and also 100 ps after every fall.
+  always @(posedge clk_apb or negedge clk_apb) begin
     if (!rst_apb_n) begin
-      apb_reset_edges++;
-      if (apb_reset_edges > 3) begin
-        check(!apb_pready && !apb_pslverr, "apb_pready or apb_pslverr high during the APB reset");
-      end
-    end else begin
-      apb_reset_edges = 0;
+      apb_reset_checks++;
+      check(!apb_pready && !apb_pslverr, $sformatf("apb_pready %0b apb_pslverr %0b while rst_apb_n is low",
+                                                   apb_pready, apb_pslverr));
     end
+  end
+
+  always @(negedge rst_apb_n) begin
+    #(0.1);
     if (!rst_apb_n) begin
+      apb_reset_checks++;
+      check(!apb_pready && !apb_pslverr, $sformatf("apb_pready %0b apb_pslverr %0b 100 ps after rst_apb_n fell",
+                                                   apb_pready, apb_pslverr));
+    end
+  end
+
+  // in the reset cases the master drops its access as the pin falls, and goes on starting accesses while it is low
+  always @(negedge rst_apb_n) begin
+    if (apb_master_in_reset) begin
+      apb_psel <= 1'b0;
+      apb_penable <= 1'b0;
+      if (apb_state != 0) begin
+        apb_result_aborted = 1'b1;
+        apb_result_error = 1'b0;
+        apb_state = 0;
+        apb_done = 1'b1;
+      end
+    end
+  end
+
+  // the pins are driven from a clocked process; a request made during an APB reset starts in the first cycle after
+  // it, unless the master is set to work in the reset
+  always @(posedge clk_apb) begin
+    if (!rst_apb_n && !apb_master_in_reset) begin
       apb_psel <= 1'b0;
       apb_penable <= 1'b0;
       if (apb_state != 0) begin
@@ -1523,6 +1551,225 @@ module dfu_tb;
     reference_tiles = 4;
     wait_traffic_done();
     check_idle_status();
+
+    // an access abandoned by the reset, then a write started in the reset while busy
+    apb_abandon_sweep();
+    apb_write_in_reset();
+    check_idle_status();
+  endtask
+
+  // access abandoned by an APB reset
+  // The reset falls at points spread over a read's wait for the core, and the master starts the next access at
+  // the first edge after the fall. That access must end after the reset, with its own data.
+  task automatic apb_abandon_sweep();
+    logic [11:0] waiting_address;
+    logic [11:0] target;
+    logic [31:0] waiting_value;
+    logic [31:0] target_value;
+    logic [31:0] written;
+    logic [31:0] mask;
+    logic [31:0] read_data;
+    bit slave_error;
+    bit aborted;
+    real latency_ns;
+    real start_ns;
+    real offset_ns;
+    real phase_ns;
+    real answer_ns;
+    real done_ns;
+    int steps;
+    int early_answers;
+
+    // lane 0 P[2][3] is read, lane 2 P[2][2] is written or read in the reset
+    waiting_address = 12'h12C;
+    target = 12'h328;
+    waiting_value = config_value_of(waiting_address) & register_mask(waiting_address);
+    target_value = config_value_of(target) & register_mask(target);
+    written = 32'hF29E_67B0;
+    mask = register_mask(target);
+    check(waiting_value != target_value && waiting_value != 32'h0 && (written & mask) != target_value,
+          "abandon sweep: the abandoned read's data can't be told from the other results");
+    steps = 16;
+    early_answers = 0;
+    apb_claim();
+    apb_align();
+
+    // time from the setup edge of an undisturbed read to the edge that ends it
+    apb_access(1'b0, waiting_address, 32'h0, read_data, slave_error, aborted);
+    latency_ns = $realtime - apb_result_start_ns;
+    check(!aborted && !slave_error && read_data == waiting_value,
+          $sformatf("abandon sweep: read of %03h gave %08h with PSLVERR %0b", waiting_address, read_data, slave_error));
+
+    apb_master_in_reset = 1'b1;
+    for (int step = 0; step < steps; step++) begin
+      bit write;
+      string kind;
+      write = step % 2 == 0;
+      kind = write ? "write" : "read";
+
+      // the fall lands in each part of the wait, on whole picoseconds and never on an edge
+      offset_ns = 0.7 + (latency_ns - 1.5) * (real'(step) + real'(random_below(1000)) / 1000.0) / real'(steps);
+      offset_ns = $floor(offset_ns * 1000.0) / 1000.0;
+      phase_ns = offset_ns - APB_PERIOD_NS * $floor(offset_ns / APB_PERIOD_NS);
+      if (phase_ns < 0.05 || phase_ns > APB_PERIOD_NS - 0.05) begin
+        offset_ns += 0.1;
+      end
+      apb_align();
+      fork
+        apb_access(1'b0, waiting_address, 32'h0, read_data, slave_error, aborted);
+        begin
+          wait (apb_state != 0);
+          start_ns = $realtime;
+          #(offset_ns);
+          rst_apb_n = 1'b0;
+          apb_fall_ns = $realtime;
+        end
+      join
+      check(aborted, $sformatf("abandon sweep step %0d: the read ended before the reset", step));
+
+      // the abandoned read would be answered at the first or second edge after the fall
+      answer_ns = start_ns + latency_ns - APB_PERIOD_NS;
+      if (answer_ns > apb_fall_ns && answer_ns < apb_fall_ns + 2.0 * APB_PERIOD_NS) begin
+        early_answers++;
+      end
+
+      fork
+        begin
+          apb_access(write, target, written, read_data, slave_error, aborted);
+          done_ns = $realtime;
+        end
+        begin
+          #(80.0 + real'(random_below(10000)) / 1000.0);
+          rst_apb_n = 1'b1;
+          apb_rise_ns = $realtime;
+        end
+      join
+      check(!aborted && done_ns > apb_rise_ns,
+            $sformatf("abandon sweep step %0d: %s ended %0.1f ns after the fall, before the rise at %0.1f ns", step,
+                      kind, done_ns - apb_fall_ns, apb_rise_ns - apb_fall_ns));
+      if (write) begin
+        check(!slave_error && read_data == 32'h0,
+              $sformatf("abandon sweep step %0d: write to %03h ended with PSLVERR %0b PRDATA %08h (abandoned read: %08h)",
+                        step, target, slave_error, read_data, waiting_value));
+        apb_read_expect(target, written, mask, 1'b0);
+        apb_write_expect(target, target_value, 1'b0);
+      end else begin
+        check(!slave_error && read_data == target_value,
+              $sformatf("abandon sweep step %0d: read of %03h ended with PSLVERR %0b PRDATA %08h, expected %08h (abandoned read: %08h)",
+                        step, target, slave_error, read_data, target_value, waiting_value));
+      end
+
+      // no copy of the write later, and the read had no effect
+      repeat (20) @(posedge clk_apb);
+      apb_read_expect(target, target_value, 32'hFFFF_FFFF, 1'b0);
+      apb_read_expect(waiting_address, waiting_value, 32'hFFFF_FFFF, 1'b0);
+    end
+    apb_master_in_reset = 1'b0;
+    apb_release();
+    $display("abandon sweep: read answered %0.0f ns after its setup edge, %0d resets, %0d one or two edges before the answer",
+             latency_ns, steps, early_answers);
+    check(early_answers >= 2, "abandon sweep: too few resets before the abandoned read's answer");
+  endtask
+
+  // write started in an APB reset
+  // Its PSEL is first sampled at the second edge after the fall, then at the third. The pixels admitted meanwhile
+  // keep the datapath busy, so the write must end after the reset, refused, and the tile must keep the old value.
+  task automatic apb_write_in_reset();
+    logic [11:0] target;
+    logic [31:0] value;
+    logic [31:0] written;
+    logic [31:0] read_data;
+    bit slave_error;
+    bit aborted;
+    real done_ns;
+    longint accepted_before;
+    longint admitted;
+    int first;
+
+    // lane 2 CONF
+    target = 12'h300 + LANE_CONF;
+    value = config_value_of(target) & register_mask(target);
+    written = 32'h0687_AE67;
+    check((written & register_mask(target)) != value, "write in reset: the new value equals the old one");
+
+    // two neighbor tiles of dataset tile 8 stored in all four lanes, nothing in flight
+    first = reference_tiles;
+    schedule[first] = 8;
+    schedule[first + 1] = 8;
+    fill_tiles = first + 2;
+    wait (fill_seq == first + 2);
+    repeat (100) @(posedge clk_core);
+
+    for (int attempt = 0; attempt < 2; attempt++) begin
+      fused_hold = 1'b1;
+      apb_claim();
+      apb_align();
+
+      // a refused access leaves PSLVERR at 1 while idle
+      apb_write_expect(STATUS, 32'h0, 1'b1);
+      apb_master_in_reset = 1'b1;
+      #(1.0 + real'(random_below(8000)) / 1000.0);
+      rst_apb_n = 1'b0;
+      apb_fall_ns = $realtime;
+      accepted_before = reference_accepted;
+      fork
+        begin
+          if (attempt == 1) begin
+            @(posedge clk_apb);
+            #(1.0);
+          end
+          apb_access(1'b1, target, written, read_data, slave_error, aborted);
+          done_ns = $realtime;
+        end
+        begin
+          #(40.0 + real'(random_below(10000)) / 1000.0);
+          reference_tiles = first + attempt + 1;
+        end
+        begin
+          #(100.0 + real'(random_below(10000)) / 1000.0);
+          admitted = reference_accepted - accepted_before;
+          rst_apb_n = 1'b1;
+          apb_rise_ns = $realtime;
+        end
+      join
+      apb_master_in_reset = 1'b0;
+      $display("write in reset, try %0d: %0d pixels admitted during the reset, write ended %0.1f ns after the rise",
+               attempt, admitted, done_ns - apb_rise_ns);
+      check(admitted > 0, $sformatf("write in reset, try %0d: no pixel was admitted during the reset", attempt));
+      check(!aborted && done_ns > apb_rise_ns,
+            $sformatf("write in reset, try %0d: the write ended %0.1f ns after the fall, before the rise at %0.1f ns",
+                      attempt, done_ns - apb_fall_ns, apb_rise_ns - apb_fall_ns));
+      check(slave_error && read_data == 32'h0,
+            $sformatf("write in reset, try %0d: write to %03h while busy ended with PSLVERR %0b and PRDATA %08h",
+                      attempt, target, slave_error, read_data));
+      apb_read_expect(STATUS, 32'h1, 32'h1, 1'b0);
+      apb_read_expect(target, value, 32'hFFFF_FFFF, 1'b0);
+      apb_release();
+      fused_hold = 1'b0;
+      wait_traffic_done();
+      apb_claim();
+      apb_align();
+      apb_read_expect(target, value, 32'hFFFF_FFFF, 1'b0);
+      apb_release();
+    end
+  endtask
+
+  task automatic run_reset_apb_abandon();
+    start_block();
+    apb_abandon_sweep();
+
+    // a tile on the configuration that the sweep leaves
+    set_tiles(1, 8);
+    start_streams();
+    wait_traffic_done();
+    check_idle_status();
+  endtask
+
+  task automatic run_reset_apb_write();
+    start_block();
+    start_streams();
+    apb_write_in_reset();
+    check_idle_status();
   endtask
 
   task automatic run_reset_min();
@@ -1875,7 +2122,8 @@ module dfu_tb;
     apb_result_aborted = 1'b0;
     apb_start_ns = 0.0;
     apb_result_start_ns = 0.0;
-    apb_reset_edges = 0;
+    apb_master_in_reset = 1'b0;
+    apb_reset_checks = 0;
     noc_cycle = 0;
     noc_valid_percent = 50;
     noc_checks = 0;
@@ -1912,9 +2160,9 @@ module dfu_tb;
     if (require_tile_after_reset && core_resets > 1) begin
       check(tiles_since_reset > 0, "no complete tile was checked after the last core reset");
     end
-    $display("%s: %0d checks, %0d tiles, %0d fused records, %0d visibility beats, %0d APB transfers, %0d noc edges, %0d core resets",
-             test_name, checks, tiles_checked, fused_records_checked, vis_beats_checked, apb_transfers, noc_checks,
-             core_resets);
+    $write("%s: %0d checks, %0d tiles, %0d fused records, %0d visibility beats, %0d APB transfers, ", test_name, checks,
+           tiles_checked, fused_records_checked, vis_beats_checked, apb_transfers);
+    $display("%0d noc edges, %0d core resets, %0d APB reset checks", noc_checks, core_resets, apb_reset_checks);
     if (errors == 0 && checks > 0 && (!data_run || tiles_checked > 0)) begin
       $display("BENCH PASS");
     end else begin
@@ -1944,6 +2192,8 @@ module dfu_tb;
       "apb": run_apb();
       "reset_core": run_reset_core();
       "reset_apb": run_reset_apb();
+      "reset_apb_abandon": run_reset_apb_abandon();
+      "reset_apb_write": run_reset_apb_write();
       "reset_min": run_reset_min();
       "reset_crossing": run_reset_crossing();
       "noc": run_noc();

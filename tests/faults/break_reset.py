@@ -8,7 +8,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent.parent
 
 FAULTS = {
-    "apb-error": ("rtl/dfu_apb_slave.sv", "apb_reset_n", "apb_pslverr <= 1'b0;"),
+    "apb-error": ("rtl/dfu_apb_slave.sv", "slave_run", "error <= 1'b0;"),
     "stream-valid": ("rtl/dfu_stream_slice.sv", "rst_n", "out_valid <= 1'b0;"),
 }
 

@@ -20,7 +20,7 @@ the north and south edges, with its M5 straps over them, and pins on the east an
 closed top (run dfu-14): lanes in the four corners, fusion between the two west
 lanes, and the top's own logic in the spine between the columns.
 
-**Status: release 1.0 (tag `v1.0`). Every level of both revisions has SIGNOFF PASS from its recorded run and passes the release bars: the lane, fusion, the eco lane, the top and the eco top. The design is not signed off as the specification defines it: the build-time target is missed (a clean `make signoff` comes to about 12.5 to 14 hours against 6, by estimate, after three measured attempts; listed in `signoff/pending`), and no single clean `make signoff` has run to its end.** Both
+**Status: the RTL of this commit is not signed off. It mends the APB reset (the slave stops at the fall of `rst_apb_n`, so no access is answered or issued to the core during an APB reset), which changes the top's logic and constraints and the RTL that every level's bench runs. The top of both revisions is being laid out again from synthesis, and every level's sign-off must run again; the figures below are those of release 1.0, whose RTL fails the new APB reset tests. Release 1.0 (tag `v1.0`): every level of both revisions had SIGNOFF PASS from its recorded run and passed the release bars (the lane, fusion, the eco lane, the top and the eco top). The build-time target is missed (a clean `make signoff` comes to about 12.5 to 14 hours against 6, by estimate, after three measured attempts; listed in `signoff/pending`), and no single clean `make signoff` has run to its end.** Both
 partitions were rebuilt from synthesis on the current flow and pass their whole sign-off runs: the
 lane with 28 checks (lane-11; setup +66.0 ps, hold +6.3 ps, port skew 41.7 ps, IR drop 0.49%), fusion
 with 28 (fusion-7; setup +24.6 ps, hold +5.4 ps, IR drop 0.51%), and both pass the release bars too
@@ -51,7 +51,7 @@ at SS, hold +7.2 ps at FF, port skew at most 44.1 ps and clock pin slew at most 
 VDD 0.94% and VSS 0.90%, DRC with 0 judged markers, LVS clean, and the register proof, equivalence,
 gate-level simulation and mutants passing. The own checks pass on dfu-14: scan flush of 27 chains,
 floorplan check, SLVT share 4.19%, NoC stages, IR split 1.450% and 1.392% against 2.5%, and flat
-timing (setup +13.3 ps at SS and hold +4.2 ps at FF, flat, with every loaded net annotated). `runs/` gives each run, and `signoff/pending` each open check with its figure. RTL freeze is declared at commit 868d9af:
+timing (setup +13.3 ps at SS and hold +4.2 ps at FF, flat, with every loaded net annotated). `runs/` gives each run, and `signoff/pending` each open check with its figure. RTL freeze is declared at commit 868d9af (the APB reset mend after release 1.0 has the failing bench runs of the section Closed and open as its reason):
 later RTL changes need a reason from a report, a review or a failing test (the lane-port keep
 attribute has the top's register proof as its).
 
@@ -116,6 +116,7 @@ run on a later commit meets that row. The DRC deck judges a fifth of each die's 
 | IR split | at most 2.5% along the worst path | VDD 1.450% (top 0.940% + fusion 0.510%), VSS 1.392% (top 0.898% + lane 0.494%) | dfu-14 recorded run with lane-11, fusion-7 (`scripts/ir_split.py`) |
 | flat timing | 0 ps, every loaded net annotated | PASS in func and shift at SS and FF: setup +13.3 ps at SS and +173.6 ps at FF, hold +5.3 ps at SS and +4.2 ps at FF (func; shift +5.3 and +5.4 ps), 0 misses; dfu-13: hold -5.5 ps at SS and -18.5 ps at FF, 80 endpoints, all only flat; dfu-4: setup -53.7 ps, 413 flat-only misses | dfu-14 recorded sign-off run with lane-11, fusion-7 (`scripts/flat_timing.tcl`) |
 | eco revision bench | passes on eco RTL, fails on base RTL and the reverse | lane 14/14 and 15/15, top 17/17; 11 of 12 runs fail across | RTL and bench of commit b6617d8 |
+| APB reset | no access answered or issued to the core from the fall of `rst_apb_n` until the APB side leaves reset; `PREADY` and `PSLVERR` 0 while the pin is low | bench `reset_apb` passes (40,278 checks, 436 of them on the two outputs during resets) and the link simulation passes its 42,060 cases; on the RTL of release 1.0 `reset_apb` fails with 89 errors and the link simulation on 28,424 cases | bench and `tests/reset/run_link_skew.py` on the RTL of the APB reset mend |
 | eco lane sign-off | SIGNOFF PASS, at most 300 cells added and moved | SIGNOFF PASS, 29 checks; 7 added, 0 moved, 1 removed; setup +63.1 ps, hold +6.2 ps; scan flush passes | lane-eco-2 (`runs/signoff.csv`); release bars: SIGNOFF PASS, 30 checks |
 | eco top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, on dfu-14's layout with the eco lane (setup +9.0 ps at SS, hold +7.2 ps at FF, levels reads the eco lane's run); its first run was killed by the kernel for memory beside the base top's run and a CI run; dfu-13: 25 checks passed before a stop during drc; dfu-12: SIGNOFF FAIL (slack, clocks) | dfu-14 (`runs/signoff.csv`, row dfu_eco); release bars: SIGNOFF PASS, 30 checks (a `--release` run, 2 h 05 min, excerpt `runs/excerpts/dfu-14_eco_release.txt`) |
 | CI (`make -j 3 ci`) | about 20 minutes | passed in 23 min 27 s with an empty HOME and an empty build folder, run here on commit 4ebf280 alone; 25 min 45 s on commit 90ad1cb beside a clean build (29 min 12 s on 5f4dad6 beside the eco top's sign-off run) | local runs of `.ci/run` |
@@ -160,7 +161,20 @@ Closed, by the release bars: `signoff run --release` gives SIGNOFF PASS on every
 revisions, lane-11, fusion-7 and lane-eco-2 with 29, 29 and 30 checks, the top and the eco top
 (dfu-14) with 30 each, `record` comparing each run's figures with `runs/signoff.csv`.
 
-Open: the build time. A clean `make signoff` was not run as one timed build; from the stage times
+Open: the layouts and sign-off of the current RTL. The APB reset mend (the slave's registers reset
+from the fall of `rst_apb_n` and released through its synchronizer, `apb_pready` and `apb_pslverr`
+gated by the pin, no request toggle while the pin is low, the request's fields loaded whatever the pin)
+changes the top's netlist and its constraints (a bound of 5 ns, output budget included, from
+`rst_apb_n` to the two outputs), so the top of both revisions is laid out again from synthesis, and
+every level's sign-off runs again since each level's bench runs the whole RTL. The partitions' RTL is
+unchanged, so their layouts are rebuilt to the same databases. On the RTL of release 1.0 the bench run
+`reset_apb` fails (89 errors: an access abandoned by the reset answered in the next access's access
+phase, a write started in the first cycles of the reset performed during it with the pixels admitted
+then computed with the new value, and `PREADY` or `PSLVERR` at 1 while the pin is low), and the
+delayed simulation of the slave and the link fails on 28,424 of its 42,060 cases; both pass on the
+mended RTL, and so do the bench's other runs and the four-state reset simulation.
+
+Open as well: the build time. A clean `make signoff` was not run as one timed build; from the stage times
 of the signed-off runs it comes to about 12.5 to 14 hours against the 6-hour target
 (`runs/build_time.rst`). Three attempts were measured: partitions routed side by side at six threads
 each (each level 2.4 times slower, with almost the memory of twelve threads: rejected), light reports
@@ -184,10 +198,14 @@ The test command, which `.ci/run` calls:
 
     make -j 3 ci
 
-It runs `signoff run signoff/dfu.toml --only lock,design,bench,coverage,mutants`, takes the lane
+It runs `signoff run signoff/dfu.toml --only lock,design,bench,coverage,mutants`, makes the eco
+revision's RTL and runs `signoff run --only lock,design,bench` on the eco top and the eco lane (data sets
+`scene_eco` and `corner_eco`), runs the delayed simulation of the APB reset across the link
+(`tests/reset/run_link_skew.py`, also shown to fail on a slave that issues requests during the reset), takes the lane
 through placement and holds it to the placement, floorplan and scan-chain checks, runs the scan flush,
 the reset simulation and the SLVT, NoC-stage, IR-split and flat-timing scripts (each of which is also
-shown to fail on a broken copy), and runs `signoff run --early` on every level. `make` builds every
+shown to fail on a broken copy), and runs `signoff run --early` on every level of both revisions (the
+eco lane on its synthesized netlist, the eco top on the top's). `make` builds every
 level to its final GDS; `make signoff` runs `signoff run --record` on each level whose layout, or a
 partition's report, is newer than its report (delete `build/signoff/LEVEL/report.json` to run one
 again), one run at a time under a lock, the partitions at 4 jobs and the two tops at 12, and then the
