@@ -143,3 +143,46 @@ block's ports, except dfu 14:
 * dfu 14 (bit 44 of the engine's negative saturation compare) still survives: it changes a result
   only for a back-projection row whose shifted sum lies within 2^31 below -2^44, which needs a
   separate, non-physical lane configuration loaded inside a run. It has no test yet.
+
+bench-3 (commit e8dda13)
+------------------------
+
+The APB slave now stops at the fall of ``rst_apb_n`` (its registers reset from the pin, both handshake
+outputs gated by it, no request toggle while it is low). ``reset_apb`` gained two cases, and every run
+checks ``PREADY`` and ``PSLVERR`` at 0 while the pin is low. Single runs of the new cases (Verilator,
+one seed each) on the RTL before and after the change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL of release 1.0
+     - mended RTL
+   * - ``reset_apb`` (seed 6)
+     - BENCH FAIL, 89 errors: a read of 0x328 started at E1 ended with the abandoned read's data
+     - BENCH PASS, 40,278 checks, 436 of them on the two outputs during resets
+   * - ``reset_apb_abandon`` (seed 12)
+     - BENCH FAIL, 30 errors: a write ended 29.9 ns after the fall, before the rise at 85.5 ns
+     - BENCH PASS, 23,945 checks
+   * - ``reset_apb_write`` (seed 13)
+     - BENCH FAIL, 64 errors: lane 2 ``CONF`` reads 0x67 after a write refused as busy, and fused
+       records and visibility counts differ from the expected ones
+     - BENCH PASS, 16,677 checks
+
+The two cases are also separate ``+test`` names for quick runs, but the sign-off bench takes at most
+twelve runs, so they run inside ``reset_apb``. The delayed simulation of the slave and the link's core
+end (``tests/reset/run_link_skew.py``, Icarus, 42,060 cases of clock phase, wire delays up to 1000 ps
+and fall points) fails on 28,424 cases with the old slave, among them a write performed during the
+reset with the ``link_run`` wire 100 ps slower than ``request`` at a phase of 80 ps, and passes every
+case with the mended slave; the closest request toggle before ``link_run`` falls is 30 ns.
+
+CI on commit e8dda13 (``.ci/run``, empty HOME and build folder)::
+
+    PASS  bench        17 of 17 items passed, 78 s
+    PASS  coverage     3 of 3 items passed, 90 s
+    PASS  mutants      2 of 2 items passed, 745 s
+            note: survivor 15 (all): rtl/dfu_transform_engine.sv:26: bit 44 of 'sum >>> sum_shift' stuck at 1
+            note: survivor 98 (control): rtl/dfu_delay.sv:17: 'stage[index] <= '0' inverted
+
+The mutant draw gives 29 of 30 and 19 of 20, as mutants-4; survivor 15 is mutants-4's dfu 14 under a
+new number. The eco top's bench passes 17 of 17 items and the eco lane's 15 of 15.

@@ -63,7 +63,7 @@ reason = "scan flops replace the plain flops and are stitched into chains after 
 [[crossing]]
 scheme = "other"
 from = ["rst_apb_n"]
-to = ["u_apb_slave.*"]
+to = ["u_apb_slave.*", "apb_prdata", "request"]
 modes = ["func"]
 reason = "the APB reset pin resets the APB slave's registers synchronously from its fall, and its synchronizer releases them; the request's fields load whatever the pin, so on an edge close to the fall the request toggle and its fields load together or the toggle does not, and the other registers are reset on the next edge"
 
