@@ -478,10 +478,13 @@ ports take nothing (``tready`` low, no ``tvalid``) and APB answers with ``PSLVER
 The APB slave also takes ``rst_apb_n`` directly. Its registers are reset while the pin is low or the
 synchronizer still holds the APB side in reset, and ``apb_pready`` and ``apb_pslverr`` are gated by the
 pin, so both are 0 from the fall. The release is synchronous, through the synchronizer. No request
-toggle leaves while the pin is low. ``link_run`` falls one ``clk_apb`` edge after the synchronized reset,
-which is at least two edges after the first edge that sees the pin low, so the last request before an
-APB reset leaves at least two ``clk_apb`` cycles before ``link_run`` falls, and the core end sees it
-first although its two synchronizers are bounded only to one core period each. The request's address
+toggle leaves once the slave's registers see the pin low, which the constraints bound to one core
+period after the fall at the port. The synchronized reset falls one ``clk_apb`` edge after the
+synchronizer's first stage takes the pin low, and ``link_run`` one edge after that. The slave's
+registers and the synchronizer see the pin within one core period of each other, so the last request
+before an APB reset leaves on or before the edge at which that first stage takes the pin low, at least
+two ``clk_apb`` cycles before ``link_run`` falls. The core end therefore sees it first, although its
+two synchronizers are bounded only to one core period each. The request's address
 and data load on every edge at which a request could leave, whatever the pin, so when the pin falls
 close to an edge the toggle and its fields load together or the toggle does not load. On that one edge
 an access that was in progress may still be issued, as a write that may or may not take effect.
