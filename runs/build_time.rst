@@ -217,3 +217,58 @@ course to rebuild lane-11, fusion-7 and, from their routed views, dfu-14. Availa
 20 GB or more. The partitions reached their routed databases 2 h 26 min after the start, against
 about 2 h 10 min in the estimate, fusion's routing being slower beside the other work. The build was
 left running at the end of the session and is not finished; the rest of its times are not measured.
+
+Clean build, second attempt
+---------------------------
+
+The build folder of that attempt was not kept, so a clean build was started again on commit e8dda13
+(the APB reset mend, whose top is a new layout) from an empty build folder: ``make -j 3
+lane-closure fusion-closure dfu-place`` at 08:30 UTC on 2026-12-27, stopped once and started again at
+08:59 (the top's placement and the partitions' routing began again; the lane's placement and tree
+were kept). CI ran beside it from 08:57 to 09:34 and a gate-level run of the placed top from 09:44 to
+09:55. Stage ends:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 23 23 24
+
+   * - stage done
+     - lane
+     - fusion
+     - top
+   * - synthesis
+     - 08:31:12
+     - 08:29:47
+     - 08:35:59
+   * - floorplan with grid
+     - 08:32:06
+     - 08:30:41
+     - 08:56:00
+   * - placement
+     - 08:47:54
+     - 08:41:30
+     - 09:28:40
+   * - clock tree
+     - 08:50:24
+     - 08:43:54
+     - waits for the partitions' closed databases
+   * - global route
+     - 09:21:12 (beside CI)
+     - 08:53:29
+     -
+   * - detailed route, twelve threads
+     - 11:22:12 (43 min 6 s, 26.4 GB peak, after fusion's)
+     - 10:38:49 (1 h 39 min 20 s, 24.2 GB peak, beside CI and the gate-level run)
+     -
+   * - final report and GDS
+     - 11:26:20
+     - 10:42:11
+     -
+   * - closure
+     - after fusion's, under the lock
+     - 13:03 (1 h 41 min, alone)
+     -
+
+Fusion's closure took 101 minutes with nothing else running, more than the 40 to 98 minutes of the
+estimate, and its detailed routing 99 minutes beside CI against 72 alone, so the partitions' path is
+about 5 hours, not 4 to 5.

@@ -172,7 +172,10 @@ unchanged, so their layouts are rebuilt to the same databases. On the RTL of rel
 phase, a write started in the first cycles of the reset performed during it with the pixels admitted
 then computed with the new value, and `PREADY` or `PSLVERR` at 1 while the pin is low), and the
 delayed simulation of the slave and the link fails on 28,424 of its 42,060 cases; both pass on the
-mended RTL, and so do the bench's other runs and the four-state reset simulation.
+mended RTL, and so do the bench's other runs and the four-state reset simulation. The new top run
+(dfu-15, `runs/dfu.rst`) is placed: 0 ps of setup at SS after placement repair, and the crossings,
+structure and gate-level checks pass on the placed top; its clock tree, routing, closure and fix rounds
+and all sign-off runs were not finished at this commit.
 
 Open as well: the build time. A clean `make signoff` was not run as one timed build; from the stage times
 of the signed-off runs it comes to about 12.5 to 14 hours against the 6-hour target
