@@ -241,3 +241,14 @@ threads. The closure's ``6_1_fill.odb``, the fix's ``6_2_fix.odb`` and the close
 ``.def``, ``.v`` and ``.sdc`` are identical to fusion-7's to the byte; the extraction differs only in
 its ``*DATE`` line and the GDS only in its dates. So the committed flow rebuilds the signed-off
 fusion partition.
+
+fusion-7 rebuilt from an empty build folder, signed off on the APB reset mend
+-----------------------------------------------------------------------------
+
+A clean build of commit e8dda13 (runs record "Build time", second attempt) rebuilt fusion from
+synthesis: its closure added 304 cells, as fusion-7's did, and the residual fix found nothing to
+repair. ``make signoff`` then ran ``signoff run signoff/fusion.toml -j 4 --record`` on the result and
+on the mended RTL (its bench runs the whole block), in about 22 minutes beside the top's global route:
+**SIGNOFF PASS, 28 checks**, with ``record`` writing its 16 figures to ``runs/signoff.csv``, which came
+out unchanged (setup +24.6 ps, hold +5.4 ps, 8,162.6 um2 of cells, 66.419 mW). So fusion-7's layout
+stands, and is signed off on the current RTL.

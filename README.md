@@ -175,7 +175,8 @@ delayed simulation of the slave and the link fails on 28,424 of its 42,060 cases
 mended RTL, and so do the bench's other runs and the four-state reset simulation. The new top run
 (dfu-15, `runs/dfu.rst`) is placed: 0 ps of setup at SS after placement repair, and the crossings,
 structure and gate-level checks pass on the placed top; its clock tree, routing, closure and fix rounds
-and all sign-off runs were not finished at this commit.
+and the other sign-off runs were not finished at this commit. Fusion, rebuilt from synthesis to the
+same figures as fusion-7, has SIGNOFF PASS (28 checks) on the mended RTL (`runs/fusion.rst`).
 
 Open as well: the build time. A clean `make signoff` was not run as one timed build; from the stage times
 of the signed-off runs it comes to about 12.5 to 14 hours against the 6-hour target
