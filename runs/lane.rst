@@ -410,3 +410,12 @@ threads. The results equal lane-11's: the closure's ``6_1_fill.odb``, the fix's 
 closed ``6_final.odb``, ``.def``, ``.v`` and ``.sdc`` are identical to the byte; the extraction differs
 only in its ``*DATE`` line and the GDS only in its library and structure dates (compared record by
 record with those dates left out). So the committed flow rebuilds the signed-off lane.
+
+lane-11 rebuilt from an empty build folder, signed off on the APB reset mend
+---------------------------------------------------------------------------
+
+The clean build of commit e8dda13 rebuilt the lane from synthesis: its closure added 647 cells and the
+residual fix buffered 23 of the 46 loads of ``u_engine/net2518``, as in lane-11. ``make signoff`` ran
+``signoff run signoff/lane.toml -j 4 --record`` on it and on the mended RTL in 37 minutes, beside the
+top's global route and the eco lane's layout stage: **SIGNOFF PASS, 28 checks**, and ``runs/signoff.csv``
+came out unchanged (setup +66.0 ps, hold +6.3 ps, 10,290 um2 of cells, 65.167 mW).
