@@ -177,7 +177,8 @@ mended RTL, and so do the bench's other runs and the four-state reset simulation
 structure and gate-level checks pass on the placed top; its clock tree, routing, closure and fix rounds
 and the other sign-off runs were not finished at this commit. Fusion, rebuilt from synthesis to the
 same figures as fusion-7, and the lane, rebuilt to lane-11's figures, have SIGNOFF PASS (28 checks
-each) on the mended RTL (`runs/fusion.rst`, `runs/lane.rst`).
+each) on the mended RTL (`runs/fusion.rst`, `runs/lane.rst`), and so has the eco lane laid again into
+the rebuilt lane (29 checks, lane-eco-2's figures, `runs/lane_eco.rst`).
 
 Open as well: the build time. A clean `make signoff` was not run as one timed build; from the stage times
 of the signed-off runs it comes to about 12.5 to 14 hours against the 6-hour target
