@@ -155,7 +155,7 @@ lane-eco-2 rebuilt from an empty build folder, signed off on the APB reset mend
 
 The clean build of commit e8dda13 laid the eco patch again into the rebuilt lane (the base lane's
 closed database equals lane-11's, ``runs/lane.rst``). ``make signoff`` ran ``signoff run
-signoff/lane_eco.toml -j 4 --record`` on it and on the mended RTL in 31 minutes, beside the top's
+signoff/lane_eco.toml -j 4 --record`` on it and on the mended RTL in 34 minutes, beside the top's
 detailed routing on twelve threads: **SIGNOFF PASS, 29 checks**, and ``runs/signoff.csv`` came out
 unchanged (7 cells added, setup +63.1 ps, hold +6.2 ps, 10,291 um2 of cells, 65.168 mW). An earlier
 run of the same stage, at commit 4f674e0, was stopped by the end of a session in its ``drc`` check.
