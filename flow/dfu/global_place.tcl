@@ -63,6 +63,28 @@ foreach lane {0 1 2 3} {
   puts "lane_port$lane: $members registers"
 }
 
+# fill port slice beside the fill pins
+# The fill pins enter on M6 across lane 1 and reach the spine at lane 1's height. The fill port's gated
+# slice (its head and spare registers and their two clock gates) joins lane 1's port group, so it stands
+# in the spine's west half level with lane 1: placed freely (dfu-15's first placement), its registers
+# spread over 260 um of the spine's height, the input paths from the pins ran up to 620 um through the
+# margins and channels (setup -297 ps at SS after routing) and the slice's two trees reached its
+# registers 145 ps apart. One group serves both, since the placer spreads each group over its region on
+# its own.
+set group [$block findGroup lane_port1]
+set members 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string first "u_fill_distribution.u_port_slice." $name] == 0 || [string first "u_fill_distribution.head_beat" $name] == 0} {
+    $group addInst $inst
+    incr members
+  }
+}
+if {$members < 614} {
+  error "only $members cells of the fill port slice found"
+}
+puts "fill port slice in lane_port1: $members cells"
+
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven
 
 # The detailed placer keeps a region's rows for its members alone, and the lane port regions span the
