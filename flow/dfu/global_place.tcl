@@ -64,34 +64,58 @@ foreach lane {0 1 2 3} {
 }
 
 # fill port slice beside the fill pins
-# The fill pins enter on M6 across lane 1 and reach the spine at lane 1's height. The fill port's gated
-# slice (its head and spare registers and their two clock gates) joins lane 1's port group, so it stands
-# in the spine's west half level with lane 1: placed freely (dfu-15's first placement), its registers
-# spread over 260 um of the spine's height, the input paths from the pins ran up to 620 um through the
-# margins and channels (setup -297 ps at SS after routing) and the slice's two trees reached its
-# registers 145 ps apart. One group serves both, since the placer spreads each group over its region on
-# its own.
-set group [$block findGroup lane_port1]
-set members 0
+# The fill port's gated slice (its head and spare registers, their two clock gates and the gate that
+# drives each register's data input) stands in the margin west of lane 1, beside the fill pins, so each
+# input path from a pin stays in the margin and the 167 um across lane 1 fall on the register-to-register
+# paths from the slice to the lane slices in the spine. The region spans lane 1's height: held within
+# 40 um of the pins' span (120 um of the 10.8 um margin), the slice's nets overflowed the global route
+# where they turned over lane 1, whose M2 and M4 are blocked (dfu-15's third placement). In dfu-15's
+# first placement, unconstrained, the slice's registers spread over 260 um of the spine's height and the
+# input paths ran up to 620 um through the margins and channels (setup -297 ps at SS after routing, the
+# slice's two trees 145 ps apart). In its second, with the registers held in the spine level with lane
+# 1, the head register's input gates went to the margin south of lane 1 beside the control logic, and
+# the global route's buffers on the nets into and out of them turned through the channel above lane 1
+# (setup -278.6 ps at global route).
+set lane1 [[$block findInst u_lane1] getBBox]
+set bottom [$lane1 yMin]
+set top [$lane1 yMax]
+set region [odb::dbRegion_create $block fill_port]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [$core xMin] $bottom [$lane1 xMin] $top
+set group [odb::dbGroup_create $region fill_port]
+set registers 0
+set members {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[string first "u_fill_distribution.u_port_slice." $name] == 0 || [string first "u_fill_distribution.head_beat" $name] == 0} {
-    $group addInst $inst
-    incr members
+    lappend members $inst
+    if {[$inst findITerm D] ne "NULL"} {
+      incr registers
+      set net [[$inst findITerm D] getNet]
+      foreach iterm [$net getITerms] {
+        set driver [$iterm getInst]
+        if {[$iterm isOutputSignal] && ![[$driver getMaster] isBlock] && [$driver findITerm D] eq "NULL" && $driver ni $members} {
+          lappend members $driver
+        }
+      }
+    }
   }
 }
-if {$members < 614} {
-  error "only $members cells of the fill port slice found"
+if {$registers < 614} {
+  error "only $registers registers of the fill port slice found"
 }
-puts "fill port slice in lane_port1: $members cells"
+foreach inst $members {
+  $group addInst $inst
+}
+puts "fill_port: $registers registers, [llength $members] cells, y [ord::dbu_to_microns $bottom] to [ord::dbu_to_microns $top] um"
 
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven
 
 # The detailed placer keeps a region's rows for its members alone, and the lane port regions span the
 # spine's halves, where 1,915 other cells then found no place. Once placed, the copies stay near their
-# lanes without them.
+# lanes, and the fill port's slice beside its pins, without them.
 foreach region [$block getRegions] {
-  if {[string match lane_port* [$region getName]]} {
+  if {[string match lane_port* [$region getName]] || [$region getName] eq "fill_port"} {
     foreach group [$region getGroups] {
       odb::dbGroup_destroy $group
     }

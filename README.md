@@ -20,7 +20,7 @@ the north and south edges, with its M5 straps over them, and pins on the east an
 closed top (run dfu-14): lanes in the four corners, fusion between the two west
 lanes, and the top's own logic in the spine between the columns.
 
-**Status: the RTL of this commit is not signed off. It mends the APB reset (the slave stops at the fall of `rst_apb_n`, so no access is answered or issued to the core during an APB reset), which changes the top's logic and constraints and the RTL that every level's bench runs. The top of both revisions is being laid out again from synthesis, and every level's sign-off must run again; the figures below are those of release 1.0, whose RTL fails the new APB reset tests. Release 1.0 (tag `v1.0`): every level of both revisions had SIGNOFF PASS from its recorded run and passed the release bars (the lane, fusion, the eco lane, the top and the eco top). The build-time target is missed (a clean `make signoff` comes to about 12.5 to 14 hours against 6, by estimate, after three measured attempts; listed in `signoff/pending`), and no single clean `make signoff` has run to its end.** Both
+**Status: the RTL of this commit is not signed off. It mends the APB reset (the slave stops at the fall of `rst_apb_n`, so no access is answered or issued to the core during an APB reset), which changes the top's logic and constraints and the RTL that every level's bench runs. The lane, fusion and the eco lane have SIGNOFF PASS on it, with their release figures unchanged; the top of both revisions is being laid out again from synthesis and is neither closed nor signed off, so the top's figures below are those of release 1.0, whose RTL fails the new APB reset tests. Release 1.0 (tag `v1.0`): every level of both revisions had SIGNOFF PASS from its recorded run and passed the release bars (the lane, fusion, the eco lane, the top and the eco top). The build-time target is missed (a clean `make signoff` comes to about 12.5 to 14 hours against 6, by estimate, after three measured attempts; listed in `signoff/pending`), and no single clean `make signoff` has run to its end.** Both
 partitions were rebuilt from synthesis on the current flow and pass their whole sign-off runs: the
 lane with 28 checks (lane-11; setup +66.0 ps, hold +6.3 ps, port skew 41.7 ps, IR drop 0.49%), fusion
 with 28 (fusion-7; setup +24.6 ps, hold +5.4 ps, IR drop 0.51%), and both pass the release bars too
@@ -173,9 +173,19 @@ phase, a write started in the first cycles of the reset performed during it with
 then computed with the new value, and `PREADY` or `PSLVERR` at 1 while the pin is low), and the
 delayed simulation of the slave and the link fails on 28,424 of its 42,060 cases; both pass on the
 mended RTL, and so do the bench's other runs and the four-state reset simulation. The new top run
-(dfu-15, `runs/dfu.rst`) is placed: 0 ps of setup at SS after placement repair, and the crossings,
-structure and gate-level checks pass on the placed top; its clock tree, routing, closure and fix rounds
-and the other sign-off runs were not finished at this commit. Fusion, rebuilt from synthesis to the
+(dfu-15, `runs/dfu.rst`) is not closed. Its first placement routed with 0 violations but missed setup
+by 297 ps at SS into the fill port's head register, whose slice had spread over 260 um of the spine, so
+its closure was stopped and the top is placed again: the fill port's slice (registers, clock gates and
+their input gates) now stands in a placement region in the margin west of lane 1, beside the fill pins
+(`flow/dfu/global_place.tcl`). The first two placements (the slice free, then held in the spine) read
+setup -372.8 and -278.6 ps at SS at global route, on the fill port's input paths; in the two placements
+with the margin region, setup after the tree's repair was -16.3 and -70.1 ps, on scan inputs into lane
+0, and global route left 19 and 25 gcells over capacity, most at lane 0's south-east corner, before its
+repair. The top's global route now keeps going with that overflow so that its repair and detailed
+routing run (`Makefile`, `dfu_orfs_settings`); the global route's timing with the region, whether
+detailed routing clears the overflow and whether the fix rounds close the new layout are not known at
+this commit. No top sign-off has run on the
+mended RTL. Fusion, rebuilt from synthesis to the
 same figures as fusion-7, and the lane, rebuilt to lane-11's figures, have SIGNOFF PASS (28 checks
 each) on the mended RTL (`runs/fusion.rst`, `runs/lane.rst`), and so has the eco lane laid again into
 the rebuilt lane (29 checks, lane-eco-2's figures, `runs/lane_eco.rst`).
