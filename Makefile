@@ -115,13 +115,8 @@ routed_views = $(foreach corner,$(VIEW_CORNERS),build/$(1)/views/routed/$(2)_$(c
 # Each partition's own clock insertion delay at the slow corner, in ps, from its routed run, sets how far
 # ahead of the top's registers the top's branch reaches its clock pin; only the stages from the tree on
 # depend on them.
-# The top's global route keeps going with the overflow that its 30 rounds leave, so that its repair runs
-# and detailed routing, which must end with 0 violations, clears it: dfu-15's third and fourth placements
-# left 19 and 25 gcells one or two tracks over, most at lane 0's south-east corner, where the lane
-# slices' nets reach lane 0's lowest pins.
 dfu_orfs_settings = TOP_PARTITION_VIEWS=routed CTS_BUF_DISTANCE=60 PRE_CTS_TCL=$(CURDIR)/flow/dfu/pre_cts.tcl \
-  POST_CTS_TCL=$(CURDIR)/flow/dfu/post_cts.tcl LANE_INSERTION=336 FUSION_INSERTION=419 \
-  GLOBAL_ROUTE_ARGS='-congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion'
+  POST_CTS_TCL=$(CURDIR)/flow/dfu/post_cts.tcl LANE_INSERTION=336 FUSION_INSERTION=419
 dfu_closure_env = PARTITION_VIEWS=routed
 # The top's residual fixes run seven times: the second with its clock trim on the extraction (dfu-11),
 # the third with only the input chain bypasses, clock leaf siblings and late chain trims of
