@@ -60,27 +60,7 @@ foreach lane {0 1 2 3} {
   if {$members == 0} {
     error "no registers of lane $lane's port"
   }
-  # The fill distribution's slice toward the lane (the registers behind its clock gate, and the gate)
-  # stands there too, along the lane's pin edge. Placed freely, lane 0's slice gathered below lane 0, and
-  # its nets into the lane's lowest pins overflowed the global route at the lane's south-east corner
-  # (dfu-15's third and fourth placements).
-  set gate [$block findInst "u_fill_distribution.g_lane\\\[$lane\\\].u_lane_gate.u_icg"]
-  if {$gate eq "NULL"} {
-    error "no clock gate of lane $lane's fill slice"
-  }
-  $group addInst $gate
-  set slice 0
-  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [$inst getGroup] eq "NULL"} {
-      $group addInst $inst
-      incr slice
-    }
-  }
-  if {$slice < 300} {
-    error "only $slice registers behind lane $lane's fill slice gate"
-  }
-  puts "lane_port$lane: $members registers, and $slice of the fill slice"
+  puts "lane_port$lane: $members registers"
 }
 
 # fill port slice beside the fill pins

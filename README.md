@@ -181,12 +181,12 @@ their input gates) now stands in a placement region in the margin west of lane 1
 setup -372.8 and -278.6 ps at SS at global route, on the fill port's input paths; in the two placements
 with the margin region, setup after the tree's repair was -16.3 and -70.1 ps, on scan inputs into lane
 0, and global route left 19 and 25 gcells over capacity, most at lane 0's south-east corner, before its
-repair (a trial that let the route go on with that overflow did not end its incremental route after the
-repair in 76 minutes, and was withdrawn). Each lane's slice of the fill distribution now joins that
-lane's port group for global placement, so that the slices' nets reach lane 0's pins along its edge
-instead of at its corner. With it, setup after the tree's repair is +0.02 ps at SS (0 endpoints);
-that placement's global route, its timing, the detailed route, the closure and the fix rounds are not
-known at this commit. No top sign-off has run on the
+repair, and stopped. Two trials on that overflow were withdrawn: letting the route go on with it (the
+incremental route after the repair had not ended in 76 minutes), and placing each lane's fill slice
+along its lane's pin edge (setup +0.02 ps at SS after the tree's repair, but 6,761 overflows in the
+margin west of lane 1). The committed flow is at the fourth placement, whose global route stops on
+its 25 overflows; the top's global route timing with the region, its detailed route, closure and fix
+rounds are not known at this commit. No top sign-off has run on the
 mended RTL. Fusion, rebuilt from synthesis to the
 same figures as fusion-7, and the lane, rebuilt to lane-11's figures, have SIGNOFF PASS (28 checks
 each) on the mended RTL (`runs/fusion.rst`, `runs/lane.rst`), and so has the eco lane laid again into
