@@ -119,7 +119,7 @@ run on a later commit meets that row. The DRC deck judges a fifth of each die's 
 | APB reset | no access answered or issued to the core from the fall of `rst_apb_n` until the APB side leaves reset; `PREADY` and `PSLVERR` 0 while the pin is low | bench `reset_apb` passes (40,278 checks, 436 of them on the two outputs during resets) and the link simulation passes its 42,060 cases; on the RTL of release 1.0 `reset_apb` fails with 89 errors and the link simulation on 28,424 cases | bench and `tests/reset/run_link_skew.py` on the RTL of the APB reset mend |
 | eco lane sign-off | SIGNOFF PASS, at most 300 cells added and moved | SIGNOFF PASS, 29 checks; 7 added, 0 moved, 1 removed; setup +63.1 ps, hold +6.2 ps; scan flush passes | lane-eco-2 (`runs/signoff.csv`); release bars: SIGNOFF PASS, 30 checks |
 | eco top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, on dfu-14's layout with the eco lane (setup +9.0 ps at SS, hold +7.2 ps at FF, levels reads the eco lane's run); its first run was killed by the kernel for memory beside the base top's run and a CI run; dfu-13: 25 checks passed before a stop during drc; dfu-12: SIGNOFF FAIL (slack, clocks) | dfu-14 (`runs/signoff.csv`, row dfu_eco); release bars: SIGNOFF PASS, 30 checks (a `--release` run, 2 h 05 min, excerpt `runs/excerpts/dfu-14_eco_release.txt`) |
-| CI (`make -j 3 ci`) | about 20 minutes | the landing CI run of commit 4f674e0 (`.ci/run`, on the CI's machine) passed in 24 min 21 s (1,461 s); here, passed in 36 min 44 s on commit e8dda13, with the eco revision's RTL, bench and early runs and the link simulation, empty HOME and build folder, beside a layout build (fusion's detailed routing on 12 threads and the top's placement); not measured alone here since; before the eco rules: 23 min 27 s alone on commit 4ebf280, 25 min 45 s on 90ad1cb beside a clean build | landing CI run; local runs of `.ci/run` |
+| CI (`make -j 3 ci`) | about 20 minutes | the landing CI run of commit 25ed673 (`.ci/run`, on the CI's machine) passed in 19 min 00 s (1,140 s), and that of 4f674e0 in 24 min 21 s (1,461 s); here, passed in 36 min 44 s on commit e8dda13, with the eco revision's RTL, bench and early runs and the link simulation, empty HOME and build folder, beside a layout build (fusion's detailed routing on 12 threads and the top's placement); not measured alone here since; before the eco rules: 23 min 27 s alone on commit 4ebf280, 25 min 45 s on 90ad1cb beside a clean build | landing CI run; local runs of `.ci/run` |
 | build time, clean `make signoff` | under 6 hours | not met: about 12.5 to 14 hours, estimated from the stage times of the signed-off runs with the two measured gains of commit ba8137c (light reports between rounds: 68 s against 349 s a round, same files; the top's sign-off at 12 jobs: 1 h 00 min against 2 h 01 min, same verdict and figures); routing side by side at six threads each was measured and rejected (2.4 times slower a level, 22 GB against 23 GB); the top's seven fix rounds (about 3.5 hours) and routing one level at a time remain; not measured as one clean build | `runs/build_time.rst` (lane-10, lane-11, fusion-6, fusion-7, dfu-11 to dfu-14, dfu-14 trial at 12 jobs) |
 
 The SRAM and register-file views are typical only, so every timing figure that involves them is an
