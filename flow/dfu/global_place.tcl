@@ -63,26 +63,19 @@ foreach lane {0 1 2 3} {
   puts "lane_port$lane: $members registers"
 }
 
-# fill port slice beside the fill pins
+# fill port slice in the spine beside lane 1
 # The fill port's gated slice (its head and spare registers, their two clock gates and the gate that
-# drives each register's data input) stands in the margin west of lane 1, beside the fill pins, so each
-# input path from a pin stays in the margin and the 167 um across lane 1 fall on the register-to-register
-# paths from the slice to the lane slices in the spine. The region spans lane 1's height: held within
-# 40 um of the pins' span (120 um of the 10.8 um margin), the slice's nets overflowed the global route
-# where they turned over lane 1, whose M2 and M4 are blocked (dfu-15's third placement). In dfu-15's
-# first placement, unconstrained, the slice's registers spread over 260 um of the spine's height and the
-# input paths ran up to 620 um through the margins and channels (setup -297 ps at SS after routing, the
-# slice's two trees 145 ps apart). In its second, with the registers held in the spine level with lane
-# 1, the head register's input gates went to the margin south of lane 1 beside the control logic, and
-# the global route's buffers on the nets into and out of them turned through the channel above lane 1
-# (setup -278.6 ps at global route).
-set lane1 [[$block findInst u_lane1] getBBox]
-set bottom [$lane1 yMin]
-set top [$lane1 yMax]
-set region [odb::dbRegion_create $block fill_port]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [$core xMin] $bottom [$lane1 xMin] $top
-set group [odb::dbGroup_create $region fill_port]
+# drives each register's data input) joins lane 1's port group, so it stands in the spine's west half
+# level with lane 1, and the fill inputs cross lane 1 on M6 to reach it, as the floorplan plan has them.
+# In dfu-15's first placement, unconstrained, the slice's registers spread over 260 um of the spine's
+# height and the input paths ran up to 620 um through the margins and channels (setup -297 ps at SS
+# after routing, the slice's two trees 145 ps apart). In its second, with the registers alone in this
+# group, the head register's input gates went to the margin south of lane 1 beside the control logic
+# (setup -278.6 ps at global route); the gates are members here. In its third to sixth, with the slice
+# in the 10.8 um margin west of lane 1 beside the pins, the hold buffers that the short input paths then
+# need filled that margin to 59 and 64% in the pins' span (3,035 of them in the sixth), and the pins' own nets overflowed the
+# global route there.
+set group [$block findGroup lane_port1]
 set registers 0
 set members {}
 foreach inst [$block getInsts] {
@@ -105,9 +98,69 @@ if {$registers < 614} {
   error "only $registers registers of the fill port slice found"
 }
 foreach inst $members {
+  if {[$inst getGroup] eq "NULL"} {
+    $group addInst $inst
+  }
+}
+puts "fill port slice in lane_port1: $registers registers, [llength $members] cells"
+
+# lane 0's fill slice beside its pins
+# The fill distribution's slice toward lane 0 (the registers behind its clock gate, the gate, and the
+# gates that drive the lane's fill pins) stands in the spine's west half level with those pins. Placed
+# freely it gathered below lane 0, at the mouth of the channel between fusion and lane 0, where the
+# point unit's delay lines stand too, and its nets into the lane's lowest pins overflowed the global
+# route there (dfu-15's third and fourth placements). The other lanes' slices stay free: placed along
+# their lanes' pin edges all four, the head register's nets overflowed the margin west of lane 1
+# (dfu-15's fifth placement).
+set lane0 [$block findInst u_lane0]
+set pins {}
+foreach iterm [$lane0 getITerms] {
+  if {[string match {fill_data*} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+    lappend pins $iterm
+  }
+}
+if {[llength $pins] < 272} {
+  error "only [llength $pins] of lane 0's fill pins connected"
+}
+set low 1e12
+set high -1e12
+foreach iterm $pins {
+  set box [$iterm getBBox]
+  set low [expr {min($low, [$box yMin])}]
+  set high [expr {max($high, [$box yMax])}]
+}
+set margin [ord::microns_to_dbu 15]
+set region [odb::dbRegion_create $block fill_lane0]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region $spine_left [expr {int($low) - $margin}] $spine_middle [expr {int($high) + $margin}]
+set group [odb::dbGroup_create $region fill_lane0]
+set gate [$block findInst {u_fill_distribution.g_lane\[0\].u_lane_gate.u_icg}]
+if {$gate eq "NULL"} {
+  error "no clock gate of lane 0's fill slice"
+}
+set members [list $gate]
+foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [$inst getGroup] eq "NULL"} {
+    lappend members $inst
+  }
+}
+set slice [expr {[llength $members] - 1}]
+if {$slice < 300} {
+  error "only $slice registers behind lane 0's fill slice gate"
+}
+foreach iterm $pins {
+  foreach other [[$iterm getNet] getITerms] {
+    set driver [$other getInst]
+    if {[$other isOutputSignal] && ![[$driver getMaster] isBlock] && [$driver getGroup] eq "NULL" && $driver ni $members} {
+      lappend members $driver
+    }
+  }
+}
+foreach inst $members {
   $group addInst $inst
 }
-puts "fill_port: $registers registers, [llength $members] cells, y [ord::dbu_to_microns $bottom] to [ord::dbu_to_microns $top] um"
+puts "fill_lane0: $slice registers, [llength $members] cells, y [ord::dbu_to_microns [expr {int($low) - $margin}]] to [ord::dbu_to_microns [expr {int($high) + $margin}]] um"
 
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven
 
@@ -115,7 +168,7 @@ global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driv
 # spine's halves, where 1,915 other cells then found no place. Once placed, the copies stay near their
 # lanes, and the fill port's slice beside its pins, without them.
 foreach region [$block getRegions] {
-  if {[string match lane_port* [$region getName]] || [$region getName] eq "fill_port"} {
+  if {[string match lane_port* [$region getName]] || [$region getName] eq "fill_lane0"} {
     foreach group [$region getGroups] {
       odb::dbGroup_destroy $group
     }
