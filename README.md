@@ -175,18 +175,20 @@ delayed simulation of the slave and the link fails on 28,424 of its 42,060 cases
 mended RTL, and so do the bench's other runs and the four-state reset simulation. The new top run
 (dfu-15, `runs/dfu.rst`) is not closed. Its first placement routed with 0 violations but missed setup
 by 297 ps at SS into the fill port's head register, whose slice had spread over 260 um of the spine, so
-its closure was stopped and the top is placed again: the fill port's slice (registers, clock gates and
-their input gates) now stands in a placement region in the margin west of lane 1, beside the fill pins
-(`flow/dfu/global_place.tcl`). The first two placements (the slice free, then held in the spine) read
-setup -372.8 and -278.6 ps at SS at global route, on the fill port's input paths; in the two placements
-with the margin region, setup after the tree's repair was -16.3 and -70.1 ps, on scan inputs into lane
-0, and global route left 19 and 25 gcells over capacity, most at lane 0's south-east corner, before its
-repair, and stopped. Two trials on that overflow were withdrawn: letting the route go on with it (the
-incremental route after the repair had not ended in 76 minutes), and placing each lane's fill slice
-along its lane's pin edge (setup +0.02 ps at SS after the tree's repair, but 6,761 overflows in the
-margin west of lane 1). The committed flow is at the fourth placement, whose global route stops on
-its 25 overflows; the top's global route timing with the region, its detailed route, closure and fix
-rounds are not known at this commit. No top sign-off has run on the
+its closure was stopped and the top was placed again. In the placements that followed, the fill port's
+slice held in the margin west of lane 1 beside the fill pins left that margin full of the hold buffers
+that its short input paths need and overflowed the global route there or at lane 0's south-east
+corner, where lane 0's fill slice had gathered. The committed flow is at the seventh placement
+(`flow/dfu/global_place.tcl`): the fill port's slice, with its clock gates and input gates, in the
+spine beside lane 1 (lane 1's port group), as the floorplan plan has the fill distribution, and lane
+0's fill slice in the spine beside lane 0's fill pins. Its global route ended with no overflow (setup
+-40.3 ps at SS after its repair, on the fill port's input paths), and its detailed route with 0
+violations (35.5 minutes); routed, before the closure, setup read -73.2 ps at SS and hold -37.8 ps at
+SS, all but two of the misses the fill port's input paths, whose buffers had been legalized into the
+margins and channels around lane 1. The closure's repair left setup at -203.4 ps at SS on its
+extraction, since its hold buffers ahead of the long wires across lane 1 were BUFx2 driving about 40
+fF, and the first residual fix round read -66.5 ps on its estimate; the top's fix rounds are running in
+the build folder and their result is not known at this commit. No top sign-off has run on the
 mended RTL. Fusion, rebuilt from synthesis to the
 same figures as fusion-7, and the lane, rebuilt to lane-11's figures, have SIGNOFF PASS (28 checks
 each) on the mended RTL (`runs/fusion.rst`, `runs/lane.rst`), and so has the eco lane laid again into
