@@ -186,9 +186,14 @@ spine beside lane 1 (lane 1's port group), as the floorplan plan has the fill di
 violations (35.5 minutes); routed, before the closure, setup read -73.2 ps at SS and hold -37.8 ps at
 SS, all but two of the misses the fill port's input paths, whose buffers had been legalized into the
 margins and channels around lane 1. The closure's repair left setup at -203.4 ps at SS on its
-extraction, since its hold buffers ahead of the long wires across lane 1 were BUFx2 driving about 40
-fF, and the first residual fix round read -66.5 ps on its estimate; the top's fix rounds are running in
-the build folder and their result is not known at this commit. No top sign-off has run on the
+extraction, since its hold buffers ahead of the long wires round lane 1 were BUFx2 driving about 40
+fF; after the first residual fix round setup read -118.8 ps at SS with hold met, and after the second
+(the clock trim) -74.1 ps at SS on 4 endpoints, hold -4.0 ps at FF and -1.0 ps at SS, and one pin at
+341 ps of slew (`runs/dfu.rst`). The fill inputs do not cross lane 1 as the floorplan plan has them:
+their buffers stand in the margins south of and above lane 1 and each path runs about 420 um, and a
+probe global route takes them round the lane even unbuffered; why the global route leaves M6 over the
+lane to other nets is not established, and that is the next step. The later fix rounds were running
+in the build folder at this commit and their results are not in it. No top sign-off has run on the
 mended RTL. Fusion, rebuilt from synthesis to the
 same figures as fusion-7, and the lane, rebuilt to lane-11's figures, have SIGNOFF PASS (28 checks
 each) on the mended RTL (`runs/fusion.rst`, `runs/lane.rst`), and so has the eco lane laid again into
