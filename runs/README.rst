@@ -254,6 +254,17 @@ the one whose RTL the run used; the flow is that of the commit that added the ro
      - 0 judged markers
      - 29,232
      - 6,699 (cells of its own)
+   * - dfu-15
+     - e8dda13
+     - seventh placement, routed, after 2 of the 7 residual fix rounds (not closed, not signed off;
+       ORFS's extraction read at SS and FF in a scratch session, not the sign-off command's)
+     - -74.1
+     - -115.7
+     - -4.0
+     - 0 (router)
+     - 0 (router)
+     - 29,239
+     - not read
    * - bench-1
      - b00049d
      - RTL bench
