@@ -256,11 +256,11 @@ the one whose RTL the run used; the flow is that of the commit that added the ro
      - 6,699 (cells of its own)
    * - dfu-15
      - e8dda13
-     - seventh placement, routed, after 4 of the 7 residual fix rounds (not closed, not signed off;
+     - seventh placement, routed, after 5 of the 7 residual fix rounds (not closed, not signed off;
        ORFS's extraction read at SS and FF in a scratch session, not the sign-off command's)
-     - -33.8
-     - -95.3
-     - +2.8
+     - -36.8
+     - -91.6
+     - +6.5
      - 0 (router)
      - 0 (router)
      - 29,239

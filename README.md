@@ -101,7 +101,7 @@ run on a later commit meets that row. The DRC deck judges a fifth of each die's 
 | top clk_core after the tree and at global route | 0 ps | -18.1 ps after the tree (2 scan ports), +1.0 ps at global route (0 endpoints) | dfu-11 |
 | top detailed routing | 0 violations | 0 violations, 0 antenna violations | dfu-11 |
 | top setup and hold, extracted | 0 ps | setup +9.0 ps at SS (`head_beat[84]` from `fill_tdata`), +123.8 ps at TT, +180.7 ps at FF; hold +10.5 ps at SS, +12.1 ps at TT and +7.2 ps at FF, both modes; dfu-14's sixth round alone: setup -1.5 ps at SS on 2 endpoints; dfu-13: setup +1.1 ps, hold +3.2 ps; dfu-12: setup -26.6 ps on 29 endpoints; dfu-11: setup -65.5 ps, hold -15.3 ps | dfu-14 sign-off (recorded run), dfu-13, dfu-12, dfu-11 |
-| top setup and hold on the mended RTL | 0 ps | not met, not closed: setup -32.8 ps at SS on 3 endpoints (the fill port's input paths) and -33.8 ps on `clk_noc` at one NoC link register, hold met, after the closure and 4 of 7 residual fix rounds, ORFS's extraction read in a scratch session; global route 0 overflow, detailed route 0 violations | dfu-15 seventh placement (commit ea67c1a flow), `runs/dfu.rst` |
+| top setup and hold on the mended RTL | 0 ps | not met, not closed: setup -36.8 ps at SS on 3 endpoints (the fill port's input paths) and -12.5 ps on `clk_noc` at the output `noc_n_data[8]`, hold met, after the closure and 5 of 7 residual fix rounds, ORFS's extraction read in a scratch session; global route 0 overflow, detailed route 0 violations | dfu-15 seventh placement (commit ea67c1a flow), `runs/dfu.rst` |
 | top port skew, clock-pin slew | 50 ps, 60 ps at TT | port skew 41.8 ps at SS, 39.9 ps at TT, 44.1 ps at FF; clock pin slew at most 58.7 ps at TT (`fill_valid[0]`); dfu-12: 70.0 ps at FF and 117.0 ps of slew on one leaf | dfu-14 sign-off, dfu-12 |
 | top static IR drop | 1.5% per rail | VDD 0.94%, VSS 0.90% (each partition loaded with its own run's power) | dfu-14 sign-off |
 | top detailed routing after closure | 0 violations | 0 after the closure (14,824 nets routed again) and after each of the seven fix rounds (439 to 4,145 nets routed again in dfu-13's three, 2,410 in the sixth) | dfu-11, dfu-12, dfu-13, dfu-14 |
@@ -190,9 +190,9 @@ margins and channels around lane 1. The closure's repair left setup at -203.4 ps
 extraction, since its hold buffers ahead of the long wires round lane 1 were BUFx2 driving about 40
 fF; after the first residual fix round setup read -118.8 ps at SS with hold met, after the second
 (the clock trim) -74.1 ps at SS on 4 endpoints, after the third (the input chain bypasses) -59.7
-ps at SS on 4 endpoints of the fill port, and after the fourth -32.8 ps at SS on 3 endpoints of the
-fill port with hold met, but `clk_noc` at -33.8 ps on one NoC link register and one pin at 369 ps of
-slew (`runs/dfu.rst`). The fill inputs do not cross lane 1 as the floorplan plan has them:
+ps at SS on 4 endpoints of the fill port, and after the fifth -36.8 ps at SS on 3 endpoints of the
+fill port and -12.5 ps on `clk_noc` at the output `noc_n_data[8]`, with hold met and one pin at 324 ps
+of slew (`runs/dfu.rst`). The fill inputs do not cross lane 1 as the floorplan plan has them:
 their buffers stand in the margins south of and above lane 1 and each path runs about 420 um, and a
 probe global route takes them round the lane even unbuffered; why the global route leaves M6 over the
 lane to other nets is not established, and that is the next step. The later fix rounds were running
