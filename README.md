@@ -195,7 +195,7 @@ fill port and -12.5 ps on `clk_noc` at the output `noc_n_data[8]`, with hold met
 of slew (`runs/dfu.rst`). The fill inputs do not cross lane 1 as the floorplan plan has them:
 their buffers stand in the margins south of and above lane 1 and each path runs about 420 um, and a
 probe global route takes them round the lane even unbuffered; why the global route leaves M6 over the
-lane to other nets is not established, and that is the next step. The later fix rounds were running
+lane nearly unused is not established, and that is the next step. The later fix rounds were running
 in the build folder at this commit and their results are not in it. No top sign-off has run on the
 mended RTL. Fusion, rebuilt from synthesis to the
 same figures as fusion-7, and the lane, rebuilt to lane-11's figures, have SIGNOFF PASS (28 checks
