@@ -145,7 +145,7 @@ Fusion's east edge carries, from north to south, the results of lanes 0 and 2, t
 fields, clock, reset and configuration, the results of lanes 1 and 3, and scan. Its west edge
 carries the fused point and visibility streams.
 
-The top's pins stand on every second track of their layer:
+The top's pins stand on every second track of their layer, the fill port's on every sixth:
 
 .. list-table::
    :header-rows: 1
@@ -165,7 +165,8 @@ The top's pins stand on every second track of their layer:
      - west
      - M6
      - 310
-     - beside lane 1, 0.128 um pitch, and carried over lane 1 on M6
+     - beside lane 1, 0.384 um pitch over 119 um, and carried over lane 1 on M6 from a BUFx12f west of
+       the lane to a BUFx4f at the loads in the spine
    * - ``fused_*``, ``vis_*``
      - west
      - M4
@@ -244,7 +245,8 @@ Supply
      - connection from the level above
    * - lane
      - 29 VDD and 29 VSS straps on M5, 0.12 um wide, 5.4 um apart, over the full height
-     - M6 bands over the lane's centre line, and M8 strap pairs every 5.4 um through M5 to M8 stacks
+     - M6 bands over the lane's centre line, and M5 to M8 stacks at one M8 strap pair in four (every
+       21.6 um)
    * - fusion
      - 26 VDD and 26 VSS straps on M6, 0.288 um wide, 5.4 um apart, over the full width
      - groups of one-track M7 straps, up to the M8 straps
@@ -270,7 +272,9 @@ vertical centre line. The grid has the following parts:
 - Over fusion, pairs of VDD and VSS M7 straps one track wide cross the M6 pins and the M8 straps,
   thirteen pairs on the centre line and five every 21.6 um along the pins.
 - M5 to M8 stacks of at most four rows at a 0.078 um cut pitch, and M8 to M9 arrays at a 0.114 um
-  cut pitch.
+  cut pitch. Over each lane the stacks stand at the M8 pair nearest the centre line and at every
+  fourth pair from it, since their M6 pads at every pair kept the global route's signal nets off M6
+  over the lane.
 
 The 2.5% drop allowed on each rail is shared as 1.5% for the top and 1.0% within each partition
 (specification, section Layers and power). The lane reached 0.46% (lane-6) and fusion 0.75%

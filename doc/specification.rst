@@ -850,8 +850,10 @@ centre. A lane's supply pins are vertical M5 straps whose centres all lie on the
 and fusion's are horizontal M6 straps centred on its vertical centre line, so the top's grid takes the
 current there: the M8 pairs are centred on each lane's centre line and between fusion's pin rows, the
 M6 bands cross every lane pin on that line, and the M7 groups cross fusion's pins at its centre. The
-M5 to M8 stacks keep to four rows of cuts, within M6's maximum width, and the M8 to M9 arrays use a
-cut pitch of 0.114 um for V8 spacing. Over a lane, the bands' cuts to M8 sit on every fourth M7 track,
+M5 to M8 stacks keep to four rows of cuts, within M6's maximum width, and over a lane they stand at
+one M8 pair in four (every 21.6 um), the pair on the centre line among them, so that their M6 pads
+leave the M6 tracks over the lane to the top's signal wires; the M8 to M9 arrays use a cut pitch of
+0.114 um for V8 spacing. Over a lane, the bands' cuts to M8 sit on every fourth M7 track,
 so about 68% of the M7 tracks stay open there.
 
 LVT is the primary threshold, and SLVT is allowed on at most 25% of the cells of each level.

@@ -256,13 +256,26 @@ the one whose RTL the run used; the flow is that of the commit that added the ro
      - 6,699 (cells of its own)
    * - dfu-15
      - e8dda13
-     - seventh placement, routed, after 5 of the 7 residual fix rounds (not closed, not signed off;
-       ORFS's extraction read at SS and FF in a scratch session, not the sign-off command's)
-     - -36.8
-     - -91.6
-     - +6.5
+     - seventh placement, routed, after all 7 residual fix rounds (not closed, not signed off;
+       ORFS's extraction read at SS and FF in a scratch session, not the sign-off command's; after the
+       fifth: -36.8 ps, TNS -91.6 ps, hold +6.5 ps)
+     - -60.8
+     - -132.9
+     - +5.8
      - 0 (router)
      - 0 (router)
+     - 29,239
+     - not read
+   * - dfu-16
+     - e8dda13
+     - placed (pin plan, fill crossing buffers, thinned grid stacks over the lanes); a probe global
+       route of it, not in the flow: -152.1 ps at SS on its estimate, no overflow, 210 of 308 fill
+       inputs round lane 1
+     - 0
+     - 0
+     - not read
+     - not read
+     - n/a
      - 29,239
      - not read
    * - bench-1

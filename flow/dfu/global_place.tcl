@@ -97,6 +97,17 @@ foreach inst [$block getInsts] {
 if {$registers < 614} {
   error "only $registers registers of the fill port slice found"
 }
+# the other loads of the fill inputs (the valid input's gate into the port's control), so every fill
+# input's loads stand in the spine, where its receiving buffer is put after placement
+foreach bterm [$block getBTerms] {
+  if {[string match fill_t* [$bterm getName]] && [$bterm getIoType] eq "INPUT" && [$bterm getNet] ne "NULL"} {
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm getInst] ni $members} {
+        lappend members [$iterm getInst]
+      }
+    }
+  }
+}
 foreach inst $members {
   if {[$inst getGroup] eq "NULL"} {
     $group addInst $inst
@@ -175,5 +186,129 @@ foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
   }
 }
+
+# fill inputs across lane 1
+# Each fill input's net gets a BUFx12f in the margin west of lane 1, level with its pin, and a BUFx4f
+# beside its loads in the spine, so the wire across the lane joins two buffers only, runs on M6 at about
+# its pin's height, and the hold buffers that the short input paths need are put on the receiving
+# buffer's local net in the spine. Left to placement's repair, the nets were buffered where their trees
+# crossed the lane and the legalizer moved those buffers into the margins round it, and the hold repair
+# put BUFx2 ahead of the wire; the paths then ran about 420 to 600 um (dfu-15, seventh placement).
+set lane1_box [[$block findInst u_lane1] getBBox]
+set driver_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set receiver_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+if {$driver_master eq "NULL" || $receiver_master eq "NULL"} {
+  error "no BUFx12f or BUFx4f master"
+}
+# Timing-driven placement keeps the buffers that its repair put on these nets (dfu-15's "wire" buffers),
+# which stand where the nets' trees cross lane 1 and move to the margins when legalized; they are
+# removed first, so each input's net reaches its loads directly. A buffer of the synthesized netlist
+# has a hierarchical name; those put by the repair have none.
+proc fill_tree {net buffers_var nets_var loads_var} {
+  upvar $buffers_var buffers $nets_var nets $loads_var loads
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]] && [string first . [$inst getName]] < 0} {
+      lappend buffers $inst
+      set out [[$inst findITerm Y] getNet]
+      if {$out ne "NULL"} {
+        lappend nets $out
+        fill_tree $out buffers nets loads
+      }
+    } else {
+      lappend loads $iterm
+    }
+  }
+}
+set removed 0
+foreach bterm [$block getBTerms] {
+  if {![string match fill_t* [$bterm getName]] || [$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set net [$bterm getNet]
+  set buffers {}
+  set nets {}
+  set loads {}
+  fill_tree $net buffers nets loads
+  if {[llength $buffers] == 0} {
+    continue
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  foreach inst $buffers {
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+  foreach other $nets {
+    odb::dbNet_destroy $other
+  }
+  foreach iterm $loads {
+    $iterm connect $net
+  }
+}
+puts "fill inputs: $removed buffers of placement's repair removed"
+set driver_x [expr {[$lane1_box xMin] / 2}]
+set lane1_middle [expr {([$lane1_box xMin] + [$lane1_box xMax]) / 2}]
+set crossings 0
+set kept {}
+foreach bterm [$block getBTerms] {
+  set port [$bterm getName]
+  if {![string match fill_t* $port] || [$bterm getIoType] ne "INPUT"} {
+    continue
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+    continue
+  }
+  # the loads east of lane 1's middle move to the receiving buffer; any west of it stay on the pin's net
+  set loads {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {$x < $lane1_middle} {
+      lappend kept "$port:[[$iterm getInst] getName]"
+      continue
+    }
+    lappend loads $iterm
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set pin_y [expr {([[$bterm getBBox] yMin] + [[$bterm getBBox] yMax]) / 2}]
+  set suffix [string map {[ _ ] {}} $port]
+  set driver [odb::dbInst_create $block $driver_master fill_cross_drv_$suffix]
+  set receiver [odb::dbInst_create $block $receiver_master fill_cross_rcv_$suffix]
+  set wire [odb::dbNet_create $block fill_cross_$suffix]
+  set local [odb::dbNet_create $block fill_local_$suffix]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $local
+  }
+  [$driver findITerm A] connect $net
+  [$driver findITerm Y] connect $wire
+  [$receiver findITerm A] connect $wire
+  [$receiver findITerm Y] connect $local
+  $driver setLocation [expr {int($driver_x)}] [expr {int($pin_y)}]
+  $driver setPlacementStatus PLACED
+  $receiver setLocation [expr {int($sum_x / [llength $loads])}] [expr {int($sum_y / [llength $loads])}]
+  $receiver setPlacementStatus PLACED
+  incr crossings
+}
+if {[llength $kept] > 0} {
+  puts "fill input loads west of lane 1's middle, left on the pin's net: [llength $kept] ([lrange $kept 0 9])"
+}
+if {$crossings < 300} {
+  write_db build/$level/3_1_global_place.failed.odb
+  error "only $crossings fill inputs given their crossing buffers (database in 3_1_global_place.failed.odb)"
+}
+puts "fill inputs across lane 1: $crossings driver and receiver pairs"
 
 write_db build/$level/3_1_global_place.odb

@@ -155,6 +155,88 @@ add_pdn_connect -grid fusion -layers {M7 M8} -cut_pitch 0.078 -max_rows 19
 
 pdngen
 
+# stacks onto the lanes' pins, one M8 pair in four
+# Each stack from a lane's M5 pin to an M8 strap puts a pad 0.288 um tall on M6 over the lane. With a
+# stack at every M8 strap (every 2.7 um of height) the global route took few signal nets over the lane
+# on M6: in a probe on the placed top with every other signal net removed, 167 of the 308 fill inputs,
+# each a two-pin net from a buffer west of lane 1 to one in the spine, went round lane 1, and 2 did with
+# the pads over lane 1 removed, 12 with three pairs in four removed, and 168 with only the centre band's
+# vias removed. So the stacks stay at the M8 pair nearest each lane's centre line, where the sign-off
+# drop check draws the lane's current, and at every fourth pair from it (every 21.6 um), both nets of
+# each kept pair; the centre band and its cuts stay whole.
+proc stack_shape {box} {
+  set height [expr {[$box yMax] - [$box yMin]}]
+  if {![$box isVia]} {
+    return [expr {[[$box getTechLayer] getName] eq "M6" && $height == 288}]
+  }
+  set via [$box getTechVia]
+  if {$via eq "NULL"} {
+    set via [$box getBlockVia]
+  }
+  set layers "[[$via getBottomLayer] getName]-[[$via getTopLayer] getName]"
+  return [expr {($layers in {M5-M6 M6-M7} && $height == 288) || ($layers eq "M7-M8" && $height == 1600)}]
+}
+set thinned 0
+foreach lane [$block getInsts] {
+  if {[[$lane getMaster] getName] ne "dfu_lane"} {
+    continue
+  }
+  set box [$lane getBBox]
+  set shapes {}
+  set centres {}
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach shape [$swire getWires] {
+        if {[$shape xMin] >= [$box xMin] && [$shape xMax] <= [$box xMax] && [$shape yMin] >= [$box yMin] \
+            && [$shape yMax] <= [$box yMax] && [stack_shape $shape]} {
+          set centre [expr {([$shape yMin] + [$shape yMax]) / 2}]
+          lappend shapes [list $shape $centre]
+          if {$centre ni $centres} {
+            lappend centres $centre
+          }
+        }
+      }
+    }
+  }
+  # the M8 straps over the lane, in VSS and VDD pairs 2.6 um apart
+  set centres [lsort -integer $centres]
+  set pairs {}
+  for {set i 0} {$i < [llength $centres]} {incr i} {
+    set low [lindex $centres $i]
+    set high [lindex $centres [expr {$i + 1}]]
+    if {$high ne "" && $high - $low == 2600} {
+      lappend pairs [list $low $high]
+      incr i
+    } else {
+      error "an M8 strap over [$lane getName] at [ord::dbu_to_microns $low] um has no pair"
+    }
+  }
+  set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest 0
+  for {set i 0} {$i < [llength $pairs]} {incr i} {
+    if {abs([lindex $pairs $i 0] + 1300 - $middle) < abs([lindex $pairs $nearest 0] + 1300 - $middle)} {
+      set nearest $i
+    }
+  }
+  set removed {}
+  for {set i 0} {$i < [llength $pairs]} {incr i} {
+    if {($i - $nearest) % 4 != 0} {
+      lappend removed {*}[lindex $pairs $i]
+    }
+  }
+  foreach item $shapes {
+    lassign $item shape centre
+    if {$centre in $removed} {
+      odb::dbSBox_destroy $shape
+      incr thinned
+    }
+  }
+  puts "[$lane getName]: stacks kept at [expr {[llength $pairs] - [llength $removed] / 2}] of [llength $pairs] M8 pairs"
+}
+if {$thinned == 0} {
+  error "no stack removed over the lanes"
+}
+
 # connectivity of both nets
 # The platform gives M8 and M9 no resistance, which the grid check needs, so they take the extraction
 # rules' values.

@@ -18,10 +18,11 @@ proc ordered_ports {patterns} {
   return $ordered
 }
 
-# a group of pins centred on a span of an edge, every second track of the layer
-proc place_group {names edge layer offset pitch low high} {
+# a group of pins centred on a span of an edge, every second track of the layer unless a wider spacing
+# (in tracks) is given
+proc place_group {names edge layer offset pitch low high {tracks 2}} {
   global die_right die_top placed
-  set step [expr {2 * $pitch}]
+  set step [expr {$tracks * $pitch}]
   set span [expr {[llength $names] * $step}]
   if {$span > $high - $low} {
     error "[llength $names] pins need $span um of a [expr {$high - $low}] um span on $layer"
@@ -66,8 +67,12 @@ set placed {}
 # The reference and fill inputs cross lanes 0 and 1 on M6 to reach the spine, so they enter on M6 at those
 # lanes' heights. The fused-point and visibility streams leave the fusion partition's west edge for the
 # die edge beside it on M4.
+# The fill port's 310 pins stand every sixth M6 track (0.384 um), over 119 um of lane 1's 161 um: at
+# every second track (41 um) they asked for about half of the M6 tracks in their band, where the top's
+# grid pads over the lane and the tracks held back for the router leave about two thirds, and the global
+# route sent most of them round lane 1 through the margins (dfu-15, seventh placement).
 place_group [ordered_ports {ref_tvalid ref_tready ref_tlast ref_tuser* ref_tdata*}] west M6 0.016 0.064 {*}[span u_lane0 y]
-place_group [ordered_ports {fill_tvalid fill_tready fill_tlast fill_tdest* fill_tuser* fill_tdata*}] west M6 0.016 0.064 {*}[span u_lane1 y]
+place_group [ordered_ports {fill_tvalid fill_tready fill_tlast fill_tdest* fill_tuser* fill_tdata*}] west M6 0.016 0.064 {*}[span u_lane1 y] 6
 place_group [ordered_ports {fused_tvalid fused_tready fused_tlast fused_tdata* vis_tvalid vis_tready vis_tlast vis_tuser* vis_tdata*}] west M4 0.012 0.048 {*}[span u_fusion y]
 
 # east edge: APB beside its region

@@ -20,7 +20,7 @@ the north and south edges, with its M5 straps over them, and pins on the east an
 closed top (run dfu-14): lanes in the four corners, fusion between the two west
 lanes, and the top's own logic in the spine between the columns.
 
-**Status: the RTL of this commit is not signed off. It mends the APB reset (the slave stops at the fall of `rst_apb_n`, so no access is answered or issued to the core during an APB reset), which changes the top's logic and constraints and the RTL that every level's bench runs. The lane, fusion and the eco lane have SIGNOFF PASS on it, with their release figures unchanged; the top of both revisions is being laid out again from synthesis and is neither closed nor signed off, so the top's figures below are those of release 1.0, whose RTL fails the new APB reset tests. Release 1.0 (tag `v1.0`): every level of both revisions had SIGNOFF PASS from its recorded run and passed the release bars (the lane, fusion, the eco lane, the top and the eco top). The build-time target is missed (a clean `make signoff` comes to about 12.5 to 14 hours against 6, by estimate, after three measured attempts; listed in `signoff/pending`), and no single clean `make signoff` has run to its end.** Both
+**Status: the RTL of this commit is not signed off. It mends the APB reset (the slave stops at the fall of `rst_apb_n`, so no access is answered or issued to the core during an APB reset), which changes the top's logic and constraints and the RTL that every level's bench runs. The lane, fusion and the eco lane have SIGNOFF PASS on it, with their release figures unchanged; the top of both revisions is being laid out again from synthesis (dfu-16) and is neither closed nor signed off, so the top's figures below are those of release 1.0, whose RTL fails the new APB reset tests. Release 1.0 (tag `v1.0`): every level of both revisions had SIGNOFF PASS from its recorded run and passed the release bars (the lane, fusion, the eco lane, the top and the eco top). The build-time target is missed (a clean `make signoff` comes to about 12.5 to 14 hours against 6, by estimate, after three measured attempts; listed in `signoff/pending`), and no single clean `make signoff` has run to its end.** Both
 partitions were rebuilt from synthesis on the current flow and pass their whole sign-off runs: the
 lane with 28 checks (lane-11; setup +66.0 ps, hold +6.3 ps, port skew 41.7 ps, IR drop 0.49%), fusion
 with 28 (fusion-7; setup +24.6 ps, hold +5.4 ps, IR drop 0.51%), and both pass the release bars too
@@ -101,7 +101,7 @@ run on a later commit meets that row. The DRC deck judges a fifth of each die's 
 | top clk_core after the tree and at global route | 0 ps | -18.1 ps after the tree (2 scan ports), +1.0 ps at global route (0 endpoints) | dfu-11 |
 | top detailed routing | 0 violations | 0 violations, 0 antenna violations | dfu-11 |
 | top setup and hold, extracted | 0 ps | setup +9.0 ps at SS (`head_beat[84]` from `fill_tdata`), +123.8 ps at TT, +180.7 ps at FF; hold +10.5 ps at SS, +12.1 ps at TT and +7.2 ps at FF, both modes; dfu-14's sixth round alone: setup -1.5 ps at SS on 2 endpoints; dfu-13: setup +1.1 ps, hold +3.2 ps; dfu-12: setup -26.6 ps on 29 endpoints; dfu-11: setup -65.5 ps, hold -15.3 ps | dfu-14 sign-off (recorded run), dfu-13, dfu-12, dfu-11 |
-| top setup and hold on the mended RTL | 0 ps | not met, not closed: setup -36.8 ps at SS on 3 endpoints (the fill port's input paths) and -12.5 ps on `clk_noc` at the output `noc_n_data[8]`, hold met, after the closure and 5 of 7 residual fix rounds, ORFS's extraction read in a scratch session; global route 0 overflow, detailed route 0 violations | dfu-15 seventh placement (commit ea67c1a flow), `runs/dfu.rst` |
+| top setup and hold on the mended RTL | 0 ps | not met, not closed: dfu-15 after the closure and all 7 residual fix rounds: setup -60.8 ps at SS on 5 endpoints (the fill port's input paths; -36.0 ps after the sixth) and -13.7 ps on `clk_noc` at the output `noc_n_data[8]`, hold met, ORFS's extraction read in a scratch session; dfu-16: placed only, setup met on the placed estimate, -152.1 ps at SS on a probe global route's estimate before repair (210 of 308 fill inputs round lane 1) | dfu-15 seventh placement (commit ea67c1a flow), dfu-16 (flow of the commit that adds it), `runs/dfu.rst` |
 | top port skew, clock-pin slew | 50 ps, 60 ps at TT | port skew 41.8 ps at SS, 39.9 ps at TT, 44.1 ps at FF; clock pin slew at most 58.7 ps at TT (`fill_valid[0]`); dfu-12: 70.0 ps at FF and 117.0 ps of slew on one leaf | dfu-14 sign-off, dfu-12 |
 | top static IR drop | 1.5% per rail | VDD 0.94%, VSS 0.90% (each partition loaded with its own run's power) | dfu-14 sign-off |
 | top detailed routing after closure | 0 violations | 0 after the closure (14,824 nets routed again) and after each of the seven fix rounds (439 to 4,145 nets routed again in dfu-13's three, 2,410 in the sixth) | dfu-11, dfu-12, dfu-13, dfu-14 |
@@ -173,30 +173,25 @@ unchanged, so their layouts are rebuilt to the same databases. On the RTL of rel
 phase, a write started in the first cycles of the reset performed during it with the pixels admitted
 then computed with the new value, and `PREADY` or `PSLVERR` at 1 while the pin is low), and the
 delayed simulation of the slave and the link fails on 28,424 of its 42,060 cases; both pass on the
-mended RTL, and so do the bench's other runs and the four-state reset simulation. The new top run
-(dfu-15, `runs/dfu.rst`) is not closed. Its first placement routed with 0 violations but missed setup
-by 297 ps at SS into the fill port's head register, whose slice had spread over 260 um of the spine, so
-its closure was stopped and the top was placed again. In the placements that followed, the fill port's
-slice held in the margin west of lane 1 beside the fill pins left that margin full of the hold buffers
-that its short input paths need and overflowed the global route there or at lane 0's south-east
-corner, where lane 0's fill slice had gathered. The committed flow is at the seventh placement
-(`flow/dfu/global_place.tcl`): the fill port's slice, with its clock gates and input gates, in the
-spine beside lane 1 (lane 1's port group), as the floorplan plan has the fill distribution, and lane
-0's fill slice in the spine beside lane 0's fill pins. Its global route ended with no overflow (setup
--40.3 ps at SS after its repair, on the fill port's input paths), and its detailed route with 0
-violations (35.5 minutes); routed, before the closure, setup read -73.2 ps at SS and hold -37.8 ps at
-SS, all but two of the misses the fill port's input paths, whose buffers had been legalized into the
-margins and channels around lane 1. The closure's repair left setup at -203.4 ps at SS on its
-extraction, since its hold buffers ahead of the long wires round lane 1 were BUFx2 driving about 40
-fF; after the first residual fix round setup read -118.8 ps at SS with hold met, after the second
-(the clock trim) -74.1 ps at SS on 4 endpoints, after the third (the input chain bypasses) -59.7
-ps at SS on 4 endpoints of the fill port, and after the fifth -36.8 ps at SS on 3 endpoints of the
-fill port and -12.5 ps on `clk_noc` at the output `noc_n_data[8]`, with hold met and one pin at 324 ps
-of slew (`runs/dfu.rst`). The fill inputs do not cross lane 1 as the floorplan plan has them:
-their buffers stand in the margins south of and above lane 1 and each path runs about 420 um, and a
-probe global route takes them round the lane even unbuffered; why the global route leaves M6 over the
-lane nearly unused is not established, and that is the next step. The later fix rounds were running
-in the build folder at this commit and their results are not in it. No top sign-off has run on the
+mended RTL, and so do the bench's other runs and the four-state reset simulation. The top runs on the mended RTL are not closed (`runs/dfu.rst`). In dfu-15 the fill port's
+slice moved from the spread of the first placement, through the margin west of lane 1 (whose hold
+buffers overflowed the global route), to the spine beside lane 1 in the seventh placement, which
+routed with no overflow and 0 violations; its closure and seven residual fix rounds left setup at
+-60.8 ps at SS on the fill port's input paths (-36.0 ps after the sixth round, so the rounds did not
+converge) and -13.7 ps on `clk_noc` at the output `noc_n_data[8]`, with hold met. The fill inputs'
+buffers zigzagged round lane 1 over 420 to 600 um, since the global route did not take them over the
+lane on M6 as the floorplan plan has them. Probes of the global route traced that to the top's grid:
+with every other signal net removed, 167 of 308 fill inputs went round lane 1, 2 with the grid's M6
+shapes over the lane removed, and 12 with the stacks from the lane's M5 pins to three M8 pairs in four
+removed. dfu-16, the top built again from synthesis, spreads the fill pins over 119 um of lane 1's
+height, gives each fill input a BUFx12f west of lane 1 and a BUFx4f at its loads in the spine in place
+of placement's buffers, and keeps the grid's stacks over the lanes at one M8 pair in four (every 21.6
+um). Its placement met setup on the placed estimate, but a probe global route of it still took 210 of
+the 308 inputs round lane 1 (98 crossed, 68 before the grid change), with setup -152.1 ps at SS on the
+global route's estimate before any repair; what the other nets take from the crossing is the next
+thing to measure. The thinner grid's drop has not been measured (dfu-14: VDD 0.94%, VSS 0.90%
+against 1.5%). dfu-16's clock tree waits for the partitions' routed views, which were being rebuilt
+at this commit. No top sign-off has run on the
 mended RTL. Fusion, rebuilt from synthesis to the
 same figures as fusion-7, and the lane, rebuilt to lane-11's figures, have SIGNOFF PASS (28 checks
 each) on the mended RTL (`runs/fusion.rst`, `runs/lane.rst`), and so has the eco lane laid again into
