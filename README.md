@@ -188,8 +188,10 @@ height, gives each fill input a BUFx12f west of lane 1 and a BUFx4f at its loads
 of placement's buffers, and keeps the grid's stacks over the lanes at one M8 pair in four (every 21.6
 um). Its placement met setup on the placed estimate, but a probe global route of it still took 210 of
 the 308 inputs round lane 1 (98 crossed, 68 before the grid change), with setup -152.1 ps at SS on the
-global route's estimate before any repair; what the other nets take from the crossing is the next
-thing to measure. The thinner grid's drop has not been measured (dfu-14: VDD 0.94%, VSS 0.90%
+global route's estimate before any repair. Those that went round have their pins near the lane's
+lower and upper edges, where the detour is shortest; holding back the margin south of lane 1 and the
+channel above it in a probe sent 233 across but overflowed those strips (3,561), so steering the rest
+over the lane is the next step. The thinner grid's drop has not been measured (dfu-14: VDD 0.94%, VSS 0.90%
 against 1.5%). dfu-16's clock tree waits for the partitions' routed views, which were being rebuilt
 at this commit. No top sign-off has run on the
 mended RTL. Fusion, rebuilt from synthesis to the
