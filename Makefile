@@ -111,12 +111,13 @@ routed_views = $(foreach corner,$(VIEW_CORNERS),build/$(1)/views/routed/$(2)_$(c
 # from the clock tree on, the top reads the partitions' routed views
 # The top builds its own clock trunk and branches before the tree builder and sets their latencies after it
 # (flow/dfu/pre_cts.tcl, post_cts.tcl). The group trees span the spine, so their buffers stand at most
-# 60 um apart.
+# 60 um apart. Its global route holds back no M6 or M7 (flow/dfu/pre_global_route.tcl).
 # Each partition's own clock insertion delay at the slow corner, in ps, from its routed run, sets how far
 # ahead of the top's registers the top's branch reaches its clock pin; only the stages from the tree on
 # depend on them.
 dfu_orfs_settings = TOP_PARTITION_VIEWS=routed CTS_BUF_DISTANCE=60 PRE_CTS_TCL=$(CURDIR)/flow/dfu/pre_cts.tcl \
-  POST_CTS_TCL=$(CURDIR)/flow/dfu/post_cts.tcl LANE_INSERTION=336 FUSION_INSERTION=419
+  POST_CTS_TCL=$(CURDIR)/flow/dfu/post_cts.tcl LANE_INSERTION=336 FUSION_INSERTION=419 \
+  PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/dfu/pre_global_route.tcl
 dfu_closure_env = PARTITION_VIEWS=routed
 # The top's residual fixes run seven times: the second with its clock trim on the extraction (dfu-11),
 # the third with only the input chain bypasses, clock leaf siblings and late chain trims of
@@ -127,7 +128,7 @@ dfu_closure_env = PARTITION_VIEWS=routed
 # input ahead of its split left the head register 1.5 ps short of setup at SS in sign-off).
 FIX_ROUNDS_dfu = 7
 dfu_cts_inputs = $(call routed_views,lane,dfu_lane) $(call routed_views,fusion,dfu_fusion) flow/dfu/pre_cts.tcl \
-  flow/dfu/post_cts.tcl
+  flow/dfu/post_cts.tcl flow/dfu/pre_global_route.tcl
 stage_hooks = flow/route.mk flow/pre_cts.tcl flow/post_cts.tcl flow/pre_global_route.tcl flow/final_report.tcl
 
 # ORFS's final report, netlist, parasitics and GDS from a closed database: level, database, its

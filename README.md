@@ -101,7 +101,7 @@ run on a later commit meets that row. The DRC deck judges a fifth of each die's 
 | top clk_core after the tree and at global route | 0 ps | -18.1 ps after the tree (2 scan ports), +1.0 ps at global route (0 endpoints) | dfu-11 |
 | top detailed routing | 0 violations | 0 violations, 0 antenna violations | dfu-11 |
 | top setup and hold, extracted | 0 ps | setup +9.0 ps at SS (`head_beat[84]` from `fill_tdata`), +123.8 ps at TT, +180.7 ps at FF; hold +10.5 ps at SS, +12.1 ps at TT and +7.2 ps at FF, both modes; dfu-14's sixth round alone: setup -1.5 ps at SS on 2 endpoints; dfu-13: setup +1.1 ps, hold +3.2 ps; dfu-12: setup -26.6 ps on 29 endpoints; dfu-11: setup -65.5 ps, hold -15.3 ps | dfu-14 sign-off (recorded run), dfu-13, dfu-12, dfu-11 |
-| top setup and hold on the mended RTL | 0 ps | not met, not closed: dfu-15 after the closure and all 7 residual fix rounds: setup -60.8 ps at SS on 5 endpoints (the fill port's input paths; -36.0 ps after the sixth) and -13.7 ps on `clk_noc` at the output `noc_n_data[8]`, hold met, ORFS's extraction read in a scratch session; dfu-16: placed only, setup met on the placed estimate, -152.1 ps at SS on a probe global route's estimate before repair (210 of 308 fill inputs round lane 1) | dfu-15 seventh placement (commit ea67c1a flow), dfu-16 (flow of the commit that adds it), `runs/dfu.rst` |
+| top setup and hold on the mended RTL | 0 ps | not met, not closed: dfu-15 after the closure and all 7 residual fix rounds: setup -60.8 ps at SS on 5 endpoints (the fill port's input paths; -36.0 ps after the sixth) and -13.7 ps on `clk_noc` at the output `noc_n_data[8]`, hold met, ORFS's extraction read in a scratch session; dfu-16: placed only, setup met on the placed estimate; on a probe global route's estimate with ideal clocks, before repair, -152.1 ps at SS with a quarter of M6 and M7 held back (184 of 308 fill inputs round lane 1) and +22.6 ps with the top's global route hook that keeps them whole (21 round) | dfu-15 seventh placement (commit ea67c1a flow), dfu-16 (flow of commit e02a789; hook of the commit that adds `flow/dfu/pre_global_route.tcl`), `runs/dfu.rst` |
 | top port skew, clock-pin slew | 50 ps, 60 ps at TT | port skew 41.8 ps at SS, 39.9 ps at TT, 44.1 ps at FF; clock pin slew at most 58.7 ps at TT (`fill_valid[0]`); dfu-12: 70.0 ps at FF and 117.0 ps of slew on one leaf | dfu-14 sign-off, dfu-12 |
 | top static IR drop | 1.5% per rail | VDD 0.94%, VSS 0.90% (each partition loaded with its own run's power) | dfu-14 sign-off |
 | top detailed routing after closure | 0 violations | 0 after the closure (14,824 nets routed again) and after each of the seven fix rounds (439 to 4,145 nets routed again in dfu-13's three, 2,410 in the sixth) | dfu-11, dfu-12, dfu-13, dfu-14 |
@@ -186,12 +186,13 @@ shapes over the lane removed, and 12 with the stacks from the lane's M5 pins to 
 removed. dfu-16, the top built again from synthesis, spreads the fill pins over 119 um of lane 1's
 height, gives each fill input a BUFx12f west of lane 1 and a BUFx4f at its loads in the spine in place
 of placement's buffers, and keeps the grid's stacks over the lanes at one M8 pair in four (every 21.6
-um). Its placement met setup on the placed estimate, but a probe global route of it still took 210 of
-the 308 inputs round lane 1 (98 crossed, 68 before the grid change), with setup -152.1 ps at SS on the
-global route's estimate before any repair. Those that went round have their pins near the lane's
-lower and upper edges, where the detour is shortest; holding back the margin south of lane 1 and the
-channel above it in a probe sent 233 across but overflowed those strips (3,561), so steering the rest
-over the lane is the next step. The thinner grid's drop has not been measured (dfu-14: VDD 0.94%, VSS 0.90%
+um). Its placement met setup on the placed estimate, but a probe global route of it still took most of
+the 308 inputs round lane 1, with setup -152.1 ps at SS on the global route's estimate before any
+repair. The global route's congestion reports gave the cause: over a lane the top has only M6 across,
+and with a quarter held back a 0.57 um gcell row had 3 tracks, which the fill inputs exceeded where
+they turn toward their receivers, so the negotiation moved them to the margins. The top's global route
+now keeps M6 and M7 whole (`flow/dfu/pre_global_route.tcl`; over the die it used 3.5% and 2.8% of
+them): in the probe 287 of 308 crossed and setup met on the same estimate (+22.6 ps). The thinner grid's drop has not been measured (dfu-14: VDD 0.94%, VSS 0.90%
 against 1.5%). dfu-16's clock tree waits for the partitions' routed views, which were being rebuilt
 at this commit. No top sign-off has run on the
 mended RTL. Fusion, rebuilt from synthesis to the
