@@ -283,6 +283,108 @@ foreach round {1 2} {
     }
   }
 }
+# clk_noc leaves
+# The tree builder clusters clk_noc's 516 registers, which stand at the spine's two ends, and in dfu-16
+# some clusters held registers of both ends: a leaf buffer at (184.0, 98.0) um clocked 13 registers of
+# the south end 93 to 97 um away, and through a chain of three repair buffers 3 of the north end; two
+# other chains reached 15 and 5 registers 124 to 144 um away (probe of the tree stage on the placed
+# partitions' views, before repair). Those registers were clocked up to 240 ps after the others (678
+# ps against 437), where the port budgets stand at the mean arrival; in dfu-15 such a register missed
+# its output budget by 13.7 ps after every fix round. Every clk_noc register more than 50 um (the
+# clusters' diameter) from the buffer that drives its clock pin moves to the nearest leaf buffer of
+# the same tree, one that drives registers only; repair buffers left without loads are removed.
+proc noc_walk {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+      lappend ::noc_sinks $iterm
+      dict set ::noc_leaf_nets [$net getName] $net
+    } elseif {[string match BUF* [$master getName]]} {
+      lappend ::noc_buffers $inst
+      noc_walk [[$inst findITerm Y] getNet]
+    }
+  }
+}
+set ::noc_sinks {}
+set ::noc_buffers {}
+set ::noc_leaf_nets {}
+set noc_net [[$block findBTerm clk_noc] getNet]
+noc_walk $noc_net
+if {[llength $::noc_sinks] < 500} {
+  error "clock: only [llength $::noc_sinks] clk_noc registers found"
+}
+set leaves {}
+dict for {name net} $::noc_leaf_nets {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set only_registers 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {![[[$iterm getInst] getMaster] isSequential]} {
+      set only_registers 0
+    }
+  }
+  if {$only_registers} {
+    lassign [[$driver getInst] getLocation] x y
+    lappend leaves [list $net $x $y]
+  }
+}
+set reach [ord::microns_to_dbu 50.0]
+set moved 0
+foreach iterm $::noc_sinks {
+  set net [$iterm getNet]
+  lassign [[$iterm getInst] getLocation] x y
+  if {[$net getFirstOutput] eq "NULL"} continue
+  lassign [[[$net getFirstOutput] getInst] getLocation] dx dy
+  set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+  if {$distance <= $reach} continue
+  set best {}
+  foreach leaf $leaves {
+    lassign $leaf leaf_net lx ly
+    if {$leaf_net eq $net} continue
+    set d [expr {abs($x - $lx) + abs($y - $ly)}]
+    if {$best eq {} || $d < [lindex $best 0]} {
+      set best [list $d $leaf_net]
+    }
+  }
+  if {$best eq {} || [lindex $best 0] > $reach} {
+    puts [format "clock: clk_noc register %s %.1f um from its driver, no leaf within 50 um, left" \
+      [[$iterm getInst] getName] [ord::dbu_to_microns $distance]]
+    continue
+  }
+  $iterm disconnect
+  $iterm connect [lindex $best 1]
+  puts [format "clock: clk_noc register %s moved from %s (%.1f um) to %s (%.1f um)" [[$iterm getInst] getName] \
+    [$net getName] [ord::dbu_to_microns $distance] [[lindex $best 1] getName] [ord::dbu_to_microns [lindex $best 0]]]
+  incr moved
+}
+set unloaded 0
+set names [lmap inst $::noc_buffers {$inst getName}]
+set again 1
+while {$again} {
+  set again 0
+  set kept {}
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set out [[$inst findITerm Y] getNet]
+    if {$out ne "NULL" && [llength [$out getITerms]] > 1} {
+      lappend kept $name
+      continue
+    }
+    [$inst findITerm A] disconnect
+    odb::dbInst_destroy $inst
+    if {$out ne "NULL"} {
+      odb::dbNet_destroy $out
+    }
+    incr unloaded
+    set again 1
+  }
+  set names $kept
+}
+puts "clock: $moved clk_noc registers moved to near leaves, $unloaded buffers without loads removed"
 detailed_placement
 
 source [file join [file dirname [info script]] .. post_cts.tcl]
