@@ -192,7 +192,10 @@ repair. The global route's congestion reports gave the cause: over a lane the to
 and with a quarter held back a 0.57 um gcell row had 3 tracks, which the fill inputs exceeded where
 they turn toward their receivers, so the negotiation moved them to the margins. The top's global route
 now keeps M6 and M7 whole (`flow/dfu/pre_global_route.tcl`; over the die it used 3.5% and 2.8% of
-them): in the probe 287 of 308 crossed and setup met on the same estimate (+22.6 ps). The thinner grid's drop has not been measured (dfu-14: VDD 0.94%, VSS 0.90%
+them): in the probe 287 of 308 crossed and setup met on the same estimate (+22.6 ps). A probe of the
+tree stage found dfu-15's `clk_noc` miss in dfu-16's tree as well (36 registers 93 to 144 um from
+their clock drivers, setup skew 214.6 ps); the hook after the tree now moves such registers to the
+nearest leaf (66.9 ps in the same probe). The thinner grid's drop has not been measured (dfu-14: VDD 0.94%, VSS 0.90%
 against 1.5%). dfu-16's clock tree waits for the partitions' routed views, which were being rebuilt
 at this commit. No top sign-off has run on the
 mended RTL. Fusion, rebuilt from synthesis to the
