@@ -292,7 +292,13 @@ fusion's clock pin and to each of the eleven gated slices' clock gates, below wh
 each cluster of the gate's registers; a second tap beside the first, behind one delay chain that all
 of them share, starts a branch to each of 15 clusters of the top's other registers (specification,
 section Top clock). The top's clock wires are held to M4 to M7. ``clk_noc`` reaches only the link's
-stages at the ends of the spine, and ``clk_apb`` stays in the APB region.
+stages at the ends of the spine; after the tree builder, a ``clk_noc`` register more than 50 um from
+the buffer that drives its clock pin moves to the nearest leaf buffer of that tree
+(``flow/dfu/post_cts.tcl``). ``clk_apb`` stays in the APB region.
+
+The top's global route holds back a quarter of M2 to M5, as every level does, and none of M6 and M7
+(``flow/dfu/pre_global_route.tcl``), since over a lane M6 is its only layer across and the fill inputs
+cross lane 1 on it.
 
 Every register of every level is clocked at about the same latency, so each branch to a partition
 reaches the partition's pin earlier by that partition's own insertion delay.

@@ -267,15 +267,15 @@ the one whose RTL the run used; the flow is that of the commit that added the ro
      - 29,239
      - not read
    * - dfu-16
-     - e8dda13
-     - placed (pin plan, fill crossing buffers, thinned grid stacks over the lanes); a probe global
-       route of it, not in the flow: -152.1 ps at SS on its estimate, no overflow, 210 of 308 fill
-       inputs round lane 1
+     - 0857a26
+     - routed, before the closure (pin plan, fill crossing buffers, thinned grid stacks, M6 and M7
+       kept whole in the global route, clk_noc leaves; 290 of 308 fill inputs across lane 1;
+       ORFS's extraction read at SS and FF in a scratch session; the placed stage read 0 and 0)
+     - -13.6
+     - -28.1
+     - -18.1
      - 0
-     - 0
-     - not read
-     - not read
-     - n/a
+     - 0 (router)
      - 29,239
      - not read
    * - bench-1

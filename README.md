@@ -101,7 +101,7 @@ run on a later commit meets that row. The DRC deck judges a fifth of each die's 
 | top clk_core after the tree and at global route | 0 ps | -18.1 ps after the tree (2 scan ports), +1.0 ps at global route (0 endpoints) | dfu-11 |
 | top detailed routing | 0 violations | 0 violations, 0 antenna violations | dfu-11 |
 | top setup and hold, extracted | 0 ps | setup +9.0 ps at SS (`head_beat[84]` from `fill_tdata`), +123.8 ps at TT, +180.7 ps at FF; hold +10.5 ps at SS, +12.1 ps at TT and +7.2 ps at FF, both modes; dfu-14's sixth round alone: setup -1.5 ps at SS on 2 endpoints; dfu-13: setup +1.1 ps, hold +3.2 ps; dfu-12: setup -26.6 ps on 29 endpoints; dfu-11: setup -65.5 ps, hold -15.3 ps | dfu-14 sign-off (recorded run), dfu-13, dfu-12, dfu-11 |
-| top setup and hold on the mended RTL | 0 ps | not met, not closed: dfu-15 after the closure and all 7 residual fix rounds: setup -60.8 ps at SS on 5 endpoints (the fill port's input paths; -36.0 ps after the sixth) and -13.7 ps on `clk_noc` at the output `noc_n_data[8]`, hold met, ORFS's extraction read in a scratch session; dfu-16: placed only, setup met on the placed estimate; on a probe global route's estimate with ideal clocks, before repair, -152.1 ps at SS with a quarter of M6 and M7 held back (184 of 308 fill inputs round lane 1) and +22.6 ps with the top's global route hook that keeps them whole (21 round) | dfu-15 seventh placement (commit ea67c1a flow), dfu-16 (flow of commit e02a789; hook of the commit that adds `flow/dfu/pre_global_route.tcl`), `runs/dfu.rst` |
+| top setup and hold on the mended RTL | 0 ps | not met, not closed: dfu-16 routed with 0 violations, before its closure: setup -13.6 ps at SS on 4 endpoints of the point unit's multiply rows (TNS -28.1 ps), hold -18.1 ps, 27 slew pins, the fill port's inputs and `clk_noc` met (290 of 308 fill inputs across lane 1); its closure and residual rounds were running at this commit. ORFS's extraction read in a scratch session, not the sign-off command's. The earlier dfu-15 ended at -60.8 ps after all 7 rounds | dfu-16 (build of commit 0857a26), dfu-15 seventh placement (commit ea67c1a flow), `runs/dfu.rst` |
 | top port skew, clock-pin slew | 50 ps, 60 ps at TT | port skew 41.8 ps at SS, 39.9 ps at TT, 44.1 ps at FF; clock pin slew at most 58.7 ps at TT (`fill_valid[0]`); dfu-12: 70.0 ps at FF and 117.0 ps of slew on one leaf | dfu-14 sign-off, dfu-12 |
 | top static IR drop | 1.5% per rail | VDD 0.94%, VSS 0.90% (each partition loaded with its own run's power) | dfu-14 sign-off |
 | top detailed routing after closure | 0 violations | 0 after the closure (14,824 nets routed again) and after each of the seven fix rounds (439 to 4,145 nets routed again in dfu-13's three, 2,410 in the sixth) | dfu-11, dfu-12, dfu-13, dfu-14 |
@@ -195,12 +195,15 @@ now keeps M6 and M7 whole (`flow/dfu/pre_global_route.tcl`; over the die it used
 them): in the probe 287 of 308 crossed and setup met on the same estimate (+22.6 ps). A probe of the
 tree stage found dfu-15's `clk_noc` miss in dfu-16's tree as well (36 registers 93 to 144 um from
 their clock drivers, setup skew 214.6 ps); the hook after the tree now moves such registers to the
-nearest leaf (66.9 ps in the same probe). The thinner grid's drop has not been measured (dfu-14: VDD 0.94%, VSS 0.90%
-against 1.5%). dfu-16's clock tree waits for the partitions' routed views, which were being rebuilt
-at this commit. No top sign-off has run on the
-mended RTL. Fusion, rebuilt from synthesis to the
+nearest leaf (66.9 ps in the same probe). With both, dfu-16 (build of commit 0857a26) went through
+its tree, global route (no overflow, 290 fill inputs across lane 1, setup and hold met on the
+estimate) and detailed route (0 violations); before its closure, ORFS's extraction read setup -13.6 ps
+at SS on 4 endpoints of the point unit's multiply rows, hold -18.1 ps and 27 slew pins, with the fill
+port's inputs and `clk_noc` met (picture `runs/images/dfu-16_routed.png`). Its closure and residual
+rounds were running when this was written, so dfu-16 is not closed and has no sign-off. The thinner grid's drop has not been measured (dfu-14: VDD 0.94%, VSS 0.90%
+against 1.5%). No top sign-off has run on the mended RTL. Fusion, rebuilt from synthesis to the
 same figures as fusion-7, and the lane, rebuilt to lane-11's figures, have SIGNOFF PASS (28 checks
-each) on the mended RTL (`runs/fusion.rst`, `runs/lane.rst`), and so has the eco lane laid again into
+each) on the mended RTL, again in the build that made dfu-16 (`runs/fusion.rst`, `runs/lane.rst`), and so has the eco lane laid again into
 the rebuilt lane (29 checks, lane-eco-2's figures, `runs/lane_eco.rst`).
 
 Open as well: the build time. A clean `make signoff` was not run as one timed build; from the stage times
